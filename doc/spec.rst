@@ -1,0 +1,426 @@
+=========================
+Fernbird-BRX specification
+=========================
+
+Fernbird-BRX is the burst acquisition and handshake receiver of a Ka-band
+crosslink terminal. It takes one timing-corrected complex symbol every other
+cycle from the front end, finds a burst's unique word (UW) over a range of
+Doppler offsets, stores the burst, estimates its carrier frequency and phase,
+decodes the mode header and asks the link controller for an acknowledgment.
+It is built in sky130 with the sky130hd cells at 80 MHz and holds six
+512x32 SRAMs. The SoC places it twice, so it is delivered as one hard block,
+``brx``, with its own views.
+
+This document is the specification and the implementation plan. The register
+map and every rule seen at the ports are in :doc:`interface`. The fixed-point
+arithmetic of the detector and of the estimators is in :doc:`detector` and
+:doc:`processing`. The review of the plan is in :doc:`design_review`.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - setup / hold uncertainty
+   * - clk
+     - clk
+     - 12.5 ns
+     - 50 ns
+     - 0.35 / 0.05 ns
+   * - pclk
+     - pclk
+     - 20 ns
+     - 50 ns
+     - 0.6 / 0.05 ns
+
+The clocks are asynchronous. Every crossing sits behind ``brx_sync`` or
+``brx_handshake`` and is bounded by ``set_max_delay -ignore_clock_latency`` of
+at most 12.5 ns with the hold check cut. Clock groups are not used, because
+they remove the bound.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 20 MHz
+with ``scan_en`` and ``test_mode`` held at 1.
+
+``rst_n`` resets the core (clk) domain and ``presetn`` the APB (pclk) domain.
+Each is asserted asynchronously and released through a two-stage synchronizer
+in its own domain. With ``test_mode`` at 1 the synchronizer passes the port
+reset straight through, and the resets are held inactive in ``shift``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - budget (func)
+   * - clk, rst_n
+     - in
+     - 1
+     -
+     - west
+     -
+   * - sym_valid, sym_i, sym_q
+     - in
+     - 1, 8, 8
+     - clk
+     - west
+     - 5.0 ns in
+   * - sym_ready
+     - out
+     - 1
+     - clk
+     - west
+     - 5.0 ns out
+   * - lc_window
+     - in
+     - 1
+     - clk
+     - east
+     - 5.6 ns in
+   * - lc_ack_req
+     - out
+     - 1
+     - clk
+     - east
+     - 6.25 ns out
+   * - dm_valid, dm_freq, dm_phase, dm_mode
+     - out
+     - 1, 16, 16, 7
+     - clk
+     - east
+     - 6.25 ns out
+   * - pclk, presetn
+     - in
+     - 1
+     -
+     - south
+     -
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata
+     - in
+     - 1, 1, 1, 13, 32
+     - pclk
+     - south
+     - 9 ns in
+   * - apb_prdata, apb_pready, apb_pslverr, apb_irq
+     - out
+     - 32, 1, 1, 1
+     - pclk
+     - south
+     - 10 ns out
+   * - scan_en, test_mode, scan_in
+     - in
+     - 1, 1, 8
+     -
+     - north
+     - shift only
+   * - scan_out
+     - out
+     - 8
+     -
+     - north
+     - shift only
+
+The requirements give ``sym_ready`` no budget, so it takes the symbol
+interface's 5.0 ns. Every functional port is driven by
+``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF, minimum port delays are
+0 ns, and budgets count from the mean clock arrival at the port registers.
+Every input and output of a budgeted port has a register at its edge.
+
+Burst format
+============
+
+A burst is 1,216 symbols: a 64-symbol UW, a 1,024-symbol pilot and a
+128-symbol header. Symbol offsets below count from the first UW symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - offsets
+     - modulation
+   * - UW
+     - 0 to 63
+     - QPSK on the diagonals
+   * - pilot
+     - 64 to 1,087
+     - QPSK on the diagonals
+   * - header
+     - 1,088 to 1,215
+     - BPSK on the diagonal
+
+A QPSK symbol is (sI A, sQ A) with signs sI and sQ of +1 or -1 and an
+amplitude A set by the front end's gain. A sign bit of 1 means -1.
+
+* UW: symbol k has the I sign bit k of ``64'h734421FD1E5CE257`` and the
+  Q sign bit k of ``64'hD0DF22FECEE54524`` (bit 0 is symbol 0). Its
+  aperiodic autocorrelation peaks at 128 with sidelobes of at most 15.7.
+* Pilot: a Fibonacci LFSR for x^15 + x^14 + 1, seeded with ``15'h7FFF``
+  at pilot symbol 0. Each step shifts left and takes
+  ``state[14] ^ state[13]`` into bit 0; that bit is the output. Pilot
+  symbol k takes outputs 2k (I sign) and 2k + 1 (Q sign).
+* Header: the (64,7) first-order Reed-Muller codeword of the 7-bit mode
+  m, sent twice. Bit j of the codeword is
+  ``m[6] ^ parity(m[5:0] & j)``, and header symbol k carries bit
+  ``k mod 64`` as (A, A) for 0 and (-A, -A) for 1.
+
+Symbol port
+===========
+
+A symbol is taken at a rising edge of clk where ``sym_valid`` and
+``sym_ready`` are both high. ``sym_i`` and ``sym_q`` are two's complement.
+Outside reset ``sym_ready`` is high except in the cycle after a taken
+symbol, so the port takes at most one symbol every two cycles, which is the
+front end's rate. It does so whether the receiver is armed or not: symbols
+taken while disarmed are discarded, so that the front end never backs up.
+``sym_ready`` is low while ``rst_n`` is asserted and until its release has
+passed the synchronizer.
+
+Ring and buffers
+================
+
+There are three burst buffers. Buffer b is made of banks 2b (bottom row of
+the floorplan) and 2b + 1 (top row). A buffer holds a ring of 2,048 symbols
+as 1,024 words of two symbols.
+
+* Ring index s (11 bits) lies in word ``s[10:1]``, in bank ``2b + s[1]``
+  at address ``s[10:2]``.
+* A word holds the even symbol in bits [15:0] and the odd one in [31:16],
+  each as I in the upper byte and Q in the lower byte.
+* Capture writes each symbol into its half word with ``wmask0`` as soon as
+  it is taken, so a burst never waits for a later symbol to be stored.
+* Port 0 of each bank only writes; port 1 serves processing and readback.
+
+Each buffer is free, capture, processing or held. While the receiver is
+armed exactly one buffer is capture. When a buffer becomes capture, or the
+receiver is armed, the ring index restarts at 0 and the detector is flushed
+(see `Detection`_).
+
+* Detection latches the buffer number, the UW start (ring index of UW
+  symbol 0) and the detected bin. The burst ends with its 1,216th symbol.
+* Processing takes its own copy of the buffer number, UW start and bin when
+  it starts, and uses only that copy until its results are issued. A
+  detection of the next burst therefore never moves the buffer or offsets
+  that processing reads.
+* Processing starts at detection, or when the previous burst's processing
+  ends if that is later. Its read of a word is allowed only when both
+  symbols of the word lie behind the write pointer, counted from the UW
+  start and so modulo the ring, so no word is read and written in one
+  cycle and the ring wrap never stalls it.
+* At the burst's end, capture becomes processing and a free buffer becomes
+  capture.
+* When the results are issued, processing becomes held and the old held
+  buffer becomes free. If software holds the lock, processing becomes free
+  instead and its burst is counted as not kept.
+* The lock is requested over APB and granted by the sequencer, which
+  reports the grant and the held burst's number. The held buffer never
+  changes while a readback is in flight.
+* A detection during a burst is ignored. The window closing after
+  detection does not stop the burst. Clearing the enable bit during a burst
+  drops it, counts it, and gives no outputs.
+
+Processing of one burst ends well before the next burst can end (a burst
+takes at least 2,432 cycles, processing at most 440 after its last symbol),
+so a free buffer always exists at a burst's end.
+
+Detection
+=========
+
+The detector correlates the 64-symbol window with the conjugated UW in eight
+segments of eight symbols and combines the segments over ``DOPPLER_BINS``
+bins (B, 4 to 16, set at the top). Bin b has the frequency
+
+   f_b = (b - (B - 1)/2) x 1 MHz / B,    b = 0 .. B - 1,
+
+so the bins span plus and minus 500 kHz. Bin b rotates segment m by
+exp(-j 2 pi f_b 8 m T), with T = 25 ns the symbol period, and sums the
+eight results into C_b. With E the window energy (the sum of I^2 + Q^2 over
+the 64 symbols), a UW is declared when
+
+   max_b |C_b|^2 > (lambda / 2^16) x 128 x E,
+
+which is the fraction lambda / 2^16 of the largest value that the
+Cauchy-Schwarz bound allows. lambda is a 16-bit register (reset
+``16'h6000``, 0.375). The rounding of this test is given in
+:doc:`detector`.
+
+A window counts only if all its 64 symbols were taken since the detector was
+last flushed, that is, since the latest arming or the latest change of the
+capture buffer. Symbols frozen in the gated detector, and windows that span
+a buffer change, therefore never cause a detection.
+
+Processing and results
+======================
+
+Processing reads the UW and pilot at four symbols a cycle, strips their
+modulation, integrates 68 blocks of 16 symbols, removes the detected bin's
+frequency, and correlates the blocks at lags 1 to 4. The angle of the summed
+lags is the residual's phase step per block times the weighted mean lag,
+650 / 262 = 2.481 blocks. The phase step then derotates the 68 stored block
+sums, whose summed angle gives the phase. The header pass derotates each
+header symbol by its own phase, adds the two copies into 64 soft values, and
+a 64-point fast Hadamard transform (FHT) with a peak search gives the mode.
+The arithmetic is in :doc:`processing`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - format
+   * - dm_freq
+     - signed, 40 MHz / 2^16 per bit (phase step per symbol in 2^-16 turns)
+   * - dm_phase
+     - 2 pi / 2^16 per bit, at the first symbol after the header
+   * - dm_mode
+     - bits [5:0] are the index of the largest FHT magnitude, bit 6 is 1
+       when that value is negative
+   * - lc_ack_req
+     - high with dm_valid when the peak passes the quality threshold
+
+The quality of a header is the largest FHT magnitude over the sum of the
+magnitudes of the 64 soft values: 1 for a clean codeword. ``lc_ack_req``
+is high when it is at least qthresh / 2^16 (register, reset
+``16'h8000``). ``dm_valid`` is high for one cycle. The results are also
+written to APB registers, with the burst number and a kept flag, and raise
+``apb_irq``. The held buffer contains the burst that the results describe
+only when the kept flag is 1.
+
+Accuracy that the testbench holds on bursts without noise, amplitude 24 to
+100, at any frequency within plus and minus 500 kHz:
+
+* dm_mode equal to the mode sent, and lc_ack_req high;
+* dm_freq within 4 LSB (2.4 kHz) of the true frequency;
+* dm_phase within 2,048 LSB (11.25 degrees) of the true phase.
+
+Turnaround
+==========
+
+The acknowledgment must come within 440 cycles of the cycle in which the last
+header symbol is taken. Because processing starts at detection and reads
+behind the write pointer, the frequency and phase steps end while the header
+arrives, and the header pass follows the header's symbols as they are written.
+The budget after the last header symbol is in :doc:`processing`.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - clock
+   * - capture
+     - brx_capture
+     - capture gate, port handshake on clk
+   * - burst buffers
+     - brx_sram (6)
+     - port 0 on the capture gate, port 1 on clk
+   * - UW detector
+     - brx_uwd, brx_uwd_segment, brx_uwd_bin, brx_uwd_energy
+     - detector gate
+   * - processing
+     - brx_process, brx_freq, brx_phase, brx_header, brx_cordic
+     - processing gate
+   * - control
+     - brx_sequencer, brx_apb
+     - clk, pclk
+   * - wrappers
+     - brx_clock_gate, brx_sync, brx_handshake, brx_reset_sync
+     -
+
+Unit boundaries
+---------------
+
+Every signal here is in the clk domain and comes from a register.
+
+Detector (``brx_uwd``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - restart
+     - in
+     - flush: the window counts from the next symbol
+   * - sym_valid, sym_i, sym_q, sym_index[10:0]
+     - in
+     - a taken symbol while armed, with its ring index
+   * - lambda[15:0]
+     - in
+     - detection threshold
+   * - detect
+     - out
+     - one-cycle pulse
+   * - detect_bin[3:0], detect_start[10:0]
+     - out
+     - bin and ring index of UW symbol 0, with detect
+
+Processing (``brx_process``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - start
+     - in
+     - one-cycle pulse; uw_start and bin are copied
+   * - abort
+     - in
+     - return to idle without results
+   * - uw_start[10:0], bin[3:0]
+     - in
+     - valid with start
+   * - written[10:0]
+     - in
+     - burst symbols from the UW start that are stored (0 to 1,216)
+   * - qthresh[15:0]
+     - in
+     - quality threshold
+   * - rd_en, rd_addr[8:0]
+     - out
+     - read both banks of the processing buffer at rd_addr, that is ring
+       symbols 4 rd_addr to 4 rd_addr + 3
+   * - rd_valid, rd_data[63:0]
+     - in
+     - the words, three cycles after rd_en: bank 2b in [31:0], bank 2b + 1
+       in [63:32]
+   * - done
+     - out
+     - one-cycle pulse with the results
+   * - freq[15:0], phase[15:0], mode[6:0], ack
+     - out
+     - results, held until the next start
+
+Clocks and power
+================
+
+clk enters at the west edge. Three ``brx_clock_gate`` root gates feed the
+capture, detector and processing domains; the sequencer, the crossings,
+readback, the symbol port's handshake register and the port 1 clock pins
+stay on the always-on branch. The sequencer opens the capture and detector
+gates while armed and during a burst, and the processing gate from the start
+of processing until its results are issued. ``test_mode`` and ``scan_en``
+open every gate.
+
+Scan
+====
+
+There are eight chains, seven of about equal length on clk and one on pclk.
+Flops are replaced by scan flops after the floorplan and stitched by location
+after the first global placement. No chain ends on a synchronizer's first
+stage, reset synchronizers are bypassed in test mode, and ``scan_en`` gets
+its own buffer tree. ``scan_out`` is tied low in the RTL until stitching.
