@@ -71,8 +71,9 @@ module brx_process #(parameter int BINS = 8) (
   end
 
   // READS
-  // A quad is read once the written count covers every symbol of it that the pass uses. The
-  // header pass reads at most one quad in four cycles, the rate of its derotation.
+  // A quad is read once the written count covers every burst symbol in it, used or not, so
+  // that no word is read in the cycle that capture writes it. The header pass reads at most
+  // one quad in four cycles, the rate of its derotation.
   logic        header_pass;
   logic [8:0]  read_addr;
   logic [8:0]  reads_left;
@@ -109,7 +110,7 @@ module brx_process #(parameter int BINS = 8) (
       read_addr <= uw_start[10:2];
       reads_left <= PILOT_QUADS + 9'(uw_start[1:0] != 2'd0);
       need <= 11'd4 - 11'(uw_start[1:0]);
-      need_limit <= PILOT_END;
+      need_limit <= BURST_END;
       pace <= '0;
       rd_en <= 1'b0;
     end else begin
@@ -334,18 +335,14 @@ module brx_process #(parameter int BINS = 8) (
   end
 
   // CHECKS
-  // Every symbol of a read quad that its pass uses lies below the written count.
+  // Every burst symbol of a read quad lies below the written count.
   logic [10:0] read_offset [4];
   logic [3:0]  read_allowed;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       read_offset[k] = {rd_addr, 2'(k)} - burst_start;
-      if (header_pass)
-        read_allowed[k] = read_offset[k] < PILOT_END || read_offset[k] >= BURST_END
-                          || read_offset[k] < written;
-      else
-        read_allowed[k] = read_offset[k] >= PILOT_END || read_offset[k] < written;
+      read_allowed[k] = read_offset[k] >= BURST_END || read_offset[k] < written;
     end
   end
 
