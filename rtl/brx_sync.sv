@@ -1,0 +1,24 @@
+// Flip-flop synchronizer for one level signal from another clock domain.
+module brx_sync #(
+  parameter int   STAGES = 2,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic in,
+  output logic out
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= {STAGES{RESET_VALUE}};
+    end else begin
+      stage <= {stage[STAGES-2:0], in};
+    end
+  end
+
+  assign out = stage[STAGES-1];
+
+endmodule
