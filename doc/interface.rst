@@ -146,9 +146,8 @@ while it is disarmed are discarded.
 * When ``lc_window`` falls outside a burst, the last symbol stored is the
   one taken at the edge that samples ``lc_window`` low.
 * After a burst, capture moves to a free buffer whose ring restarts at 0.
-  The symbol after the last burst symbol is discarded if it is taken two
-  cycles after it (the full rate), and stored at ring index 0 if it comes
-  later.
+  The next symbol taken is stored at ring index 0 of that buffer, even at
+  the full rate, so a burst can follow the last one with no gap.
 
 Results port
 ============

@@ -34,6 +34,7 @@ module brx_capture (
   logic [7:0]  in_i;
   logic [7:0]  in_q;
   logic        store;
+  logic [10:0] slot;
   logic        row;
 
   // PORT HANDSHAKE
@@ -64,18 +65,18 @@ module brx_capture (
   end
 
   // RING POINTER
-  // A symbol that meets a restart is dropped, so the ring and the detector
-  // window both begin with the next one
-  assign store = in_valid && enable && !restart;
-  assign row = write_index[1];
+  // A symbol that meets a restart goes to index 0 of the new capture buffer,
+  // because at the full rate it is the first symbol of a burst that follows
+  // the last one with no gap
+  assign store = in_valid && enable;
+  assign slot = restart ? 11'd0 : write_index;
+  assign row = slot[1];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
-    end else if (restart) begin
-      write_index <= '0;
-    end else if (store) begin
-      write_index <= write_index + 11'd1;
+    end else if (restart || store) begin
+      write_index <= slot + 11'(store);
     end
   end
 
@@ -92,7 +93,7 @@ module brx_capture (
     if (store) begin
       out_i <= in_i;
       out_q <= in_q;
-      out_index <= write_index;
+      out_index <= slot;
     end
   end
 
@@ -111,9 +112,9 @@ module brx_capture (
 
   always_ff @(posedge gated_clk) begin
     if (store) begin
-      row_address[row] <= write_index[10:2];
+      row_address[row] <= slot[10:2];
       row_data[row] <= {in_i, in_q};
-      row_mask[row] <= write_index[0] ? 2'b10 : 2'b01;
+      row_mask[row] <= slot[0] ? 2'b10 : 2'b01;
     end
   end
 

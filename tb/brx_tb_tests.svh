@@ -1,0 +1,800 @@
+  // REGISTERS
+  localparam logic [12:0] REG_CONTROL = 13'h000;        // enable [0], lock request [1]
+  localparam logic [12:0] REG_STATUS = 13'h004;         // core in reset [0], configuration pending [1]
+  localparam logic [12:0] REG_LAMBDA = 13'h008;
+  localparam logic [12:0] REG_QTHRESH = 13'h00C;
+  localparam logic [12:0] REG_IRQ_STATUS = 13'h010;
+  localparam logic [12:0] REG_IRQ_ENABLE = 13'h014;
+  localparam logic [12:0] REG_FREQ = 13'h018;
+  localparam logic [12:0] REG_PHASE = 13'h01C;
+  localparam logic [12:0] REG_RESULT = 13'h020;         // mode [6:0], ack [8], kept [9], burst [31:16]
+  localparam logic [12:0] REG_CORE_STATUS = 13'h040;    // armed [0], locked [1], held [2], burst [3], held burst [31:16]
+  localparam logic [12:0] REG_DETECTED = 13'h044;
+  localparam logic [12:0] REG_DROPPED = 13'h048;
+  localparam logic [12:0] REG_NOT_KEPT = 13'h04C;
+  localparam logic [12:0] BUFFER_WINDOW = 13'h1000;
+
+  localparam int CORE_ARMED = 0;
+  localparam int CORE_LOCKED = 1;
+  localparam int CORE_HELD = 2;
+  localparam int CORE_BURST = 3;
+
+  // CONFIGURATION
+  task automatic set_control(logic enable, logic lock);
+    apb_write(REG_CONTROL, {30'd0, lock, enable});
+  endtask
+
+  task automatic set_lambda(logic [15:0] value);
+    apb_write(REG_LAMBDA, {16'd0, value});
+    lambda_now = value;
+  endtask
+
+  task automatic set_qthresh(logic [15:0] value);
+    apb_write(REG_QTHRESH, {16'd0, value});
+    qthresh_now = value;
+  endtask
+
+  // The configuration crosses to the core in a handshake; wait until the
+  // status shows nothing pending.
+  task automatic wait_configured();
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      tries++;
+      if (tries > 50)
+        fail($sformatf("configuration still pending after %0d status reads (%08h)", tries, data));
+    end while (data[1:0] != 2'b00);
+  endtask
+
+  task automatic expect_core_bit(int position, logic value, string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      apb_read(REG_CORE_STATUS, data);
+      tries++;
+      if (tries > 40)
+        fail($sformatf("%s: core status %08h, bit %0d never %0d", what, data, position, value));
+    end while (data[position] != value);
+  endtask
+
+  task automatic expect_counter(logic [12:0] address, int value, string what);
+    apb_expect(address, 32'hFFFFFFFF, value, what);
+  endtask
+
+  task automatic expect_detected(string what);
+    expect_counter(REG_DETECTED, detected_count, what);
+  endtask
+
+  // Arm through lc_window with no symbol moving, so that the ring restart
+  // lands between two known symbols. The window is dropped first, so that
+  // the arming is this edge and not an earlier one.
+  task automatic arm();
+    pause(48);
+    while (!(active >= 0 && command_kind[active % QUEUE] == COMMAND_PAUSE && active_done >= 2))
+      @(negedge clk);
+    lc_window = 1'b0;
+    while (active_done < 24)
+      @(negedge clk);
+    lc_window = 1'b1;
+    ring_next = 0;
+    wait_source();
+  endtask
+
+  task automatic close_window();
+    @(negedge clk);
+    lc_window = 1'b0;
+  endtask
+
+  // INTERRUPTS AND RESULT REGISTERS
+  longint serviced = 0;                    // results whose registers were read
+  logic   irq_before = 1'b0;
+  logic   service_on = 1'b0;
+  logic   lock_held = 1'b0;                // the test holds the lock: results are not kept
+
+  // apb_irq rises one cycle after the status bit, which is set 5 to 7 pclk
+  // cycles after dm_valid. While software answers every interrupt, each
+  // result must raise it.
+  logic apb_reset_seen = 1'b0;
+
+  always @(negedge pclk) begin
+    longint edges;
+    if (!presetn || !rst_n) begin
+      apb_reset_seen = presetn ? apb_reset_seen : 1'b1;
+      irq_before = 1'b0;
+      irq_timing_pending = 1'b0;
+    end else if (apb_reset_seen) begin
+      edges = pcycle - pcycle_at_result;
+      if (apb_irq && !irq_before) begin
+        irq_rises++;
+        if (irq_timing_pending && (edges < 6 || edges > 8))
+          fail($sformatf("apb_irq rose %0d pclk edges after dm_valid, not 6 to 8", edges));
+        irq_timing_pending = 1'b0;
+      end else if (irq_timing_pending && service_on && edges > 8) begin
+        fail($sformatf("no apb_irq %0d pclk edges after dm_valid", edges));
+      end
+      irq_before = apb_irq;
+    end
+  end
+
+  task automatic service_interrupt();
+    logic [31:0] freq;
+    logic [31:0] phase;
+    logic [31:0] result;
+    int k;
+    int number;
+
+    while (!apb_irq)
+      @(negedge pclk);
+    if (results_seen != serviced + 1)
+      fail($sformatf("apb_irq with %0d results issued and %0d serviced", results_seen, serviced));
+    k = int'(results_seen) - 1;
+    apb_read(REG_FREQ, freq);
+    apb_read(REG_PHASE, phase);
+    apb_read(REG_RESULT, result);
+    if (freq[15:0] != issued_freq[k] || phase[15:0] != issued_phase[k] || result[6:0] != issued_mode[k] ||
+        result[8] != issued_ack[k])
+      fail($sformatf("result registers %04h %04h %02h ack %0d, dm outputs were %04h %04h %02h ack %0d",
+                     freq[15:0], phase[15:0], result[6:0], result[8],
+                     issued_freq[k], issued_phase[k], issued_mode[k], issued_ack[k]));
+    if (result[9] != !lock_held)
+      fail($sformatf("result %0d: kept flag %0d with the lock %s", k, result[9], lock_held ? "held" : "free"));
+    number = int'(result[31:16]);
+    if (number != entry_number[issued_entry[k]])
+      fail($sformatf("result %0d: burst number %0d, expected %0d", k, number, entry_number[issued_entry[k]]));
+    issued_number[k] = number;
+
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    pclocks(3);
+    if (apb_irq)
+      fail("apb_irq still high three cycles after its status was cleared");
+    serviced++;
+    services++;
+  endtask
+
+  // Answers every interrupt while service_on is set.
+  initial begin
+    forever begin
+      while (!(service_on && apb_irq))
+        @(negedge pclk);
+      service_interrupt();
+    end
+  end
+
+  task automatic settle();
+    wait_source();
+    wait_results();
+    if (service_on)
+      while (serviced != results_seen)
+        @(negedge pclk);
+  endtask
+
+  // READBACK
+  // Ring index of burst offset k of an entry, from its recorded UW start.
+  function automatic int ring_of(int entry, int offset);
+    return (uw_ring[entry] + offset) % 2048;
+  endfunction
+
+  task automatic read_symbol_word(int entry, int offset, output logic [31:0] data);
+    int index;
+    index = ring_of(entry, offset);
+    apb_read(BUFFER_WINDOW + 13'(4 * (index >> 1)), data);
+  endtask
+
+  function automatic logic word_matches(int entry, int offset, logic [31:0] data);
+    int index;
+    int k;
+    logic ok;
+    index = ring_of(entry, offset);
+    ok = 1'b1;
+    for (int half = 0; half < 2; half++) begin
+      k = offset - (index & 1) + half;
+      if (k >= 0 && k < BURST && k < length_of(entry))
+        if (data[16 * half +: 16] != symbols[first_of(entry) + k])
+          ok = 1'b0;
+    end
+    return ok;
+  endfunction
+
+  // Whether both halves of a word read at a ring index agree with the entry,
+  // where they lie inside its burst.
+  function automatic logic ring_matches(int entry, int index, logic [31:0] data);
+    int k;
+    logic ok;
+    ok = 1'b1;
+    for (int half = 0; half < 2; half++) begin
+      k = ((index & ~1) + half - uw_ring[entry] + 2048) % 2048;
+      if (k < BURST && k < length_of(entry))
+        if (data[16 * half +: 16] != symbols[first_of(entry) + k])
+          ok = 1'b0;
+    end
+    return ok;
+  endfunction
+
+  task automatic check_word(int entry, int offset);
+    logic [31:0] data;
+    read_symbol_word(entry, offset, data);
+    if (!word_matches(entry, offset, data))
+      fail($sformatf("readback of entry %0d offset %0d (ring %0d): %08h, sent %04h at that offset", entry, offset,
+                     ring_of(entry, offset), data, symbols[first_of(entry) + offset]));
+  endtask
+
+  // UW start and end, the UW-pilot and pilot-header joins, the ring wrap, and
+  // a few words between.
+  task automatic check_readback(int entry);
+    int wrap;
+    int offsets [16] = '{0, 2, 63, 64, 300, 511, 777, 1024, 1087, 1088, 1150, 1213, 1214, 1215, 0, 0};
+    wrap = 2048 - uw_ring[entry];
+    offsets[14] = wrap < BURST ? wrap : 5;
+    offsets[15] = wrap - 1 < BURST && wrap >= 1 ? wrap - 1 : 7;
+    for (int n = 0; n < 16; n++)
+      check_word(entry, offsets[n]);
+  endtask
+
+  task automatic check_readback_whole(int entry);
+    for (int offset = 0; offset < BURST; offset += 2)
+      check_word(entry, offset);
+  endtask
+
+  // START-UP
+  task automatic start_receiver();
+    service_on = 1'b1;
+    set_control(1'b1, 1'b0);
+    wait_configured();
+    arm();
+    expect_core_bit(CORE_ARMED, 1'b1, "arming");
+  endtask
+
+  // WORKLOAD
+  // A steady stream at the full rate: the bursts follow each other with a
+  // few symbols between them, and software answers every interrupt.
+  task automatic test_workload();
+    int gaps [10] = '{1, 2, 5, 1, 37, 1, 3, 1, 9, 600};
+    start_receiver();
+    send_gap(157);
+    for (int e = 0; e < 10; e++) begin
+      send_burst(e, EXPECT_RESULT);
+      send_gap(gaps[e]);
+    end
+    settle();
+    expect_detected("detected bursts");
+    expect_counter(REG_DETECTED, 10, "detected bursts");
+    expect_counter(REG_DROPPED, 0, "dropped bursts");
+    expect_counter(REG_NOT_KEPT, 0, "results not kept");
+  endtask
+
+  // BACK TO BACK
+  // Each burst starts in the cycle pair right after the last symbol of the
+  // one before, so it is detected while that one is still processed.
+  task automatic test_back_to_back();
+    start_receiver();
+    send_gap(64);
+    for (int e = 0; e < 4; e++)
+      send_burst(e, EXPECT_RESULT);
+    send_gap(600);
+    settle();
+    check_readback(3);
+    expect_counter(REG_DETECTED, 4, "bursts back to back");
+  endtask
+
+  // IDLE
+  // Disarmed by the window with symbols at the full rate, then armed inside a
+  // UW: that burst is not found, the next one is.
+  task automatic test_idle();
+    start_receiver();
+    close_window();
+    fill_gaps = 1'b1;
+    clocks(100);
+    expect_core_bit(CORE_ARMED, 1'b0, "disarming");
+    $display("FIGURE idle_start_ns %0d", $time);
+    send_gap(700);
+    send_burst(0, EXPECT_NONE);
+    send_gap(900);
+    send_burst(1, EXPECT_NONE);
+    send_gap(300);
+    wait_source();
+    $display("FIGURE idle_end_ns %0d", $time);
+    expect_counter(REG_DETECTED, 0, "bursts detected while disarmed");
+
+    send_part(2, 0, 20, EXPECT_NONE);
+    wait_source();
+    @(negedge clk);
+    lc_window = 1'b1;
+    send_part(2, 20, BURST - 20, EXPECT_NONE);
+    send_gap(333);
+    send_burst(3, EXPECT_RESULT);
+    send_gap(300);
+    settle();
+    expect_counter(REG_DETECTED, 1, "bursts detected after arming inside a UW");
+  endtask
+
+  // DOPPLER
+  task automatic test_doppler();
+    start_receiver();
+    for (int e = 0; e < 10; e++) begin
+      send_gap(211 + 57 * e);
+      send_burst(e, EXPECT_RESULT);
+    end
+    send_gap(100);
+    send_burst(10, EXPECT_NONE);
+    send_burst(11, EXPECT_NONE);
+    send_gap(200);
+    settle();
+    expect_counter(REG_DETECTED, 10, "detected bursts");
+  endtask
+
+  // RING
+  // UW starts near and at the ring wrap, on odd and even indices. Burst 3
+  // ends with the window closing and sym_valid pausing right after its last
+  // header symbol; burst 4 with a pause alone.
+  task automatic test_ring();
+    start_receiver();
+    send_gap(961);
+    send_burst(0, EXPECT_RESULT);
+    settle();
+    check_readback(0);
+    send_gap(2046);
+    send_burst(1, EXPECT_RESULT);
+    settle();
+    check_readback(1);
+    send_gap(2047);
+    send_burst(2, EXPECT_RESULT);
+    settle();
+    check_readback(2);
+    send_gap(1500);
+    send_burst(3, EXPECT_RESULT);
+    wait_taken(3, HEADER_LAST);
+    lc_window = 1'b0;
+    pause(600);
+    wait_source();
+    wait_results();
+    arm();
+    send_gap(1001);
+    send_burst(4, EXPECT_RESULT);
+    pause(500);
+    send_burst(5, EXPECT_RESULT);
+    send_gap(100);
+    settle();
+    check_readback(5);
+    if (uw_ring[0] != 961 || uw_ring[1] != 2046 || uw_ring[2] != 2047 || uw_ring[4] != 1001 || uw_ring[5] != 0)
+      fail("ring placement of the bursts is not as the test meant");
+  endtask
+
+  // READBACK AND LOCK
+  task automatic test_readback();
+    logic [31:0] data;
+    int changed;
+    int offset;
+
+    // reset values, unmapped addresses, and the window with nothing held
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "control at reset");
+    apb_expect(REG_LAMBDA, 32'hFFFF_FFFF, 32'h6000, "lambda at reset");
+    apb_expect(REG_QTHRESH, 32'hFFFF_FFFF, 32'h8000, "qthresh at reset");
+    apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "interrupt status at reset");
+    apb_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1, "interrupt enable at reset");
+    apb_expect(REG_FREQ, 32'hFFFF_FFFF, 32'h0, "frequency at reset");
+    apb_expect(REG_PHASE, 32'hFFFF_FFFF, 32'h0, "phase at reset");
+    apb_expect(REG_RESULT, 32'hFFFF_FFFF, 32'h0, "result at reset");
+    apb_expect(REG_STATUS, 32'hFFFF_FFFC, 32'h0, "status at reset");
+    apb_expect(REG_CORE_STATUS, 32'hFFFF_FFFF, 32'h0, "core status at reset");
+    apb_expect(REG_DROPPED, 32'hFFFF_FFFF, 32'h0, "dropped count at reset");
+    apb_expect(REG_NOT_KEPT, 32'hFFFF_FFFF, 32'h0, "not-kept count at reset");
+    apb_expect(BUFFER_WINDOW + 13'h10, 32'hFFFF_FFFF, 32'h0, "readback with no buffer held");
+    apb_write(13'h024, 32'hFFFF);
+    apb_expect(13'h024, 32'hFFFF_FFFF, 32'h0, "unmapped 0x024");
+    apb_expect(13'h03C, 32'hFFFF_FFFF, 32'h0, "unmapped 0x03C");
+    apb_expect(13'h050, 32'hFFFF_FFFF, 32'h0, "unmapped 0x050");
+    apb_expect(13'h0FFC, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFFC");
+    apb_write(REG_DETECTED, 32'h1234);
+    apb_expect(REG_DETECTED, 32'hFFFF_FFFF, 32'h0, "write to a core register");
+    apb_write(REG_RESULT, 32'h1234);
+    apb_expect(REG_RESULT, 32'hFFFF_FFFF, 32'h0, "write to a result register");
+
+    start_receiver();
+    send_gap(401);
+    send_burst(0, EXPECT_RESULT);
+    send_gap(64);
+    settle();
+    check_readback(0);
+    apb_expect(REG_CORE_STATUS, 32'hFFFF0004, {16'(issued_number[0]), 16'h0004}, "held burst after result 0");
+
+    // lock: the next result is reported but not kept
+    set_control(1'b1, 1'b1);
+    expect_core_bit(CORE_LOCKED, 1'b1, "lock grant");
+    lock_held = 1'b1;
+    send_gap(77);
+    send_burst(1, EXPECT_RESULT);
+    send_gap(50);
+    settle();
+    check_readback(0);
+    apb_expect(REG_CORE_STATUS, 32'hFFFF0006, {16'(issued_number[0]), 16'h0006}, "held burst under the lock");
+    expect_counter(REG_NOT_KEPT, 1, "results not kept");
+
+    // unlock: kept again
+    set_control(1'b1, 1'b0);
+    expect_core_bit(CORE_LOCKED, 1'b0, "lock release");
+    lock_held = 1'b0;
+    send_gap(10);
+    send_burst(2, EXPECT_RESULT);
+    send_gap(30);
+    settle();
+    check_readback(2);
+
+    // readbacks running while burst 3 ends and its results are issued
+    send_gap(500);
+    send_burst(3, EXPECT_RESULT);
+    send_gap(600);
+    wait_taken(3, 1100);
+    changed = 0;
+    for (int n = 0; n < 60; n++) begin
+      offset = 1100 + 2 * (n % 50);
+      read_symbol_word(2, offset, data);
+      if (word_matches(2, offset, data)) begin
+        if (changed != 0)
+          fail("readback returned the old held burst after the new one");
+      end else if (ring_matches(3, ring_of(2, offset), data)) begin
+        changed = 1;
+        if (results_seen < 4)
+          fail("readback returned burst 3 before its results were issued");
+      end else begin
+        fail($sformatf("readback across the burst end: %08h at ring %0d is neither burst", data, ring_of(2, offset)));
+      end
+    end
+    if (changed == 0)
+      fail("readback never returned burst 3");
+    settle();
+    check_readback(3);
+
+    // the whole of burst 4
+    send_gap(3);
+    send_burst(4, EXPECT_RESULT);
+    send_gap(40);
+    settle();
+    check_readback_whole(4);
+    expect_counter(REG_DETECTED, 5, "detected bursts");
+  endtask
+
+  // CORE RESET
+  // rst_n falls just after the falling edge that shows dm_valid, so the
+  // result is issued and its transfer to the APB side is in flight.
+  logic reset_at_result = 1'b0;
+
+  always @(negedge clk) begin
+    if (reset_at_result && dm_valid) begin
+      #1;
+      rst_n = 1'b0;
+      reset_at_result = 1'b0;
+      forget_results();
+    end
+  end
+
+  real core_reset_time = -1.0;
+
+  always @(negedge rst_n)
+    core_reset_time = $realtime;
+
+  // A readback that is waiting when the core reset comes ends in an error.
+  task automatic core_read_during_reset(int count);
+    real start;
+    for (int n = 0; n < count && rst_n; n++) begin
+      start = $realtime;
+      apb_transfer(1'b0, BUFFER_WINDOW + 13'(4 * n), 32'h0);
+      if (apb_error && apb_data != 32'h0)
+        fail($sformatf("readback ended in an error with data %08h", apb_data));
+      if (core_reset_time > start + PCLK_PERIOD && !apb_error)
+        fail("readback waiting when the core reset came ended without an error");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    start_receiver();
+    set_lambda(16'hC000);
+    set_qthresh(16'hC000);
+    wait_configured();
+    send_gap(300);
+    send_burst(0, EXPECT_RESULT);
+    send_gap(100);
+    settle();
+
+    // a quiet core reset keeps the programmed thresholds: the weak burst is
+    // not found and the poor header is not acknowledged, though both would
+    // pass at the reset values
+    if (field(2, 10) <= 16'h6000 || field(3, 11) * 2 < field(3, 15))
+      fail("the weak burst or the poor header would fail at the reset thresholds too");
+    core_reset(10);
+    clocks(10);
+    wait_configured();
+    expect_core_bit(CORE_ARMED, 1'b1, "rearming after the core reset");
+    arm();
+    send_gap(200);
+    send_burst(2, EXPECT_NONE);
+    send_gap(150);
+    send_burst(3, EXPECT_RESULT);
+    send_gap(150);
+    settle();
+
+    // a threshold written while the core is in reset
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    pclocks(4);
+    apb_expect(REG_STATUS, 32'h1, 32'h1, "core in reset");
+    apb_read(REG_DETECTED, data, 1'b1);
+    set_qthresh(16'h9000);
+    clocks(5);
+    #1;
+    rst_n = 1'b1;
+    clocks(10);
+    wait_configured();
+    arm();
+    send_gap(99);
+    send_burst(3, EXPECT_RESULT);
+    send_gap(150);
+    settle();
+
+    // reset in mid-traffic, with a readback and a result transfer in flight
+    set_lambda(16'h6000);
+    wait_configured();
+    send_gap(300);
+    send_burst(4, EXPECT_RESULT);
+    send_gap(600);
+    service_on = 1'b0;
+    reset_at_result = 1'b1;
+    wait_taken(4, 1150);
+    core_read_during_reset(400);
+    if (rst_n)
+      fail("the core reset did not come during the readbacks");
+    clocks(6);
+
+    // access in the first cycle after the release: its setup meets the first
+    // pclk edge, so it fails; the next one starts at the fourth and completes
+    @(negedge pclk);
+    rst_n = 1'b1;
+    apb_aligned = 1'b1;
+    apb_transfer(1'b0, REG_CORE_STATUS, 32'h0);
+    if (!apb_error || apb_data != 32'h0 || apb_waits != 1)
+      fail($sformatf("core-backed read at the core reset release: pslverr %0d, data %08h, %0d wait states",
+                     apb_error, apb_data, apb_waits));
+    apb_aligned = 1'b1;
+    apb_waits_free = 1'b1;
+    apb_read(REG_CORE_STATUS, data);
+    if (data != 32'h0)
+      fail($sformatf("core status %08h right after the core reset, not 0", data));
+    apb_expect(REG_LAMBDA, 32'hFFFF, 32'h6000, "lambda kept over the core reset");
+    apb_expect(REG_DROPPED, 32'hFFFFFFFF, 32'h0, "dropped count after the core reset");
+    apb_expect(REG_NOT_KEPT, 32'hFFFFFFFF, 32'h0, "not-kept count after the core reset");
+    pclocks(40);
+    if (apb_irq)
+      fail("apb_irq for a result dropped by the core reset");
+    serviced = results_seen;
+    service_on = 1'b1;
+    wait_configured();
+    expect_core_bit(CORE_HELD, 1'b0, "buffers free after the core reset");
+    expect_counter(REG_DETECTED, 0, "bursts counted after the core reset");
+    arm();
+    send_gap(250);
+    send_burst(5, EXPECT_RESULT);
+    send_gap(100);
+    settle();
+    check_readback(5);
+    expect_counter(REG_DETECTED, 1, "bursts counted since the core reset");
+  endtask
+
+  // APB RESET
+  // A read of the buffer window is started by hand and presetn falls a
+  // given number of pclk cycles into it.
+  task automatic readback_cut_by_apb_reset(int cycles);
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = BUFFER_WINDOW + 13'(4 * (100 + cycles));
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (cycles) begin
+      @(negedge pclk);
+      if (apb_pready) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    end
+    #1;
+    presetn = 1'b0;
+    lambda_now = 16'h6000;
+    qthresh_now = 16'h8000;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    pclocks(3);
+    presetn = 1'b1;
+    apb_busy = 1'b0;
+    apb_aligned = 1'b1;
+  endtask
+
+  task automatic test_apb_reset();
+    start_receiver();
+    send_gap(200);
+    send_burst(0, EXPECT_RESULT);
+    send_gap(64);
+    settle();
+
+    // presetn during a readback at several phases, then an access in the
+    // first cycle after the release
+    for (int phase = 0; phase < 6; phase++) begin
+      service_on = 1'b0;
+      readback_cut_by_apb_reset(phase);
+      apb_waits_free = 1'b1;
+      if (phase % 2 == 0)
+        apb_expect(REG_LAMBDA, 32'hFFFF, 32'h6000, "lambda right after the APB reset");
+      else
+        apb_expect(REG_CORE_STATUS, 32'hFFFF_FFFF, {16'(entry_number[0]), 16'h0004}, "core status right after the APB reset");
+      apb_expect(REG_STATUS, 32'hFFFF_FFFC, 32'h0, "status after the APB reset");
+      apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "interrupt status after the APB reset");
+      apb_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1, "interrupt enable after the APB reset");
+      apb_expect(REG_RESULT, 32'hFFFF_FFFF, 32'h0, "result after the APB reset");
+      apb_expect(REG_CONTROL, 32'h3, 32'h0, "control after the APB reset");
+      if (apb_irq)
+        fail("apb_irq high after the APB reset");
+      expect_core_bit(CORE_ARMED, 1'b0, "disarm by the APB reset");
+      service_on = 1'b1;
+      set_control(1'b1, 1'b0);
+      wait_configured();
+      check_readback(0);
+    end
+
+    // presetn with a result transfer in flight
+    arm();
+    send_gap(120);
+    send_burst(1, EXPECT_RESULT);
+    send_gap(600);
+    while (!dm_valid)
+      @(negedge clk);
+    service_on = 1'b0;
+    #1;
+    presetn = 1'b0;
+    pclocks(4);
+    presetn = 1'b1;
+    pclocks(30);
+    if (apb_irq)
+      fail("apb_irq for a result dropped by the APB reset");
+    serviced = results_seen;
+    service_on = 1'b1;
+    set_control(1'b1, 1'b0);
+    wait_configured();
+    arm();
+    send_gap(150);
+    send_burst(2, EXPECT_RESULT);
+    send_gap(100);
+    settle();
+    check_readback(2);
+
+    // presetn in mid-burst drops it; presetn during processing does not stop it
+    send_gap(100);
+    send_burst(5, EXPECT_NONE);
+    wait_taken(5, 300);
+    @(negedge pclk);
+    presetn = 1'b0;
+    lambda_now = 16'h6000;
+    qthresh_now = 16'h8000;
+    detected_count++;
+    pclocks(3);
+    presetn = 1'b1;
+    wait_source();
+    clocks(600);
+    expect_counter(REG_DROPPED, 1, "burst dropped by the APB reset");
+    expect_detected("burst dropped by the APB reset keeps its number");
+    set_control(1'b1, 1'b0);
+    wait_configured();
+    arm();
+    send_gap(100);
+    send_burst(6, EXPECT_RESULT);
+    wait_taken(6, HEADER_LAST);
+    clocks(20);
+    @(negedge pclk);
+    presetn = 1'b0;
+    pclocks(3);
+    presetn = 1'b1;
+    settle();
+    check_readback(6);
+    apb_expect(REG_CORE_STATUS, 32'h1, 32'h0, "disarmed by the APB reset");
+    set_control(1'b1, 1'b0);
+    wait_configured();
+    arm();
+
+    // disarm in mid-burst
+    send_gap(100);
+    send_burst(3, EXPECT_NONE);
+    wait_taken(3, 500);
+    set_control(1'b0, 1'b0);
+    detected_count++;
+    wait_source();
+    clocks(500);
+    expect_counter(REG_DROPPED, 2, "bursts dropped by the enable bit");
+    expect_detected("a dropped burst keeps its number");
+    set_control(1'b1, 1'b0);
+    wait_configured();
+    arm();
+    send_gap(40);
+    send_burst(4, EXPECT_RESULT);
+    send_gap(100);
+    settle();
+    check_readback(4);
+  endtask
+
+  // WINDOW
+  task automatic test_window();
+    start_receiver();
+
+    // interrupt masked: the status is set and the line stays low until enabled
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    service_on = 1'b0;
+    send_gap(100);
+    send_burst(0, EXPECT_RESULT);
+    send_gap(100);
+    wait_source();
+    wait_results();
+    pclocks(20);
+    if (apb_irq)
+      fail("apb_irq high with IRQ_ENABLE cleared");
+    apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, "interrupt status with the interrupt masked");
+    apb_expect(REG_RESULT, 32'hFFFF_FFFF, {16'(entry_number[0]), 16'h0300 | 16'(field(0, 1))}, "result with the interrupt masked");
+    irq_timing_pending = 1'b0;
+    apb_write(REG_IRQ_ENABLE, 32'h1);
+    pclocks(1);
+    if (!apb_irq)
+      fail("apb_irq low a cycle after IRQ_ENABLE was set with the status pending");
+    service_on = 1'b1;
+    settle();
+
+    // window closing after 60 of the 64 UW symbols, rearmed before the last four
+    send_part(1, 0, 60, EXPECT_NONE);
+    wait_source();
+    lc_window = 1'b0;
+    pause(40);
+    wait_source();
+    arm();
+    send_part(1, 60, BURST - 60, EXPECT_NONE);
+    send_gap(400);
+    send_burst(2, EXPECT_RESULT);
+    send_gap(100);
+    settle();
+    expect_counter(REG_DETECTED, 2, "bursts after the window closed inside a UW");
+
+    // window closing after detection does not stop the burst
+    send_gap(50);
+    send_burst(3, EXPECT_RESULT);
+    wait_taken(3, 600);
+    expect_core_bit(CORE_BURST, 1'b1, "burst flag during a burst");
+    lc_window = 1'b0;
+    wait_source();
+    settle();
+    arm();
+
+    // a UW that arrives during a burst is ignored
+    send_gap(50);
+    send_burst(6, EXPECT_RESULT);
+    send_gap(300);
+    settle();
+    check_readback(6);
+    expect_counter(REG_DETECTED, 4, "a UW during a burst is ignored");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "back_to_back": test_back_to_back();
+      "idle": test_idle();
+      "doppler": test_doppler();
+      "ring": test_ring();
+      "readback": test_readback();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "window": test_window();
+      default: fail({"unknown test ", test_name});
+    endcase
+  endtask
