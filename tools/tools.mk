@@ -1,0 +1,28 @@
+# Tools that run each step; see tools/README.rst.
+
+# SYNTHESIS
+SYNTH_EXE := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+
+# PLACE AND ROUTE
+# laypnr takes OpenROAD's command line and scripts, and runs the stock flow
+# on the netlist of gatesyn in place of the flow's own synthesis.
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PNR_EXE := $(shell command -v laypnr)
+export SYNTH_NETLIST_FILES := $(abspath $(TOOLS_DIR)/../build/brx/synth/brx.v)
+PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+PNR_CHECK_SCRIPT := tools/check_layout.tcl
+PNR_TIME_SCRIPT := tools/time_netlist.tcl
+export OPENROAD_EXE := $(PNR_EXE)
+
+# EQUIVALENCE
+# The job runs in build/brx/eqcheck, on a copy of the netlist without scan outputs
+EQUIV_EXE := eqcheck
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+EQUIV_DIR := build/brx/eqcheck
+EQUIV_JOB := tools/eqcheck.yaml
+EQUIV_NETLIST_COPY := tools/equiv_netlist.tcl
+EQUIV_REF := gatesyn ref --threads 4
+
+TOOL_EXES := gatesyn laypnr eqcheck
