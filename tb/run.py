@@ -3,7 +3,7 @@
 
     python3 tb/run.py                    every run, four at a time
     python3 tb/run.py idle ring          some runs, by test name
-    python3 tb/run.py --poppy workload   in the simulator instead, one run at a time
+    python3 tb/run.py --four-state workload   in the four-state simulator instead, one run at a time
 """
 import concurrent.futures
 import json
@@ -64,8 +64,8 @@ def verilator(listing):
     return [str(OUT / "obj" / "bench"), "+verilator+seed+1"]
 
 
-def poppy(listing):
-    return ["poppy", "sim", "-f", str(listing), "--top", "brx_tb", "--timescale", "1ns/1ps", "--seed", "1"]
+def four_state(listing):
+    return [str(ROOT / "tools" / "simulate.sh"), str(listing), "brx_tb"]
 
 
 def one(command, args):
@@ -81,14 +81,14 @@ def one(command, args):
 
 
 def main(argv):
-    use_poppy = "--poppy" in argv
+    four_state_run = "--four-state" in argv
     wanted = [word for word in argv[1:] if not word.startswith("--")]
     (OUT / "logs").mkdir(parents=True, exist_ok=True)
     listing, runs = file_list()
-    command = poppy(listing) if use_poppy else verilator(listing)
+    command = four_state(listing) if four_state_run else verilator(listing)
     runs = [args for args in runs if not wanted or re.search(r"test=(\S+)", args)[1] in wanted]
     passed = 0
-    with concurrent.futures.ThreadPoolExecutor(1 if use_poppy else 4) as pool:
+    with concurrent.futures.ThreadPoolExecutor(1 if four_state_run else 4) as pool:
         for name, verdict, seconds, figures in pool.map(lambda args: one(command, args), runs):
             passed += verdict == "BENCH PASS"
             print(f"{name:24} {seconds:6.1f} s  {verdict}")

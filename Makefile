@@ -1,0 +1,218 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+include tools/tools.mk
+
+# build/ is a link into the cache on a work machine and a plain folder in a
+# fresh clone. A dangling link gets its target made again.
+BUILD_READY := $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; \
+  elif [ ! -e build ]; then mkdir build; fi; test -d build && echo yes)
+ifneq ($(BUILD_READY),yes)
+$(error build/ is not a folder)
+endif
+
+# DESIGN
+TOP := brx
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/brx_func.sdc
+SDC_FILES := $(FUNC_SDC) constraints/brx_shift.sdc constraints/brx_common.sdc
+
+# KIT
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+
+# BUILD FOLDERS
+BLOCK := build/brx
+SYNTH := $(BLOCK)/synth
+EQUIV := $(EQUIV_DIR)
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/base
+LOGS := $(FLOW_WORK)/logs/sky130hd/$(TOP)/base
+VIEWS := $(FLOW_WORK)/views
+SRAM_LEF := $(VIEWS)/$(SRAM).lef
+SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+PLACED_DEF := $(RESULTS)/3_3_place_gp.def
+PLACED_V := $(RESULTS)/3_3_place_gp.v
+
+NUM_CORES := 4
+SIGNOFF_CONFIG := signoff/brx.toml
+
+.PHONY: all ci tools views synth floorplan place check-floorplan equivalence early bench clean FORCE
+all: ci
+
+# A stage is redone when the content of its inputs changes: its stamp holds a
+# hash of the inputs and settings, and is rewritten only when that changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(1); sha256sum $(filter-out FORCE views,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) tools
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) bench
+
+# Every tool that a step runs is installed
+tools:
+	@for exe in $(TOOL_EXES) signoff openroad tclsh python3; do \
+	  command -v $$exe > /dev/null || { echo "$$exe is not installed"; exit 1; }; done
+	@echo "$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION)"
+
+# MACRO VIEWS
+# Run-time copies of the SRAM views: an antenna gate area on every input pin,
+# and no 0.04 ns slew limit on the address and mask pins.
+views:
+	@tclsh flow/macro_views.tcl $(KIT)/sky130_sram_macros $(SRAM) $(VIEWS) > /dev/null
+	@test -s $(SRAM_LEF) && test -s $(SRAM_LIB)
+	@! grep -q 'max_transition *: *0.04 *;' $(SRAM_LIB)
+	@grep -q 'ANTENNAGATEAREA 0.06 ;' $(SRAM_LEF)
+
+# SYNTHESIS
+SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+TIME_NETLIST = NETLIST=$(SYNTH)/$(TOP).v TOP=$(TOP) SDC=$(FUNC_SDC) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
+  LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" REPORT=$(SYNTH)/timing_slow.txt $(PNR_EXE) -exit -no_splash $(PNR_TIME_SCRIPT)
+
+synth: $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc
+
+$(SYNTH)/inputs.sha: FORCE views design.json $(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) $(PNR_TIME_SCRIPT) \
+    tools/tools.mk tools/check_logs.sh $(SRAM_LIB) $(SRAM_LEF)
+	$(call stamp,$(SYNTH_VERSION) $(PNR_VERSION))
+
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
+	rm -rf $(SYNTH)/stages $(SYNTH)/units
+	$(SYNTH_RUN) $(SYNTH) flat $(FUNC_SDC) $(SRAM_LIB) $(TOP) $(RTL) > $(SYNTH)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH)/synth.log; exit 1; }
+	tools/check_logs.sh synth $(SYNTH)/synth.log
+	$(SYNTH_RUN) $(SYNTH)/units units $(FUNC_SDC) $(SRAM_LIB) $(TOP) $(RTL) > $(SYNTH)/units.log 2>&1 \
+	  || { tail -40 $(SYNTH)/units.log; exit 1; }
+	$(TIME_NETLIST) > $(SYNTH)/timing.log 2>&1 || { cat $(SYNTH)/timing.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH)/synth.log
+	sed -n '/^slow corner/,$$p' $(SYNTH)/timing.log
+	cat $(SYNTH)/units/cells_by_unit.txt
+	touch $@
+
+# The flow's copy of the SDC has brx_common.sdc written in
+$(SYNTH)/$(TOP).sdc: $(FUNC_SDC) constraints/brx_common.sdc
+	@mkdir -p $(@D)
+	awk '/^source .*brx_common\.sdc\]$$/ { while ((getline line < "constraints/brx_common.sdc") > 0) print line; next } { print }' \
+	  $(FUNC_SDC) > $@
+
+# FLOW THROUGH GLOBAL PLACEMENT
+# The synthesized netlist is handed to the stock flow as its synthesis
+# result, and -o keeps the flow from synthesizing again. The flow leaves the
+# test inputs free (BRX_TEST_FREE), so that its hold repair covers shift.
+# Sign-off's power sources must be the strap ends that the power grid writes.
+ORFS = env -u MAKEFLAGS -u MFLAGS BRX_TEST_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH)/$(TOP).v SDC_FILE=$(CURDIR)/$(SYNTH)/$(TOP).sdc \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+CHECK_LAYOUT = RESULTS_DIR=$(RESULTS) SDC=$(CURDIR)/$(FUNC_SDC) LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" \
+  $(PNR_EXE) -exit -no_splash $(PNR_CHECK_SCRIPT)
+
+floorplan: $(BLOCK)/floorplan.done
+place: $(BLOCK)/place.done
+
+$(BLOCK)/flow.sha: FORCE views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(wildcard flow/*) \
+    tools/tools.mk tools/check_logs.sh $(PNR_CHECK_SCRIPT) $(SRAM_LEF) $(SRAM_LIB)
+	$(call stamp,$(PNR_VERSION) NUM_CORES=$(NUM_CORES))
+
+$(BLOCK)/floorplan.done: $(BLOCK)/flow.sha
+	rm -f $@ $(BLOCK)/place.done
+	rm -rf $(RESULTS) $(LOGS) $(FLOW_WORK)/reports/sky130hd/$(TOP)/base $(FLOW_WORK)/objects/sky130hd/$(TOP)/base
+	mkdir -p $(RESULTS)
+	cp $(SYNTH)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH)/$(TOP).sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(RESULTS)/2_floorplan.odb > $(BLOCK)/floorplan.log 2>&1 || { tail -40 $(BLOCK)/floorplan.log; exit 1; }
+	tools/check_logs.sh flow $(LOGS) 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+	DATABASE=2_floorplan.odb CHECK_GRID=1 UNSTITCHED=1 $(CHECK_LAYOUT) > $(BLOCK)/check_floorplan.log 2>&1 \
+	  || { grep -v '^  ' $(BLOCK)/check_floorplan.log; exit 1; }
+	tail -1 $(BLOCK)/check_floorplan.log
+	python3 -c 'import sys, tomllib; grid = tomllib.load(open(sys.argv[1], "rb"))["sources"]; \
+	  config = tomllib.load(open(sys.argv[2], "rb"))["power"]["sources"]; sys.exit(grid != config)' \
+	  $(RESULTS)/power_sources.toml $(SIGNOFF_CONFIG) \
+	  || { echo "floorplan: [power] sources in $(SIGNOFF_CONFIG) differ from $(RESULTS)/power_sources.toml"; exit 1; }
+	touch $@
+
+$(BLOCK)/place.done: $(BLOCK)/floorplan.done
+	rm -f $@
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb > $(BLOCK)/place.log 2>&1 || { tail -40 $(BLOCK)/place.log; exit 1; }
+	tools/check_logs.sh flow $(LOGS) 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+	DATABASE=3_3_place_gp.odb WRITE_DEF=$(PLACED_DEF) WRITE_VERILOG=$(PLACED_V) $(CHECK_LAYOUT) \
+	  > $(BLOCK)/check_place.log 2>&1 || { grep -v '^  ' $(BLOCK)/check_place.log; exit 1; }
+	tail -1 $(BLOCK)/check_place.log
+	touch $@
+
+# The placed design and the flow's settings against the floorplan and scan
+# targets. A miss passes only while signoff/pending lists its check, under the
+# key check_floorplan/CHECK with hyphens for spaces.
+check-floorplan: $(BLOCK)/place.done
+	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BLOCK)/check_floorplan_targets.log 2>&1 \
+	  || true
+	@grep -E '^(MISS|FLOORPLAN CHECK)' $(BLOCK)/check_floorplan_targets.log || true
+	@grep -q '^FLOORPLAN CHECK \(PASSED\|FAILED\)' $(BLOCK)/check_floorplan_targets.log \
+	  || { tail -20 $(BLOCK)/check_floorplan_targets.log; echo "check-floorplan: the script did not finish"; exit 1; }
+	@awk '/^== / { check = substr($$0, 4); gsub(/ /, "-", check) } /^MISS/ { print "check_floorplan/" check }' \
+	  $(BLOCK)/check_floorplan_targets.log | sort -u > $(BLOCK)/check_floorplan_misses.txt
+	@open=0; while read -r key; do \
+	  if grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then echo "$$key: listed in signoff/pending"; \
+	  else echo "$$key: not listed in signoff/pending"; open=1; fi; \
+	done < $(BLOCK)/check_floorplan_misses.txt; exit $$open
+
+# EQUIVALENCE
+# The last netlist of the flow, or the synthesized one before the flow has
+# run, is proved against the RTL with the scan outputs taken off both. The
+# checker refuses a path through a link, so it runs in the real folder with
+# its inputs one folder below.
+EQUIV_REAL := $(shell mkdir -p $(EQUIV) && realpath $(EQUIV))
+EQUIV_NETLIST := $(if $(wildcard $(BLOCK)/place.done),$(PLACED_V),$(SYNTH)/$(TOP).v)
+
+equivalence: $(EQUIV)/pass
+
+$(EQUIV)/inputs.sha: FORCE views $(EQUIV_NETLIST) $(SYNTH)/$(TOP).v design.json $(RTL) $(EQUIV_JOB) \
+    $(EQUIV_NETLIST_COPY) tools/tools.mk
+	$(call stamp,$(EQUIV_VERSION) $(EQUIV_NETLIST))
+
+$(EQUIV)/pass: $(EQUIV)/inputs.sha
+	rm -rf $(EQUIV_REAL)/in $@
+	mkdir -p $(EQUIV_REAL)/in
+	$(EQUIV_REF) --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	  -o $(EQUIV_REAL)/in/ref.v --findings $(EQUIV_REAL)/in/findings.txt $(RTL) > $(EQUIV_REAL)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_REAL)/ref.log; exit 1; }
+	tclsh $(EQUIV_NETLIST_COPY) $(EQUIV_NETLIST) $(EQUIV_REAL)/in/net.v scan_out
+	cp -r $(SYNTH)/stages $(EQUIV_REAL)/in/hints
+	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' -e 's|@TOP@|$(TOP)|g' $(EQUIV_JOB) > $(EQUIV_REAL)/job.yaml
+	cd $(EQUIV_REAL) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
+	  || { status=$$?; tail -20 run.log; echo "equivalence: exit $$status on $(EQUIV_NETLIST)"; exit 1; }
+	grep -h "Verdict" $(EQUIV_REAL)/run.log
+	echo "$(EQUIV_NETLIST)" > $@
+
+# SIGN-OFF
+# Constraints and taps on the placed design, before routing
+early: $(BLOCK)/place.done
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DEF)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci
+
+clean:
+	rm -rf $(BLOCK) build/flow build/signoff
+
+FORCE:
