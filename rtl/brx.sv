@@ -1,5 +1,5 @@
 // Fernbird-BRX burst acquisition and handshake receiver.
-module brx #(parameter int DOPPLER_BINS = 8) (
+module brx #(parameter int DOPPLER_BINS = 7) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sym_valid,
