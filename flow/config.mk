@@ -1,0 +1,83 @@
+export DESIGN_NAME = brx
+export DESIGN_NICKNAME = brx
+export PLATFORM = sky130hd
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+export FLOW_DIR
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+
+# SOURCES
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/brx_func.sdc
+export BRX_SDC_FILE = $(SDC_FILE)
+
+# MACRO VIEWS
+# Run-time copies: input pins get an antenna gate area, and the 0.04 ns slew
+# limit on address and mask pins, which no cell meets, is left out.
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export MACRO_VIEWS_DIR = $(WORK_HOME)/views
+MACRO_VIEWS := $(shell tclsh $(FLOW_DIR)/macro_views.tcl $(SRAM_DIR) $(SRAM_NAME) $(MACRO_VIEWS_DIR))
+export ADDITIONAL_LEFS = $(MACRO_VIEWS_DIR)/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(MACRO_VIEWS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+# CORNERS
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Core 2214.44 x 1321.92 um: three 683.1 um columns with 40 um gaps, a
+# 35 um west and a 50 um east margin, and the height that puts the standard
+# cells at 46% of the core less the SRAMs. The die margin is a whole number
+# of met4 track groups and rows, so the reserved tracks count from the core
+# origin.
+export DIE_AREA = 0 0 2236.52 1343.68
+export CORE_AREA = 11.04 10.88 2225.48 1332.80
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+# No halo: the placer's default of 40 um around each SRAM would close the
+# north band and most of the middle one. The pin-edge keep-outs stand instead.
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/bands.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+export RESERVED_TRACKS_FILE = $(RESULTS_DIR)/reserved_met4_tracks.txt
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# PLACEMENT
+# The timing-driven global placement runs in the first placement hook, from
+# the cells' places in their bands. The flow's own global placement, which
+# would start again from the centre, then finds every cell held and only
+# places the port buffers. Padding is set by master before each
+# legalization, so the flow's padding for all cells stays at 0.
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_place.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SKIP_REPORT_METRICS ?= 1

@@ -1,0 +1,10 @@
+# PORT BUDGETS AFTER THE TREE
+# The SDC is read again once the tree is built, so that port delays count
+# from the mean clock arrival at the port registers.
+set ::clock_tree_built 1
+read_sdc $::env(BRX_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

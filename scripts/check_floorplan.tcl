@@ -1,0 +1,809 @@
+# Environment, all optional: PLACED_DEF (the legalized placement), LEF_FILES
+# (technology LEF first), FLOORPLAN_DEF, RESERVED_TRACKS and FLOW_CONFIG.
+set script_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $script_dir]
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set work_dir $project_dir/build/flow
+set placed_def [setting PLACED_DEF $work_dir/results/sky130hd/brx/base/3_place.def]
+set results_dir [file dirname $placed_def]
+set floorplan_def [setting FLOORPLAN_DEF $results_dir/2_floorplan.def]
+set reserved_file [setting RESERVED_TRACKS $results_dir/reserved_met4_tracks.txt]
+set flow_config [setting FLOW_CONFIG $project_dir/flow/config.mk]
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd]
+set lef_files [setting LEF_FILES [list $platform_dir/lef/sky130_fd_sc_hd.tlef $platform_dir/lef/sky130_fd_sc_hd_merged.lef \
+  $work_dir/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef]]
+
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set target_utilization 46.0
+set utilization_tolerance 2.0
+set keepout_depth 10.0
+set chain_count 8
+set clock_chain_count 7
+set pin_edges {
+  west {clk rst_n sym_*}
+  east {lc_* dm_*}
+  south {pclk presetn apb_*}
+  north {scan_en test_mode scan_in* scan_out*}
+}
+
+set misses {}
+proc miss {text} {
+  lappend ::misses $text
+  puts "MISS: $text"
+}
+proc run_check {name body} {
+  puts "\n== $name"
+  if {[catch {uplevel 1 $body} message]} {
+    miss "$name could not run: $message"
+  }
+}
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_def $placed_def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# SRAMS
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master && [regexp {u_bank(\d+)} [$inst getName] -> bank]} {
+    dict set banks $bank $inst
+  }
+}
+
+run_check "macro rows and columns" {
+  if {[dict size $banks] != 6} {
+    miss "expected 6 SRAMs u_bank0..5, found [dict size $banks]"
+  }
+  set column_x {}
+  dict for {bank inst} $banks {
+    set want [expr {$bank % 2 ? "MX" : "R0"}]
+    if {[$inst getOrient] ne $want} {
+      miss "[$inst getName] is [$inst getOrient], expected $want"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      miss "[$inst getName] is not fixed"
+    }
+    dict lappend column_x [expr {$bank / 2}] [[$inst getBBox] xMin]
+    dict lappend row_y [expr {$bank % 2}] [[$inst getBBox] yMin]
+  }
+  set previous -1
+  for {set column 0} {$column < 3} {incr column} {
+    if {![dict exists $column_x $column]} {
+      continue
+    }
+    set xs [lsort -unique [dict get $column_x $column]]
+    if {[llength $xs] != 1} {
+      miss "column $column: banks [expr {2 * $column}] and [expr {2 * $column + 1}] are not at one x"
+    }
+    if {[lindex $xs 0] <= $previous} {
+      miss "column $column is not east of column [expr {$column - 1}]"
+    }
+    set previous [lindex $xs 0]
+    puts [format "column %d at x %.2f um" $column [um [lindex $xs 0]]]
+  }
+  foreach row {0 1} {
+    if {[dict exists $row_y $row] && [llength [lsort -unique [dict get $row_y $row]]] != 1} {
+      miss "the [expr {$row ? "top" : "bottom"}] row is not at one y"
+    }
+  }
+  if {[dict exists $row_y 0] && [dict exists $row_y 1] && [lindex [dict get $row_y 0] 0] >= [lindex [dict get $row_y 1] 0]} {
+    miss "the R0 row is not below the MX row"
+  }
+}
+
+# BANDS
+# South, middle and north lie between the rows; a point inside a row counts
+# to the band nearer to it.
+set bottom_y0 [$core yMin]
+set bottom_y1 [$core yMin]
+set top_y0 [$core yMax]
+set top_y1 [$core yMax]
+set macro_boxes {}
+dict for {bank inst} $banks {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$bank % 2} {
+    lassign [list [$box yMin] [$box yMax]] top_y0 top_y1
+  } else {
+    lassign [list [$box yMin] [$box yMax]] bottom_y0 bottom_y1
+  }
+}
+proc band_of {y} {
+  if {$y < ($::bottom_y0 + $::bottom_y1) / 2} {
+    return south
+  } elseif {$y < ($::top_y0 + $::top_y1) / 2} {
+    return middle
+  }
+  return north
+}
+proc cell_area {block predicate} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type eq "BLOCK" || [string match *SPACER* $type]} {
+      continue
+    }
+    if {[{*}$predicate $inst]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / $::dbu / $::dbu}]
+}
+proc any_cell {inst} {
+  return 1
+}
+
+# UTILIZATION
+# The target counts standard cells, taps and scan flops over the core less
+# the SRAMs, on the floorplan after scan replacement. Sign-off's figure
+# counts the macros too. The floorplan's cells are read from its DEF text,
+# so that one database serves the check.
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "master $name is not in the LEF files"
+  }
+  if {[$master getType] eq "BLOCK" || [string match *SPACER* [$master getType]]} {
+    return 0.0
+  }
+  return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+proc utilization {cells} {
+  set core [$::block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set macro_area 0.0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+    }
+  }
+  return [list [expr {100.0 * $cells / ($core_area - $macro_area)}] [expr {100.0 * ($cells + $macro_area) / $core_area}]]
+}
+
+run_check "utilization" {
+  set channel [open $floorplan_def]
+  set in_components 0
+  set cells 0.0
+  set unscanned 0
+  set areas [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+      if {![dict exists $areas $master_name]} {
+        dict set areas $master_name [master_area $master_name]
+      }
+      set cells [expr {$cells + [dict get $areas $master_name]}]
+      if {[regexp {^sky130_fd_sc_hd__e?df} $master_name]} {
+        incr unscanned
+      }
+    }
+  }
+  close $channel
+  if {$cells == 0} {
+    miss "no cells read from $floorplan_def"
+  }
+  if {$unscanned} {
+    miss "$unscanned flops in the floorplan are not scan flops"
+  }
+  lassign [utilization $cells] plan signoff
+  puts [format "floorplan: %.1f%% of the core less the SRAMs (target %.0f%%), %.1f%% with the SRAMs (sign-off's), cells %.0f um2" $plan $target_utilization $signoff $cells]
+  if {abs($plan - $target_utilization) > $utilization_tolerance} {
+    miss [format "floorplan utilization %.1f%% is not within %.0f points of %.0f%%" $plan $utilization_tolerance $target_utilization]
+  }
+  set placed_cells [cell_area $block any_cell]
+  lassign [utilization $placed_cells] plan signoff
+  puts [format "placed: %.1f%% of the core less the SRAMs, %.1f%% with the SRAMs, cells %.0f um2" $plan $signoff $placed_cells]
+  set ratio [expr {double([$core dx]) / [$core dy]}]
+  puts [format "core %.2f x %.2f um, aspect %.2f" [um [$core dx]] [um [$core dy]] $ratio]
+  if {$ratio < 1.4 || $ratio > 1.6} {
+    miss [format "core aspect %.2f is not about 1.5" $ratio]
+  }
+}
+
+run_check "density per band" {
+  set width [um [$core dx]]
+  set heights [dict create south [um [expr {$bottom_y0 - [$core yMin]}]] middle [um [expr {$top_y0 - $bottom_y1}]] north [um [expr {[$core yMax] - $top_y1}]]]
+  set areas [dict create south 0.0 middle 0.0 north 0.0]
+  set channel_area 0.0
+  set units_in [dict create]
+  set unit_names [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [string match *SPACER* [$master getType]] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($y > $bottom_y0 && $y < $bottom_y1) || ($y > $top_y0 && $y < $top_y1)} {
+      set channel_area [expr {$channel_area + $area}]
+      set band beside
+    } else {
+      set band [band_of $y]
+      dict set areas $band [expr {[dict get $areas $band] + $area}]
+    }
+    if {[$master findMTerm SCD] ne "NULL" && [regexp {^(u_[a-z]+)} [$inst getName] -> unit]} {
+      dict incr units_in "$unit $band"
+      dict set unit_names $unit 1
+    }
+  }
+  set total [expr {[dict get $areas south] + [dict get $areas middle] + [dict get $areas north] + $channel_area}]
+  foreach band {south middle north} {
+    set band_area [expr {$width * [dict get $heights $band]}]
+    puts [format "%-7s %7.1f um high  cells %9.0f um2  %5.1f%% of the logic  density %5.1f%%" $band [dict get $heights $band] \
+      [dict get $areas $band] [expr {100.0 * [dict get $areas $band] / max($total, 1)}] [expr {100.0 * [dict get $areas $band] / max($band_area, 1)}]]
+  }
+  puts [format "beside the SRAM rows: cells %.0f um2, %.1f%% of the logic" $channel_area [expr {100.0 * $channel_area / max($total, 1)}]]
+  puts "registers of each unit by band"
+  puts [format "%-14s %9s %9s %9s %9s" unit south middle north beside]
+  foreach unit [lsort [dict keys $unit_names]] {
+    set line [format "%-14s" $unit]
+    foreach band {south middle north beside} {
+      set value [expr {[dict exists $units_in "$unit $band"] ? [dict get $units_in "$unit $band"] : 0}]
+      append line [format " %9d" $value]
+    }
+    puts $line
+  }
+}
+
+# CROSSING NETS
+# A net with pins in two bands crosses the SRAM row between them through
+# the margin or gap nearest to its pins.
+run_check "nets between bands" {
+  set channels [dict create]
+  set edges [list [$core xMin]]
+  foreach box [lsort -integer -index 0 [lsearch -all -inline -index 1 $macro_boxes $bottom_y0]] {
+    lappend edges [lindex $box 0] [lindex $box 2]
+  }
+  lappend edges [$core xMax]
+  set channel_names {west gap1 gap2 east}
+  set spans {}
+  foreach {x0 x1} $edges name $channel_names {
+    lappend spans [list $name $x0 $x1]
+  }
+  set counts [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set bands {}
+    set xs {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend bands [band_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend bands [band_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set bands [lsort -unique $bands]
+    if {[llength $bands] < 2 || [llength $xs] == 0} {
+      continue
+    }
+    set rows {}
+    if {"south" in $bands && ("middle" in $bands || "north" in $bands)} {
+      lappend rows bottom
+    }
+    if {"north" in $bands && ("middle" in $bands || "south" in $bands)} {
+      lappend rows top
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set centre [expr {($x0 + $x1) / 2.0}]
+    set best {}
+    foreach span $spans {
+      lassign $span name s0 s1
+      set middle [expr {($s0 + $s1) / 2.0}]
+      set inside [expr {$middle >= $x0 && $middle <= $x1}]
+      set distance [expr {$inside ? abs($middle - $centre) : 1e12 + min(abs($middle - $x0), abs($middle - $x1))}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $name $distance]
+      }
+    }
+    foreach row $rows {
+      dict incr counts "$row [lindex $best 0]"
+    }
+  }
+  foreach row {bottom top} {
+    set line "$row row:"
+    foreach span $spans {
+      lassign $span name s0 s1
+      set count [expr {[dict exists $counts "$row $name"] ? [dict get $counts "$row $name"] : 0}]
+      append line [format "  %s %.1f um %d nets" $name [um [expr {$s1 - $s0}]] $count]
+    }
+    puts $line
+  }
+}
+
+# KEEP-OUTS
+# Every SRAM pin edge has a soft placement blockage at least 10 um deep,
+# sampled every 5 um along the pins.
+run_check "keep-outs at SRAM pin edges" {
+  set soft {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  proc covered {soft x y} {
+    foreach box $soft {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set depth [expr {round($keepout_depth * $dbu)}]
+  set step [expr {5 * $dbu}]
+  dict for {bank inst} $banks {
+    set bad {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set macro [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box yMin] <= [$macro yMin]} {
+        set points [list [list $x [expr {[$macro yMin] - 1}]] [list $x [expr {[$macro yMin] - $depth}]]]
+      } elseif {[$box yMax] >= [$macro yMax]} {
+        set points [list [list $x [expr {[$macro yMax] + 1}]] [list $x [expr {[$macro yMax] + $depth}]]]
+      } elseif {[$box xMin] <= [$macro xMin]} {
+        set points [list [list [expr {[$macro xMin] - 1}] $y] [list [expr {[$macro xMin] - $depth}] $y]]
+      } else {
+        set points [list [list [expr {[$macro xMax] + 1}] $y] [list [expr {[$macro xMax] + $depth}] $y]]
+      }
+      foreach point $points {
+        if {![covered $soft {*}$point]} {
+          lappend bad [[$iterm getMTerm] getName]
+          break
+        }
+      }
+    }
+    if {[llength $bad]} {
+      miss "[$inst getName]: [llength $bad] pins without a keep-out, such as [lrange $bad 0 4]"
+    }
+  }
+  puts "[llength $soft] soft blockages"
+}
+
+# PIN SIDES AND LAYERS
+run_check "pin sides" {
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set want ""
+    dict for {edge patterns} $pin_edges {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set want $edge
+        }
+      }
+    }
+    if {$want eq ""} {
+      miss "port $name has no edge"
+      continue
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+      miss "port $name is not placed"
+      continue
+    }
+    foreach pin $pins {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {met2 met3}} {
+          miss "port $name is on $layer"
+        }
+        set distances [dict create \
+          west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+          south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+        set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+        if {$edge ne $want} {
+          miss "port $name is on the $edge edge, expected $want"
+        }
+      }
+    }
+    incr placed
+  }
+  puts "$placed ports on their edges"
+}
+
+run_check "routing layers" {
+  set channel [open $flow_config]
+  set config [read $channel]
+  close $channel
+  if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer] || $top_layer ne "met4"} {
+    miss "the flow does not set MAX_ROUTING_LAYER = met4"
+  }
+  set channel [open $placed_def]
+  set in_nets 0
+  set high 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets && [regexp {\mmet5\M} $line]} {
+      incr high
+    }
+  }
+  close $channel
+  if {$high} {
+    miss "$high signal wire segments on met5"
+  }
+  puts "signal routing up to met4"
+}
+
+# RESERVED MET4 TRACKS
+run_check "reserved met4 tracks" {
+  set met4 [$tech findLayer met4]
+  set reach [expr {[$met4 getSpacing] + [$met4 getWidth] / 2}]
+  set tracks {}
+  foreach x [[$block findTrackGrid $met4] getGridX] {
+    if {$x >= [$core xMin] && $x <= [$core xMax]} {
+      lappend tracks $x
+    }
+  }
+  set channel [open $reserved_file]
+  set reserved [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\d+)\s+(\d)\s+([\d.]+)} $line -> group index x]} {
+      dict set reserved $group [list $index [expr {round($x * $dbu)}]]
+    }
+  }
+  close $channel
+  set groups [expr {[llength $tracks] / 4}]
+  if {[dict size $reserved] != $groups} {
+    miss "[dict size $reserved] reserved tracks listed for $groups groups"
+  }
+  set obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $met4} {
+      lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set macro_pins {}
+  dict for {bank inst} $banks {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] eq $met4} {
+            set box [$inst getBBox]
+            if {[$inst getOrient] in {R0 MX}} {
+              set rect [list [expr {[$box xMin] + [$shape xMin]}] [expr {[$box xMin] + [$shape xMax]}]]
+            } else {
+              set rect [list [expr {[$box xMax] - [$shape xMax]}] [expr {[$box xMax] - [$shape xMin]}]]
+            }
+            lappend macro_pins [list {*}$rect [[$iterm getMTerm] getName] [$inst getName]]
+          }
+        }
+      }
+    }
+  }
+  set moved 0
+  set open_tracks 0
+  set pin_conflicts 0
+  dict for {group entry} $reserved {
+    lassign $entry index x
+    if {$x != [lindex $tracks [expr {4 * $group + $index}]]} {
+      miss "group $group: listed x is not track $index of the group"
+      continue
+    }
+    if {$index != 3} {
+      incr moved
+    }
+    set spans {}
+    foreach box $obstructions {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $x - [$met4 getWidth] / 2 && $x1 >= $x + [$met4 getWidth] / 2} {
+        lappend spans [list $y0 $y1]
+      }
+    }
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $x && $x1 > $x} {
+        lappend spans [list $y0 $y1]
+      }
+    }
+    set y [$die yMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y0 > $y} {
+        break
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < [$die yMax]} {
+      incr open_tracks
+    }
+    foreach pin $macro_pins {
+      lassign $pin x0 x1 pin_name inst_name
+      if {$x0 < $x + $reach && $x1 > $x - $reach} {
+        incr pin_conflicts
+        miss "$inst_name/$pin_name lies within spacing of the reserved track at [um $x] um"
+      }
+    }
+  }
+  if {$open_tracks} {
+    miss "$open_tracks reserved tracks are not obstructed over the die height"
+  }
+  puts "$groups groups, $moved off index 3, [llength $obstructions] met4 obstructions, $pin_conflicts pin conflicts"
+}
+
+# SCAN CHAINS
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+proc flop_domain {inst} {
+  foreach pin {CLK CLK_N} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [clock_port [$iterm getNet]]
+    }
+  }
+  return ""
+}
+
+# The next element of a chain: the SCD pin or scan_out port reached from a
+# net through buffers and inverters, which placement and repair put in.
+proc single_stage {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } else {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && [[$inst getMaster] getType] eq "CORE"}]
+}
+
+proc scan_successor {net scan_out} {
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[lsearch -exact [$net getBTerms] $scan_out] >= 0} {
+      return [list out ""]
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list flop [$iterm getInst]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [single_stage $inst]} {
+        foreach output [$inst getITerms] {
+          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list none ""]
+}
+
+run_check "scan chains" {
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      incr scan_flops
+    }
+  }
+  set lengths {}
+  set stitched 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      miss "chain $index: scan_in or scan_out is missing or open"
+      continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set domains {}
+    set last ""
+    set ended 0
+    while {$length <= $scan_flops} {
+      lassign [scan_successor $net $scan_out] kind next
+      if {$kind eq "out"} {
+        set ended 1
+        break
+      } elseif {$kind ne "flop"} {
+        break
+      }
+      incr length
+      lappend domains [flop_domain $next]
+      set last $next
+      set net [[$next findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {!$ended} {
+      miss "chain $index does not reach scan_out\[$index\]"
+    }
+    set domains [lsort -unique $domains]
+    set want [expr {$index < $clock_chain_count ? "clk" : "pclk"}]
+    if {$domains ne $want} {
+      miss "chain $index is clocked by {$domains}, expected $want"
+    }
+    if {$last ne ""} {
+      set data [[$last findITerm D] getNet]
+      set driver [expr {$data eq "NULL" ? "" : [net_driver $data]}]
+      if {$data eq "NULL" || $driver eq "" || [string match *conb* [[[$driver getInst] getMaster] getName]] ||
+          ([[[$driver getInst] getMaster] findMTerm SCD] ne "NULL" && [flop_domain [$driver getInst]] ne [flop_domain $last])} {
+        miss "chain $index ends on a synchronizer first stage, [$last getName]"
+      }
+    }
+    lappend lengths $length
+    incr stitched $length
+    puts "chain $index on $domains: $length flops"
+  }
+  if {$stitched != $scan_flops} {
+    miss "$stitched of $scan_flops scan flops are in the chains"
+  }
+  set clock_lengths [lrange $lengths 0 [expr {$clock_chain_count - 1}]]
+  if {[llength $clock_lengths] == $clock_chain_count} {
+    set spread [expr {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths]}]
+    if {$spread > 2} {
+      miss "clk chains differ by $spread flops"
+    }
+  }
+}
+
+# PADDING
+# The flow's list must hold every master with five or more signal pins, and
+# each such cell in the placement has a free site on both sides.
+run_check "padding" {
+  set qualifying {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      set count 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr count
+        }
+      }
+      if {$count >= 5} {
+        lappend qualifying [$master getName]
+      }
+    }
+  }
+  set padded_masters {}
+  source $script_dir/../flow/padding.tcl
+  set missing {}
+  foreach name $qualifying {
+    if {$name ni $padded_masters} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    miss "[llength $missing] masters with five or more signal pins lack padding, such as [lrange $missing 0 4]"
+  }
+  set padded [dict create]
+  foreach name [concat $qualifying sky130_fd_sc_hd__conb_1] {
+    dict set padded $name 1
+  }
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]] [$inst getName]]
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set checked 0
+  set crowded {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+      lassign [lindex $cells $index] x0 x1 is_padded name
+      if {!$is_padded} {
+        continue
+      }
+      incr checked
+      if {$index > 0 && $x0 - [lindex $cells [expr {$index - 1}] 1] < $site_width} {
+        lappend crowded $name
+      } elseif {$index < [llength $cells] - 1 && [lindex $cells [expr {$index + 1}] 0] - $x1 < $site_width} {
+        lappend crowded $name
+      }
+    }
+  }
+  if {[llength $crowded]} {
+    miss "[llength $crowded] of $checked padded cells have a neighbour within one site, such as [lrange $crowded 0 2]"
+  }
+  puts "[llength $qualifying] masters padded, $checked cells checked"
+}
+
+puts ""
+if {[llength $misses]} {
+  puts "FLOORPLAN CHECK FAILED: [llength $misses] misses"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
+exit 0
