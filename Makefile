@@ -40,8 +40,8 @@ LOGS := $(FLOW_WORK)/logs/sky130hd/$(TOP)/base
 VIEWS := $(FLOW_WORK)/views
 SRAM_LEF := $(VIEWS)/$(SRAM).lef
 SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
-PLACED_DEF := $(RESULTS)/3_3_place_gp.def
-PLACED_V := $(RESULTS)/3_3_place_gp.v
+PLACED_DEF := $(RESULTS)/3_place.def
+PLACED_V := $(RESULTS)/3_place.v
 
 NUM_CORES := 4
 SIGNOFF_CONFIG := signoff/brx.toml
@@ -152,9 +152,9 @@ $(BLOCK)/floorplan.done: $(BLOCK)/flow.sha
 
 $(BLOCK)/place.done: $(BLOCK)/floorplan.done
 	rm -f $@
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb > $(BLOCK)/place.log 2>&1 || { tail -40 $(BLOCK)/place.log; exit 1; }
-	tools/check_logs.sh flow $(LOGS) 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
-	DATABASE=3_3_place_gp.odb WRITE_DEF=$(PLACED_DEF) WRITE_VERILOG=$(PLACED_V) $(CHECK_LAYOUT) \
+	$(ORFS) $(RESULTS)/3_place.odb > $(BLOCK)/place.log 2>&1 || { tail -40 $(BLOCK)/place.log; exit 1; }
+	tools/check_logs.sh flow $(LOGS) 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+	DATABASE=3_place.odb WRITE_DEF=$(PLACED_DEF) WRITE_VERILOG=$(PLACED_V) $(CHECK_LAYOUT) \
 	  > $(BLOCK)/check_place.log 2>&1 || { grep -v '^  ' $(BLOCK)/check_place.log; exit 1; }
 	tail -1 $(BLOCK)/check_place.log
 	touch $@
