@@ -298,8 +298,12 @@ Accuracy that the testbench holds on bursts without noise, amplitude 24 to
 100, at any frequency within plus and minus 500 kHz:
 
 * dm_mode equal to the mode sent, and lc_ack_req high;
-* dm_freq within 4 LSB (2.4 kHz) of the true frequency;
-* dm_phase within 2,048 LSB (11.25 degrees) of the true phase.
+* dm_freq within 2 LSB (1.2 kHz) of the true frequency;
+* dm_phase within 1,024 LSB (5.6 degrees) of the true phase.
+
+The model's worst errors over 2,000 such bursts at each bin count are
+0.64 LSB and 182 LSB (:doc:`processing`), so these bounds leave a margin
+of about three and five.
 
 Turnaround
 ==========

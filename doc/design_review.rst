@@ -1,0 +1,155 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it and reported faults that they could show. A second reading
+of the plan added six more cases (S1 to S6). Every case below held for the
+plan as first written. Each row names the fix and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The UW detector and all processing in a 330 um middle band came to
+       81% density (87% after the pin-edge blockages) while the south band
+       sat near 10%.
+     - high
+     - The detector moves to the south band beside the symbol pins. The
+       middle band keeps the port 1 registers and processing, the north
+       band is a pin channel, and the bands are sized from their contents.
+     - density per band at the trial placement (runs/)
+   * - R2
+     - The angle of the sum of lags 1 to 4 is 2.481 times the phase step,
+       so a 62.5 kHz residual read as 155 kHz and the header decode failed.
+     - high
+     - The lag angle is divided by the weighted mean lag, 650 / 262.
+     - model and testbench at bin centres, half-bin offsets and
+       plus and minus 500 kHz
+   * - R3
+     - A shifted 0 reaching the second stage of a reset synchronizer
+       reset the whole domain and cleared the chains.
+     - high
+     - The reset synchronizers pass the port reset through in test mode,
+       and the resets are held inactive in shift.
+     - scan shift simulation through every chain
+   * - R4
+     - A core reset alone left an APB readback waiting, or returned zero
+       data as if valid. An APB reset alone could raise the interrupt
+       twice or not at all.
+     - high
+     - Core-backed accesses complete at once with an error while the core
+       is in reset. Both halves of each handshake reset together from
+       either side's reset. The lock lives with the buffer roles.
+     - testbench runs for each reset alone in mid-traffic, with an access
+       in the first cycle after it
+   * - R5
+     - The held buffer lagged the results by one burst, so the last burst
+       of a window was never readable, and a lock kept the wrong burst.
+     - high
+     - Processing becomes held when its results are issued, or free if
+       the lock is held. The sequencer grants the lock and reports the held
+       burst's number.
+     - testbench readback of every burst, lock and unlock across burst
+       ends, ownership assertions in the sequencer
+   * - R6
+     - The frequency pass read past the role change, and its read guard
+       stalled for every UW that started at ring index 961 or later.
+     - high
+     - Every step uses the buffer number and UW start copied at its start.
+       The guard counts from the UW start modulo the ring.
+     - testbench bursts at and near the ring wrap, read-guard assertion
+   * - R7
+     - A burst ending on the first symbol of a word waited for the next
+       symbol, so a closing window or a pause dropped it or broke the
+       turnaround.
+     - medium
+     - Every symbol is written into its half word as it is taken.
+     - testbench bursts on odd and even starts, window closing and
+       sym_valid pausing after the last header symbol
+   * - R8
+     - A fixed reserved met4 index crossed 6 to 12 pins of every macro at
+       any offset.
+     - high
+     - One track in each group of four is reserved, index 3 unless a pin
+       conflicts. The floorplan script derives the pattern from the macro
+       LEF and the macro positions.
+     - reserved-track check in the floorplan check (CI) and the rule
+       report on the routed database
+   * - R9
+     - About 165 nets between bands against about 180 tracks in 15 um
+       gaps, before straps and clocks.
+     - medium
+     - Gaps of about 40 um and margins of about 25 um, sized from a count
+       of crossing nets. Readback uses port 1, so dout0 is unrouted.
+     - crossing-net count and global-route overflow (runs/)
+   * - R10
+     - The unit table summed above the 39,000 cells the outline was sized
+       on, and the plan's own rule picked 7 bins, not 8.
+     - medium
+     - DOPPLER_BINS is set from the measured count of the first synthesis,
+       and the outline from the measured area.
+     - cell count per unit of the first synthesis (runs/)
+   * - R11
+     - The 46% utilization figure was ambiguous between two formulas.
+     - medium
+     - The specification names the formula. The floorplan check prints it
+       beside the sign-off figure.
+     - floorplan check (CI)
+   * - S1
+     - Burst B follows burst A with no gap. B is detected while A's
+       header pass runs, and the latched buffer and UW start move to B, so
+       A is decoded from B's buffer.
+     - high
+     - Processing copies the buffer number, UW start and bin when it
+       starts and uses only that copy. The next start waits for the end of
+       the current processing.
+     - testbench run with bursts back to back
+   * - S2
+     - The window closes with 60 UW symbols in the detector. Its gated
+       clock freezes them, and at the next arming four arbitrary symbols
+       complete a false detection that hides the real burst.
+     - high
+     - Arming and every change of capture buffer flush the detector, and
+       a window counts only when its 64 symbols were all taken since.
+     - testbench run closing the window inside a UW, detector unit test
+   * - S3
+     - After a core reset alone the core rearms with reset thresholds,
+       while software reads back the programmed ones.
+     - high
+     - After either reset the whole configuration is sent to the core
+       again, and the core stays disarmed until it has arrived.
+     - testbench run with programmed thresholds across a core reset
+   * - S4
+     - One domain's reset cleared handshake flops asynchronously while
+       the other domain was sampling them.
+     - medium
+     - A foreign reset is caught, synchronized and applied as a
+       synchronous clear, and incoming requests pass more synchronizer
+       stages than that clear.
+     - testbench run with APB resets during readbacks at several phases,
+       crossing check at sign-off
+   * - S5
+     - sym_ready was undefined while disarmed, so the front end could
+       back up and never drain.
+     - medium
+     - Outside reset the port keeps taking symbols at the full rate and
+       discards them while disarmed. Its handshake register is on the
+       always-on clock.
+     - testbench idle run
+   * - S6
+     - With the lock held, the results of a later burst describe a burst
+       that is not in the held buffer.
+     - medium
+     - Results always update and always raise the interrupt, and carry
+       the burst number and a kept flag. The held buffer matches only
+       kept results.
+     - testbench run with the lock held over a burst
