@@ -157,6 +157,10 @@ $(BLOCK)/place.done: $(BLOCK)/floorplan.done
 	DATABASE=3_place.odb WRITE_DEF=$(PLACED_DEF) WRITE_VERILOG=$(PLACED_V) $(CHECK_LAYOUT) \
 	  > $(BLOCK)/check_place.log 2>&1 || { grep -v '^  ' $(BLOCK)/check_place.log; exit 1; }
 	tail -1 $(BLOCK)/check_place.log
+	RESULTS_DIR=$(RESULTS) DATABASE=3_place.odb SDC=$(CURDIR)/$(SYNTH)/$(TOP).sdc LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" \
+	  REPORT=$(BLOCK)/place_timing.txt $(PNR_EXE) -exit -no_splash scripts/placed_timing.tcl > $(BLOCK)/place_timing.log 2>&1 \
+	  || { tail -20 $(BLOCK)/place_timing.log; exit 1; }
+	grep -E '^(wns|tns|worst slack)' $(BLOCK)/place_timing.txt
 	touch $@
 
 # The placed design and the flow's settings against the floorplan and scan

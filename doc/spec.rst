@@ -428,3 +428,94 @@ Flops are replaced by scan flops after the floorplan and stitched by location
 after the first global placement. No chain ends on a synchronizer's first
 stage, reset synchronizers are bypassed in test mode, and ``scan_en`` gets
 its own buffer tree. ``scan_out`` is tied low in the RTL until stitching.
+
+Floorplan
+=========
+
+The core holds the six SRAMs in two rows of three, with the standard cells in
+three bands between and around them. The bottom row is placed R0 and the top
+row MX, so that port 1 of every macro faces the middle band and port 0 faces
+the south or the north band. Buffer b takes column b, with bank 2b at the
+bottom and bank 2b + 1 at the top, so the processing reads two macros that
+face each other across the middle band.
+
+* South band: the UW detector in the west beside the symbol pins, capture
+  and the bottom row's port 0 write registers, and the APB registers at the
+  centre beside the APB pins.
+* Middle band: the port 1 read registers under each macro, processing and
+  the sequencer, with the results at the east end beside their pins.
+* North band: a pin channel with the top row's port 0 write registers.
+
+Sizes
+-----
+
+The width is set by the columns: three macros of 683.1 um, two gaps of about
+40 um and margins of 35 um (west) and 49 um (east). The gaps and margins were
+sized from the global route of the trial placement. With 25 um margins and
+gaps of 38 to 42 um the route overflowed by 9,584, mostly in the margins. With
+35 um margins and narrower gaps it overflowed by 20,572. The chosen widths
+with soft blockages over the channels left an overflow of 1,903, 0.1% of the
+die above 100%, at the bottom mouth of the east gap, which carries 104 of
+the nets that cross between bands.
+
+The height was sized on the trial netlist with 8 bins, whose standard cells
+took 0.561 mm^2 at the floorplan, taps and scan flops included. With the width
+fixed at 2,214.44 um by the columns, the core less the SRAMs had to hold
+0.561 / 0.46 = 1.220 mm^2, so the core is 1,321.92 um high. With 7 bins the
+cells take 0.517 mm^2, which is 42.4% of that core. The outline is sized again
+from the measured area when the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,236.52 x 1,343.68 um
+   * - core
+     - 2,214.44 x 1,321.92 um (11.04 um inside the die)
+   * - SRAM footprint
+     - 6 x 683.1 x 416.54 um = 1.707 mm^2
+   * - standard-cell area at the floorplan (7 bins)
+     - 0.517 mm^2, taps and scan flops included
+   * - utilization (cells over core less SRAMs)
+     - 42.4%
+   * - utilization counting the SRAMs (sign-off's utilisation_pct)
+     - 76.0%
+   * - south, middle and north band heights
+     - 242.7, 218.3 and 27.9 um
+   * - gaps between columns
+     - 38.2 and 41.9 um
+   * - aspect ratio
+     - 1.68:1
+
+The requirements ask for about 1.5:1 at 46%. Both cannot hold with this cell
+area, because the columns fix the width: 1.5:1 would give a core 1,476 um
+high and a utilization of about 33%. We keep the utilization near 46%, which
+sets routability, and list the aspect ratio as open.
+
+At the placement with 7 bins the south band holds 51.4% of the cell area at
+a density of 53.2%, the middle band 47.6% at 54.8%, and the north band 3.9%.
+Without guidance the placer put 3,062 processing registers into the south
+band (trial with 8 bins), so every cell is held to its band for the first
+placement.
+
+Reserved met4 tracks
+--------------------
+
+Met4 tracks are taken in groups of four from the core origin. One track of
+each group is left for chip routing: index 3, or another index of the same
+group where a macro pin would lie within spacing of track 3. The floorplan
+script derives the pattern from the macro LEF and the placed macros, writes
+it to a file and obstructs those tracks on met4 outside the macros. Of 601
+groups, 72 needed another index (69 at index 0, three at index 2). The met4
+power straps lie between reserved tracks, every 29.44 um.
+
+Power
+-----
+
+Met1 rails feed the cells, met4 straps cross them, and met5 straps run across
+the block as its power pins. The SoC feeds the met5 straps at the west and
+east edges, and sign-off's feed points are those strap ends (98 for VDD and
+96 for VSS, at x = 1.00 and 2,235.52 um). The static drop limit of 3% per
+rail is taken with 8 mW in each SRAM.

@@ -303,6 +303,9 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   utl::info FLW 945 "scan chain $index on $domain: [llength $chain] flops"
 }
 
+# The output buffers are new instances, so their supply pins join the grid's nets here
+global_connect
+
 # ROOT CLOCK GATES
 # Each root gate is fixed at the mean position of the clock pins that it
 # feeds, on the nearest free sites of a row.
