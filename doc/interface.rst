@@ -141,7 +141,7 @@ while it is disarmed are discarded.
   is 0), and ``lc_window`` is high.
 * Arming restarts the ring at index 0. With the enable bit set and the
   configuration received, the first symbol stored is the first one taken at
-  or after the second rising edge following the edge that samples
+  or after the first rising edge following the edge that samples
   ``lc_window`` high.
 * When ``lc_window`` falls outside a burst, the last symbol stored is the
   one taken at the edge that samples ``lc_window`` low.

@@ -49,7 +49,10 @@ module brx_capture (
   end
 
   // PORT REGISTERS
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // These stay on the always-on branch. On the capture gate, a symbol taken at
+  // the last edge before the gate closed was held until the next arming and
+  // then stored as the first symbol of the new ring.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -57,7 +60,7 @@ module brx_capture (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (taken) begin
       in_i <= sym_i;
       in_q <= sym_q;
