@@ -1,0 +1,61 @@
+====
+Runs
+====
+
+One row per run that reached a stage. Timing is at ss_100C_1v60 in the
+``func`` mode with 5% derates and the specification's uncertainties. Before
+the clock tree, clocks are ideal and parasitics are the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage
+     - WNS / TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`first_synthesis` (8 bins)
+     - 41,135 cells
+     - synthesis
+     - +1.10 / 0, no wires
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`trial_placement` (8 bins)
+     - 42,799 cells
+     - global placement, before repair
+     - -1.21 / -2.01
+     - not run
+     - not run
+     - not run
+     - core 2,214.44 x 1,321.92 um
+   * - :doc:`trial_placement` (8 bins)
+     - 42,799 cells
+     - repair and legalization
+     - +0.43 / 0
+     - not run
+     - not run
+     - not run
+     - 46.0% of core less SRAMs
+   * - :doc:`trial_placement` (8 bins)
+     - 42,799 cells
+     - clock tree, repair, global route
+     - +0.20 / 0, propagated clocks
+     - not run
+     - 1,903
+     - not run
+     - 46.0%
+   * - :doc:`placement_7_bins`
+     - 38,406 cells
+     - detailed placement
+     - +0.17 / 0
+     - +0.357 (ideal clocks, slow corner)
+     - not run
+     - not run
+     - 42.4%, 76.0% with SRAMs
+
+The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``.
