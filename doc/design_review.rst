@@ -32,8 +32,8 @@ covers it.
        so a 62.5 kHz residual read as 155 kHz and the header decode failed.
      - high
      - The lag angle is divided by the weighted mean lag, 650 / 262.
-     - model and testbench at bin centres, half-bin offsets and
-       plus and minus 500 kHz
+     - processing model's table, testbench run ``doppler`` at bin
+       centres, half-bin offsets and plus and minus 500 kHz
    * - R3
      - A shifted 0 reaching the second stage of a reset synchronizer
        reset the whole domain and cleared the chains.
@@ -49,8 +49,8 @@ covers it.
      - Core-backed accesses complete at once with an error while the core
        is in reset. Both halves of each handshake reset together from
        either side's reset. The lock lives with the buffer roles.
-     - testbench runs for each reset alone in mid-traffic, with an access
-       in the first cycle after it
+     - testbench runs ``core_reset`` and ``apb_reset``, each reset alone
+       in mid-traffic with an access in the first cycle after it
    * - R5
      - The held buffer lagged the results by one burst, so the last burst
        of a window was never readable, and a lock kept the wrong burst.
@@ -58,23 +58,24 @@ covers it.
      - Processing becomes held when its results are issued, or free if
        the lock is held. The sequencer grants the lock and reports the held
        burst's number.
-     - testbench readback of every burst, lock and unlock across burst
-       ends, ownership assertions in the sequencer
+     - testbench run ``readback`` (every burst read back, lock and unlock
+       across burst ends), ownership assertions in the sequencer
    * - R6
      - The frequency pass read past the role change, and its read guard
        stalled for every UW that started at ring index 961 or later.
      - high
      - Every step uses the buffer number and UW start copied at its start.
        The guard counts from the UW start modulo the ring.
-     - testbench bursts at and near the ring wrap, read-guard assertion
+     - testbench run ``ring`` (UW at and near the ring wrap), read-guard
+       assertion in processing
    * - R7
      - A burst ending on the first symbol of a word waited for the next
        symbol, so a closing window or a pause dropped it or broke the
        turnaround.
      - medium
      - Every symbol is written into its half word as it is taken.
-     - testbench bursts on odd and even starts, window closing and
-       sym_valid pausing after the last header symbol
+     - testbench runs ``ring`` and ``window`` (odd and even starts, window
+       closing and sym_valid pausing after the last header symbol)
    * - R8
      - A fixed reserved met4 index crossed 6 to 12 pins of every macro at
        any offset.
@@ -112,7 +113,7 @@ covers it.
      - Processing copies the buffer number, UW start and bin when it
        starts and uses only that copy. The next start waits for the end of
        the current processing.
-     - testbench run with bursts back to back
+     - testbench run ``back_to_back``
    * - S2
      - The window closes with 60 UW symbols in the detector. Its gated
        clock freezes them, and at the next arming four arbitrary symbols
@@ -120,14 +121,15 @@ covers it.
      - high
      - Arming and every change of capture buffer flush the detector, and
        a window counts only when its 64 symbols were all taken since.
-     - testbench run closing the window inside a UW, detector unit test
+     - testbench run ``window`` (window closed after 60 UW symbols),
+       detector unit test
    * - S3
      - After a core reset alone the core rearms with reset thresholds,
        while software reads back the programmed ones.
      - high
      - After either reset the whole configuration is sent to the core
        again, and the core stays disarmed until it has arrived.
-     - testbench run with programmed thresholds across a core reset
+     - testbench run ``core_reset``
    * - S4
      - One domain's reset cleared handshake flops asynchronously while
        the other domain was sampling them.
@@ -135,8 +137,8 @@ covers it.
      - A foreign reset is caught, synchronized and applied as a
        synchronous clear, and incoming requests pass more synchronizer
        stages than that clear.
-     - testbench run with APB resets during readbacks at several phases,
-       crossing check at sign-off
+     - testbench run ``apb_reset`` (APB resets during readbacks at several
+       phases), crossing check at sign-off
    * - S5
      - sym_ready was undefined while disarmed, so the front end could
        back up and never drain.
@@ -144,7 +146,7 @@ covers it.
      - Outside reset the port keeps taking symbols at the full rate and
        discards them while disarmed. Its handshake register is on the
        always-on clock.
-     - testbench idle run
+     - testbench run ``idle``
    * - S6
      - With the lock held, the results of a later burst describe a burst
        that is not in the held buffer.
@@ -152,4 +154,4 @@ covers it.
      - Results always update and always raise the interrupt, and carry
        the burst number and a kept flag. The held buffer matches only
        kept results.
-     - testbench run with the lock held over a burst
+     - testbench run ``readback`` (lock held over a burst)
