@@ -71,7 +71,9 @@
       "+test=readback",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=window"
+      "+test=window",
+      "+test=registers",
+      "+test=paced"
     ]
   },
   "spec": "doc/spec.rst",

@@ -213,7 +213,8 @@ module brx_tb;
   int     entry_expect [MAX_ENTRIES];
 
   task automatic push_command(int kind, int entry, int offset, int count, int expect_kind);
-    if (command_tail - command_head >= QUEUE)
+    // the command being sent keeps its slot until it ends
+    if (command_tail - (active >= 0 ? active : command_head) >= QUEUE)
       fail("symbol command queue full");
     command_kind[command_tail % QUEUE] = kind;
     command_entry[command_tail % QUEUE] = entry;

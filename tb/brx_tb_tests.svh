@@ -782,6 +782,243 @@
     settle();
     check_readback(6);
     expect_counter(REG_DETECTED, 4, "a UW during a burst is ignored");
+
+    // window closing at the full rate, then a burst at ring index 0
+    for (int phase = 0; phase < 4; phase++)
+      rearm_after_stream(phase, 7 + phase);
+    expect_counter(REG_DETECTED, 8, "bursts after re-arming");
+  endtask
+
+  // The window falls phase cycles after the falling edge that offers a
+  // symbol, so phases 0 and 2 close it on an edge that takes one. The burst
+  // that follows the re-arming must start at ring index 0 with no symbol of
+  // the stream before it.
+  task automatic rearm_after_stream(int phase, int entry);
+    fill_gaps = 1'b1;
+    @(negedge clk);
+    #1;
+    while (!offered) begin
+      @(negedge clk);
+      #1;
+    end
+    clocks(phase);
+    lc_window = 1'b0;
+    clocks(60);
+    fill_gaps = 1'b0;
+    wait_source();
+    arm();
+    send_burst(entry, EXPECT_RESULT);
+    send_gap(64);
+    settle();
+    if (uw_ring[entry] != 0)
+      fail($sformatf("entry %0d was not sent first after re-arming (ring %0d)", entry, uw_ring[entry]));
+    check_readback(entry);
+    apb_expect(BUFFER_WINDOW, 32'hFFFF_FFFF, {symbols[first_of(entry) + 1], symbols[first_of(entry)]},
+               $sformatf("ring word 0 after re-arming at phase %0d", phase));
+  endtask
+
+  // REGISTERS
+  // Every writable register takes the four patterns, each read back and
+  // shown to act on the next burst. Bursts are sent alone, with no symbols
+  // between them, so that a low LAMBDA sees no noise.
+  localparam logic [15:0] PATTERNS [4] = '{16'h0000, 16'hFFFF, 16'hAAAA, 16'h5555};
+
+  task automatic write_readback(logic [12:0] address, logic [15:0] value, logic [31:0] expected, string what);
+    apb_write(address, {value, value});
+    apb_expect(address, 32'hFFFF_FFFF, expected, $sformatf("%s after writing %04h", what, value));
+  endtask
+
+  task automatic write_lambda(logic [15:0] value);
+    write_readback(REG_LAMBDA, value, {16'd0, value}, "LAMBDA");
+    lambda_now = value;
+    wait_configured();
+  endtask
+
+  task automatic write_qthresh(logic [15:0] value);
+    write_readback(REG_QTHRESH, value, {16'd0, value}, "QTHRESH");
+    qthresh_now = value;
+    wait_configured();
+  endtask
+
+  task automatic send_alone(int entry, int expect_kind);
+    arm();
+    send_burst(entry, expect_kind);
+    settle();
+    pause(20);
+    wait_source();
+  endtask
+
+  // One burst at the programmed QTHRESH, with the acknowledgment the test
+  // means it to get at the port and in RESULT_MODE.
+  task automatic send_for_ack(int entry, logic ack);
+    send_alone(entry, EXPECT_RESULT);
+    if (issued_entry[results_seen - 1] != entry || issued_ack[results_seen - 1] != ack)
+      fail($sformatf("entry %0d at qthresh %04h: lc_ack_req %0d, the test means %0d", entry, qthresh_now,
+                     issued_ack[results_seen - 1], ack));
+    apb_expect(REG_RESULT, 32'h100, {23'd0, ack, 8'd0}, $sformatf("RESULT_MODE.ACK of entry %0d", entry));
+  endtask
+
+  function automatic logic [15:0] quality_limit(int entry);
+    return 16'(longint'(field(entry, 11)) * 65536 / longint'(field(entry, 15)));
+  endfunction
+
+  task automatic test_registers();
+    logic [15:0] limit;
+    logic [31:0] data;
+
+    if (field(0, 11) != field(0, 15) || field(0, 15) == 0)
+      fail("entry 0 is not a clean header");
+    if (field(6, 10) <= 16'h5555 || field(6, 10) > 16'hAAAA || field(7, 10) == 0 || field(7, 10) > 16'h5555 ||
+        field(8, 10) > 16'hFFFF)
+      fail("detection levels of entries 6 to 8 are not as the LAMBDA patterns need");
+    if (quality_limit(1) < 16'hAAAA || quality_limit(2) < 16'h5555 || quality_limit(2) >= 16'hAAAA ||
+        quality_limit(3) >= 16'h5555)
+      fail("header qualities of entries 1 to 3 are not as the QTHRESH patterns need");
+
+    start_receiver();
+
+    // CTRL: lock alone, nothing, both, enable alone
+    write_readback(REG_CONTROL, 16'hAAAA, 32'h2, "CTRL");
+    wait_configured();
+    expect_core_bit(CORE_LOCKED, 1'b1, "lock granted by CTRL 0xAAAA");
+    expect_core_bit(CORE_ARMED, 1'b0, "disarmed by CTRL 0xAAAA");
+    write_readback(REG_CONTROL, 16'h0000, 32'h0, "CTRL");
+    wait_configured();
+    expect_core_bit(CORE_LOCKED, 1'b0, "lock released by CTRL 0");
+    expect_core_bit(CORE_ARMED, 1'b0, "disarmed by CTRL 0");
+    send_alone(8, EXPECT_NONE);
+    expect_counter(REG_DETECTED, 0, "burst sent with CTRL 0");
+    write_readback(REG_CONTROL, 16'hFFFF, 32'h3, "CTRL");
+    wait_configured();
+    expect_core_bit(CORE_LOCKED, 1'b1, "lock granted by CTRL 0xFFFF");
+    lock_held = 1'b1;
+    send_alone(8, EXPECT_RESULT);
+    expect_counter(REG_NOT_KEPT, 1, "result under CTRL 0xFFFF");
+    write_readback(REG_CONTROL, 16'h5555, 32'h1, "CTRL");
+    wait_configured();
+    expect_core_bit(CORE_LOCKED, 1'b0, "lock released by CTRL 0x5555");
+    lock_held = 1'b0;
+    send_alone(8, EXPECT_RESULT);
+    expect_core_bit(CORE_ARMED, 1'b1, "armed by CTRL 0x5555");
+    expect_counter(REG_NOT_KEPT, 1, "result under CTRL 0x5555");
+
+    // LAMBDA against bursts of known level
+    write_lambda(16'hFFFF);
+    send_alone(8, EXPECT_NONE);
+    write_lambda(16'hAAAA);
+    send_alone(6, EXPECT_NONE);
+    write_lambda(16'h5555);
+    send_alone(6, EXPECT_RESULT);
+    send_alone(7, EXPECT_NONE);
+    write_lambda(16'h0000);
+    send_alone(7, EXPECT_RESULT);
+    write_lambda(16'h6000);
+    expect_detected("bursts found under the LAMBDA patterns");
+
+    // QTHRESH against headers of known quality
+    write_qthresh(16'h0000);
+    send_for_ack(3, 1'b1);
+    write_qthresh(16'h5555);
+    send_for_ack(3, 1'b0);
+    send_for_ack(2, 1'b1);
+    write_qthresh(16'hAAAA);
+    send_for_ack(2, 1'b0);
+    send_for_ack(1, 1'b1);
+    write_qthresh(16'hFFFF);
+    send_for_ack(1, 1'b0);
+    send_for_ack(0, 1'b1);
+
+    // QTHRESH at the exact limit of flipped headers, and one above
+    for (int entry = 3; entry <= 5; entry++) begin
+      limit = quality_limit(entry);
+      write_qthresh(limit);
+      send_for_ack(entry, 1'b1);
+      write_qthresh(limit + 16'd1);
+      send_for_ack(entry, 1'b0);
+    end
+
+    // IRQ_ENABLE and IRQ_STATUS, answered by hand
+    service_on = 1'b0;
+    write_readback(REG_IRQ_ENABLE, 16'h0000, 32'h0, "IRQ_ENABLE");
+    send_alone(0, EXPECT_RESULT);
+    pclocks(20);
+    if (apb_irq)
+      fail("apb_irq high with IRQ_ENABLE 0");
+    write_readback(REG_IRQ_STATUS, 16'h0000, 32'h1, "IRQ_STATUS");
+    write_readback(REG_IRQ_STATUS, 16'hAAAA, 32'h1, "IRQ_STATUS");
+    write_readback(REG_IRQ_ENABLE, 16'hAAAA, 32'h0, "IRQ_ENABLE");
+    pclocks(3);
+    if (apb_irq)
+      fail("apb_irq high with IRQ_ENABLE 0xAAAA");
+    irq_timing_pending = 1'b0;
+    write_readback(REG_IRQ_ENABLE, 16'h5555, 32'h1, "IRQ_ENABLE");
+    if (!apb_irq)
+      fail("apb_irq low with IRQ_ENABLE 0x5555 and the status set");
+    write_readback(REG_IRQ_STATUS, 16'h5555, 32'h0, "IRQ_STATUS");
+    if (apb_irq)
+      fail("apb_irq high after writing 0x5555 to IRQ_STATUS");
+    services++;
+    write_readback(REG_IRQ_ENABLE, 16'hFFFF, 32'h1, "IRQ_ENABLE");
+    send_alone(8, EXPECT_RESULT);
+    while (!apb_irq)
+      @(negedge pclk);
+    write_readback(REG_IRQ_STATUS, 16'hFFFF, 32'h0, "IRQ_STATUS");
+    if (apb_irq)
+      fail("apb_irq high after writing 0xFFFF to IRQ_STATUS");
+    services++;
+    serviced = results_seen;
+    service_on = 1'b1;
+    apb_read(REG_RESULT, data);
+    if (data[31:16] != 16'(detected_count))
+      fail($sformatf("RESULT_MODE.BURST %0d after the interrupt tests, expected %0d", data[31:16], detected_count));
+    expect_detected("bursts found in the register run");
+  endtask
+
+  // PACED HEADER
+  // Header symbols come with pauses between them, so processing catches up
+  // with the write pointer early and takes each header quad as it is stored.
+  task automatic send_spaced(int entry, int first, int gap, int spread);
+    for (int offset = first; offset < BURST; offset++) begin
+      while (command_tail - command_head >= QUEUE - 3)
+        @(negedge clk);
+      send_part(entry, offset, 1, EXPECT_RESULT);
+      pause(gap + offset % spread);
+    end
+  endtask
+
+  task automatic test_paced();
+    start_receiver();
+
+    // even gaps after the pilot
+    send_gap(300);
+    send_part(0, 0, 1088, EXPECT_RESULT);
+    send_spaced(0, 1088, 5, 1);
+    send_gap(200);
+    settle();
+    check_readback(0);
+
+    // uneven gaps, from the last few pilot symbols on
+    send_part(1, 0, 1080, EXPECT_RESULT);
+    send_spaced(1, 1080, 1, 9);
+    send_gap(150);
+    settle();
+    check_readback(1);
+
+    // gaps through the whole burst
+    send_gap(77);
+    send_part(2, 0, 1, EXPECT_RESULT);
+    send_spaced(2, 1, 0, 4);
+    send_gap(100);
+    settle();
+    check_readback_whole(2);
+
+    // long gaps in the second copy of the header only
+    send_part(3, 0, 1152, EXPECT_RESULT);
+    send_spaced(3, 1152, 17, 5);
+    pause(100);
+    settle();
+    check_readback(3);
+    expect_counter(REG_DETECTED, 4, "paced bursts");
   endtask
 
   task automatic run_test();
@@ -795,6 +1032,8 @@
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "window": test_window();
+      "registers": test_registers();
+      "paced": test_paced();
       default: fail({"unknown test ", test_name});
     endcase
   endtask

@@ -4,6 +4,7 @@
     python3 tb/run.py                    every run, four at a time
     python3 tb/run.py idle ring          some runs, by test name
     python3 tb/run.py --four-state workload   in the four-state simulator instead, one run at a time
+    python3 tb/run.py --out=build/mine   build and logs in another folder (default build/bench)
 """
 import concurrent.futures
 import json
@@ -81,7 +82,11 @@ def one(command, args):
 
 
 def main(argv):
+    global OUT
     four_state_run = "--four-state" in argv
+    for word in argv[1:]:
+        if word.startswith("--out="):
+            OUT = ROOT / word[len("--out="):]
     wanted = [word for word in argv[1:] if not word.startswith("--")]
     (OUT / "logs").mkdir(parents=True, exist_ok=True)
     listing, runs = file_list()

@@ -230,6 +230,27 @@ def runs(bins):
             burst(0x6A, 60, 140.0, 145.0),
             burst(0x17, 60, -450.0, 175.0),
             splice(burst(0x2B, 60, 330.0, 65.0), 600, burst(0x54, 60, -260.0, 300.0)),
+            burst(0x19, 60, 250.0, 35.0),
+            burst(0x4A, 60, -370.0, 95.0),
+            burst(0x63, 60, 20.0, 155.0),
+            burst(0x3C, 60, -200.0, 215.0),
+        ],
+        "registers": [
+            burst(0x1E, 60, 170.0, 30.0),
+            burst(0x2D, 60, -260.0, 70.0, flips=3),
+            burst(0x4B, 60, 330.0, 110.0, flips=14),
+            burst(0x5C, 60, -90.0, 150.0, flips=22),
+            burst(0x66, 60, 410.0, 190.0, flips=5),
+            burst(0x0B, 60, -450.0, 230.0, flips=11),
+            burst(0x38, 40, 60.0, 270.0, sigma=40.0),
+            burst(0x71, 24, -140.0, 310.0, sigma=40.0),
+            burst(0x47, 70, 230.0, 350.0),
+        ],
+        "paced": [
+            burst(0x2E, 60, -310.0, 20.0),
+            burst(0x59, 45, 120.0, 100.0, flips=9),
+            burst(0x04, 85, 470.0, 180.0),
+            burst(0x6D, 30, -20.0, 260.0),
         ],
     }
 
@@ -261,7 +282,8 @@ def build(name, entries, bins, seed):
             words[10], peak_bin = detection(body, bins)
             pairs = [(int(x.real), int(x.imag)) for x in body[:BURST_SYMBOLS]]
             result = processing.process(pairs + [(0, 0)] * (2048 - BURST_SYMBOLS), 0, peak_bin, 0x8000, bins)
-            words[5] |= FLAG_EXACT | (0 if "second" in entry else FLAG_MODE)
+            # Beyond 15 inverted bits (half the code's distance of 32) the mode sent need not be decoded.
+            words[5] |= FLAG_EXACT | (0 if "second" in entry or entry["flips"] > 15 else FLAG_MODE)
             words[8] = peak_bin
             words[9] = result["mode"]
             words[11] = abs(result["header"]["peak"])
