@@ -6,7 +6,7 @@ from collections import defaultdict
 
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate|clkdlybuf|dlymetal)")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf_|clkbuf_|bufbuf_|dlygate|clkdlybuf|dlymetal)")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv)")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(sd)?lclkp")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
