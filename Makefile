@@ -46,7 +46,7 @@ PLACED_V := $(RESULTS)/3_place.v
 NUM_CORES := 4
 SIGNOFF_CONFIG := signoff/brx.toml
 
-.PHONY: all ci tools views synth floorplan place check-floorplan equivalence early bench clean FORCE
+.PHONY: all ci tools views synth floorplan place check-floorplan equivalence early check-scan check-reset bench clean FORCE
 all: ci
 
 # A stage is redone when the content of its inputs changes: its stamp holds a
@@ -66,6 +66,8 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-scan
+	$(MAKE) check-reset
 	$(MAKE) bench
 
 # Every tool that a step runs is installed
@@ -214,9 +216,69 @@ early: $(BLOCK)/place.done
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DEF)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# OWN CHECKS
+# Shift through every chain of the placed netlist, and no unknown control
+# output after reset in a four-state simulation of the RTL
+check-scan: $(BLOCK)/place.done
+	tests/scan/run.sh $(PLACED_V) build/checks/scan
+
+check-reset: $(RTL) tests/reset/brx_reset_tb.sv tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+	tests/reset/run.sh build/checks/reset
 
 clean:
-	rm -rf $(BLOCK) build/flow build/signoff
+	rm -rf $(BLOCK) build/flow build/signoff build/checks
 
 FORCE:
+
+# CLOCK TREE, ROUTING AND FINISH
+# Routing runs on more threads than the earlier stages. The trunk's layer
+# range and the repair on extracted wires use the router's own commands, from
+# hooks in tools/.
+ROUTE_CORES := 8
+LAYOUT_HOOKS := TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl ECO_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl
+ROUTE_FLOW = $(ORFS) NUM_CORES=$(ROUTE_CORES) $(LAYOUT_HOOKS)
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+
+.PHONY: cts route final gds signoff
+
+cts: $(BLOCK)/cts.done
+route: $(BLOCK)/route.done
+final: $(BLOCK)/final.done
+gds: $(FINAL_GDS)
+
+$(BLOCK)/cts.done: $(BLOCK)/place.done
+	rm -f $@
+	$(ORFS) $(LAYOUT_HOOKS) $(RESULTS)/4_cts.odb > $(BLOCK)/cts.log 2>&1 || { tail -40 $(BLOCK)/cts.log; exit 1; }
+	tools/check_logs.sh flow $(LOGS) 4_1_cts
+	grep -E '^(worst slack|tns)' $(LOGS)/4_1_cts.log | tail -3
+	touch $@
+
+# Global routing is judged before detailed routing starts
+$(BLOCK)/route.done: $(BLOCK)/cts.done
+	rm -f $@
+	$(ROUTE_FLOW) $(RESULTS)/5_1_grt.odb > $(BLOCK)/global_route.log 2>&1 || { tail -40 $(BLOCK)/global_route.log; exit 1; }
+	tools/check_logs.sh flow $(LOGS) 5_1_grt
+	grep -E '^(worst slack|tns)|GRT-9010' $(LOGS)/5_1_grt.log | tail -4
+	$(ROUTE_FLOW) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc > $(BLOCK)/route.log 2>&1 || { tail -40 $(BLOCK)/route.log; exit 1; }
+	tools/check_logs.sh flow $(LOGS) 5_2_route 5_3_fillcell
+	grep -E 'DRT-0199' $(LOGS)/5_2_route.log | tail -1
+	touch $@
+
+# The ECO runs in the fill step, on the routed database. A failed step leaves
+# its copy of the routed database behind, so every final result is made anew.
+$(BLOCK)/final.done: $(BLOCK)/route.done
+	rm -f $@ $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_eco.spef $(RESULTS)/6_final.*
+	$(ROUTE_FLOW) $(FINAL_DEF) $(RESULTS)/6_final.v > $(BLOCK)/final.log 2>&1 || { tail -40 $(BLOCK)/final.log; exit 1; }
+	tools/check_logs.sh flow $(LOGS) 6_1_fill 6_report
+	grep -E 'FLW-097[1-3]' $(LOGS)/6_1_fill.log
+	touch $@
+
+$(FINAL_GDS): $(BLOCK)/final.done
+	$(ROUTE_FLOW) $(FINAL_GDS) > $(BLOCK)/gds.log 2>&1 || { tail -40 $(BLOCK)/gds.log; exit 1; }
+	test -s $@
+
+signoff: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES)

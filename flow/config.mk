@@ -77,7 +77,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05
+# The tree gets no rule of its own. Only the trunk takes one, assigned
+# ahead of global routing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_REPORT_METRICS ?= 1
+
+# FINISH
+# The flow clears FILL_CELLS ahead of the final steps, where the ECO needs it
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export BRX_FILL_CELLS = $(FILL_CELLS)

@@ -7,4 +7,5 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock met1-met4
+source $::env(FLOW_DIR)/clock_trunks.tcl

@@ -8,3 +8,12 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# TREE AND TIMING AFTER REPAIR
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_skew -setup -corner $corner -digits 3
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

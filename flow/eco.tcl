@@ -1,0 +1,56 @@
+# ECO ON THE ROUTED DATABASE
+# Timing and limits are taken from the extracted wires. Where setup, hold,
+# slew, capacitance or fanout still fail, a repair with rerouting runs, and
+# the stage then writes its own database over the copy of the routed one.
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+set spef $::env(RESULTS_DIR)/6_eco.spef
+
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc timing_misses {} {
+  return [list \
+    setup_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] \
+    hold_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+}
+
+# SLEW MARGIN
+# Sign-off extracts with the kit's own rules, and on nets of 2 mm it read
+# slews a third above this extraction (0.82 ns for 0.62 ns). The ECO
+# therefore works to 0.55 ns, inside the SDC's 0.75 ns.
+set_max_transition 0.55 [current_design]
+
+extract_routed $spef
+set misses [timing_misses]
+utl::info FLW 971 "routed timing: $misses"
+dict with misses {
+  set needed [expr {$setup_ns < 0 || $hold_ns < 0 || $slew > 0 || $capacitance > 0 || $fanout > 0}]
+}
+if {!$needed} {
+  utl::info FLW 972 "nothing to repair"
+  return
+}
+
+# REPAIR AND REROUTE
+# The routing settings and the trunk rule hold for the nets routed again.
+remove_fillers
+source $::env(FLOW_DIR)/global_route.tcl
+source $::env(ECO_REPAIR_TCL)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+filler_placement $::env(BRX_FILL_CELLS)
+global_connect
+
+# The database is written ahead of extraction, which drops the router's
+# patches from the session.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+extract_routed $spef
+utl::info FLW 973 "timing after the ECO: [timing_misses]"
