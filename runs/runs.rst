@@ -58,4 +58,14 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - not run
      - 42.4%, 76.0% with SRAMs
 
-The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``.
+   * - :doc:`first_full_pass`
+     - 38,164 cells
+     - sign-off of the routed database and GDS
+     - +0.373 / 0, extracted, propagated clocks
+     - +0.124 (ff)
+     - 1,644 at global route
+     - 0
+     - 556,813 um^2 of cells, 78.0% with SRAMs
+
+The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, and the
+routed layout of :doc:`first_full_pass` is ``brx_routed.png``.
