@@ -19,6 +19,9 @@ arithmetic of the detector and of the estimators is in :doc:`detector` and
 Clocks and modes
 ================
 
+One level is hardened, ``brx``, with no partition, so timing is flat by
+construction and no timing across a hierarchy arises.
+
 .. list-table::
    :header-rows: 1
 
