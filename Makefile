@@ -46,7 +46,7 @@ PLACED_V := $(RESULTS)/3_place.v
 NUM_CORES := 4
 SIGNOFF_CONFIG := signoff/brx.toml
 
-.PHONY: all ci tools views synth floorplan place check-floorplan equivalence early check-scan check-reset bench clean FORCE
+.PHONY: all ci tools views synth floorplan place check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
 all: ci
 
 # A stage is redone when the content of its inputs changes: its stamp holds a
@@ -226,6 +226,11 @@ check-scan: $(BLOCK)/place.done
 
 check-reset: $(RTL) tests/reset/brx_reset_tb.sv tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 	tests/reset/run.sh build/checks/reset
+
+# Reserved met4 tracks, clock trunks and padding on the routed database
+rule-report: $(BLOCK)/final.done
+	python3 scripts/rule_report.py $(FINAL_DEF) $(RESULTS)/reserved_met4_tracks.txt $(PLATFORM_LEFS) $(SRAM_LEF) \
+	  | tee $(BLOCK)/rule_report.txt
 
 clean:
 	rm -rf $(BLOCK) build/flow build/signoff build/checks

@@ -98,6 +98,28 @@ step proves the placed netlist equal to the RTL, so we take this for a
 naming mismatch; it stays open until the pairing is settled. ``record``
 fails because ``runs/signoff.csv`` has no recorded figures yet.
 
-Not checked by sign-off and not yet measured by the project: the idle power
-ratio, and the rule report on reserved tracks, trunks and padding from the
-routed database.
+Rule report
+-----------
+
+``make rule-report`` (``scripts/rule_report.py``) on the same DEF::
+
+  == reserved met4 tracks
+  MISS: net net2009 has met4 metal on the reserved track at x = 47.380 um
+  601 reserved tracks, 33 signal shapes on them
+  == clock trunks
+  17 trunk nets; most wiring off met3 and met4 on one net: 1.58 um
+  == padding
+  21890 cells with five or more signal pins, 0 with a logic cell within one site
+  RULE REPORT FAILED: 1 misses
+
+Trunks and padding are clean. The 33 shapes on reserved tracks all lie along
+the left edges of the three SRAM columns, inside the macro outlines: the
+floorplan obstructs reserved tracks only outside the macros, on the
+assumption that a macro obstructs met4 over its whole area, but the SRAM's
+own met4 obstruction stops about 1.3 um short of its left edge, and the
+router used that strip. The obstructions must also cover the strip. The
+report's trunk and padding checks were seen to fail on copies of the DEF
+with the rule taken off one root-gate net and with an inverter moved beside
+a scan flop.
+
+Not measured yet: the idle power ratio.
