@@ -115,9 +115,10 @@ Rule report
 Trunks and padding are clean. The 33 shapes on reserved tracks all lie along
 the left edges of the three SRAM columns, inside the macro outlines: the
 floorplan obstructs reserved tracks only outside the macros, on the
-assumption that a macro obstructs met4 over its whole area, but the SRAM's
-own met4 obstruction stops about 1.3 um short of its left edge, and the
-router used that strip. The obstructions must also cover the strip. The
+assumption that a macro obstructs met4 over its whole area. The SRAM's LEF
+obstructs met4 only where the macro has met4 shapes, so free met4 is left
+over the macro, and the router used it within about 1.4 um of the macros'
+left edges. The reserved-track obstructions must run over the macros too. The
 report's trunk and padding checks were seen to fail on copies of the DEF
 with the rule taken off one root-gate net and with an inverter moved beside
 a scan flop.
