@@ -98,6 +98,35 @@ step proves the placed netlist equal to the RTL, so we take this for a
 naming mismatch; it stays open until the pairing is settled. ``record``
 fails because ``runs/signoff.csv`` has no recorded figures yet.
 
+Earlier attempt
+---------------
+
+The first attempt ran on the placement of commit ``a3d8408``, whose RTL was
+then changed, so its layout was not signed off. It settled the order of the
+trunk rule and the ECO's method.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - result
+   * - trunk rule assigned after the tree's repair, then global route
+     - WNS -0.299 ns (``u_sequencer.process_written[9]``), TNS -0.548 ns;
+       the rule was dropped on 5 trunk nets
+   * - trunk rule assigned before the first global route
+     - WNS +0.167 ns, hold +0.150 ns, overflow 2,882
+   * - detailed route
+     - 0 violations; setup +0.117 ns, hold +0.114 ns, but 97 slew and 5
+       capacitance violations from nets led round the east margin
+   * - ECO with incremental reroute
+     - the detailed router stalled at 42 to 51 violations and was stopped
+   * - ECO with a full reroute
+     - the second round's global route failed on congestion (GRT-0116)
+   * - ECO with the router's routed repair
+     - 0 slew, capacitance and DRC in the flow; sign-off's electrical check
+       still failed on 14 pins (worst 0.826 ns), and on 4 with a 0.65 ns
+       working limit, which led to the 0.55 ns limit of the final ECO
+
 Rule report
 -----------
 

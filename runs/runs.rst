@@ -58,6 +58,14 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - not run
      - 42.4%, 76.0% with SRAMs
 
+   * - :doc:`first_full_pass`, earlier attempt
+     - placement of ``a3d8408``
+     - detailed route and ECO
+     - +0.117 / 0 before the ECO
+     - +0.114
+     - 2,882 at global route
+     - 0
+     - not signed off: electrical failed on 14 pins
    * - :doc:`first_full_pass`
      - 38,164 cells
      - sign-off of the routed database and GDS
