@@ -24,7 +24,7 @@ module brx_cordic (
     16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
   };
 
-  logic               valid  [STAGES+1];
+  logic [STAGES:0]    valid;
   logic               vector [STAGES+1];
   logic        [1:0]  tag    [STAGES+1];
   logic signed [15:0] x      [STAGES+1];

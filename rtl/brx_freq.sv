@@ -174,8 +174,8 @@ module brx_freq
   // The four lags are summed as D'[n] conj(D'[n-1] + .. + D'[n-4]), one real product a cycle.
   logic signed [11:0] rotated_re;
   logic signed [11:0] rotated_im;
-  logic signed [11:0] recent_re [4];
-  logic signed [11:0] recent_im [4];
+  logic [3:0][11:0]   recent_re;
+  logic [3:0][11:0]   recent_im;
   logic signed [11:0] current_re;
   logic signed [11:0] current_im;
   logic signed [13:0] window_re;
@@ -223,8 +223,10 @@ module brx_freq
     if (rotated_valid) begin
       current_re <= rotated_re;
       current_im <= rotated_im;
-      window_re <= 14'(recent_re[0]) + 14'(recent_re[1]) + 14'(recent_re[2]) + 14'(recent_re[3]);
-      window_im <= 14'(recent_im[0]) + 14'(recent_im[1]) + 14'(recent_im[2]) + 14'(recent_im[3]);
+      window_re <= 14'(signed'(recent_re[0])) + 14'(signed'(recent_re[1]))
+                 + 14'(signed'(recent_re[2])) + 14'(signed'(recent_re[3]));
+      window_im <= 14'(signed'(recent_im[0])) + 14'(signed'(recent_im[1]))
+                 + 14'(signed'(recent_im[2])) + 14'(signed'(recent_im[3]));
     end
   end
 

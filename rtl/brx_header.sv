@@ -13,7 +13,7 @@ module brx_header (
 
   // COMBINING
   // The first copy waits in a 64-deep shift register, so symbol k + 64 meets symbol k at its head.
-  logic signed [8:0] first_copy [64];
+  logic [63:0][8:0]  first_copy;
   logic [6:0]        received;
   logic              second_copy;
   logic signed [9:0] combined;
@@ -28,7 +28,7 @@ module brx_header (
         first_copy[j] <= first_copy[j+1];
       first_copy[63] <= soft_value;
     end
-    combined <= 10'(first_copy[0]) + 10'(soft_value);
+    combined <= 10'(signed'(first_copy[0])) + 10'(soft_value);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -16,7 +16,7 @@ module brx_uwd_bin
 
   logic signed [20:0] term [8];
   logic signed [20:0] group_next [4];
-  logic signed [20:0] group [4];
+  logic [3:0][20:0]   group;
   logic signed [22:0] total;
   logic signed [15:0] component;
   logic signed [31:0] square_full;
@@ -46,11 +46,13 @@ module brx_uwd_bin
   end
 
   always_ff @(posedge clk) begin
-    group <= group_next;
+    for (int g = 0; g < 4; g++)
+      group[g] <= group_next[g];
   end
 
   // SUM AND SCALE
-  assign total = 23'(group[0]) + 23'(group[1]) + 23'(group[2]) + 23'(group[3]);
+  assign total = 23'(signed'(group[0])) + 23'(signed'(group[1]))
+               + 23'(signed'(group[2])) + 23'(signed'(group[3]));
 
   always_ff @(posedge clk) begin
     component <= 16'(total >>> COEF_FRACTION);
