@@ -8,7 +8,7 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set column_gap 40.0
 set west_margin 35.0
 set north_band 25.0
-set middle_band 221.0
+set middle_band 204.5
 set pin_keepout 12.0
 
 set banks [dict create]
@@ -190,8 +190,9 @@ close $pattern
 utl::info FLW 905 "$group_count met4 track groups, $moved of them off index 3"
 
 # OBSTRUCTIONS ON RESERVED TRACKS
-# Each reserved track is blocked on met4 over the die height, outside the
-# macros, which obstruct met4 themselves.
+# Each reserved track is blocked on met4 over the die height outside the
+# macros here, and over the macros once the power grid is built
+# (post_pdn.tcl).
 set die [$block getDieArea]
 set macro_boxes {}
 dict for {bank inst} $banks {

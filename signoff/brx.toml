@@ -105,8 +105,6 @@ reason = "Flops become scan flops after the floorplan and the chains are stitche
 # Feed points at both ends of every met5 strap, where the SoC feeds the
 # block at its west and east edges
 sources.VDD = [
-  ["met5", 1.00, 1330.08], ["met5", 2235.52, 1330.08],
-  ["met5", 1.00, 1302.88], ["met5", 2235.52, 1302.88],
   ["met5", 1.00, 1275.68], ["met5", 2235.52, 1275.68],
   ["met5", 1.00, 1248.48], ["met5", 2235.52, 1248.48],
   ["met5", 1.00, 1221.28], ["met5", 2235.52, 1221.28],
@@ -156,7 +154,6 @@ sources.VDD = [
   ["met5", 1.00, 24.48], ["met5", 2235.52, 24.48],
 ]
 sources.VSS = [
-  ["met5", 1.00, 1316.48], ["met5", 2235.52, 1316.48],
   ["met5", 1.00, 1289.28], ["met5", 2235.52, 1289.28],
   ["met5", 1.00, 1262.08], ["met5", 2235.52, 1262.08],
   ["met5", 1.00, 1234.88], ["met5", 2235.52, 1234.88],
