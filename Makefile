@@ -285,5 +285,30 @@ $(FINAL_GDS): $(BLOCK)/final.done
 	$(ROUTE_FLOW) $(FINAL_GDS) > $(BLOCK)/gds.log 2>&1 || { tail -40 $(BLOCK)/gds.log; exit 1; }
 	test -s $@
 
+# SIGN-OFF AND OWN CHECKS ON THE FINAL LAYOUT
+# The sign-off command runs first. The project's own checks run whatever its
+# verdict, and the target fails if either leaves a miss that signoff/pending
+# does not list. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS :=
+.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power
+
 signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=$$?; \
+	  echo $$status > build/signoff.status
+	grep -E '^ *(PASS|FAIL|OPEN|ERROR) ' build/signoff.log || true
+	tail -1 build/signoff.log
+	scripts/own_checks.sh build/checks/own
+	test "$$(cat build/signoff.status)" = 0
+
+own-checks: $(FINAL_GDS)
+	scripts/own_checks.sh build/checks/own
+
+check-scan-final: $(BLOCK)/final.done
+	tests/scan/run.sh $(RESULTS)/6_final.v build/checks/scan_final
+
+check-floorplan-targets: $(BLOCK)/place.done
+	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+clock-skew: $(BLOCK)/final.done
+	PNR_EXE=$(PNR_EXE) scripts/clock_skew.sh $(FINAL_DEF) $(RESULTS)/6_final.spef build/checks/skew
