@@ -310,5 +310,8 @@ check-floorplan-targets: $(BLOCK)/place.done
 	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
+idle-power: $(BLOCK)/final.done
+	POWER_EXE=$(PNR_EXE) scripts/idle_power.sh $(RESULTS)/6_final.v $(FINAL_DEF) $(RESULTS)/6_final.spef build/checks/idle_power
+
 clock-skew: $(BLOCK)/final.done
 	PNR_EXE=$(PNR_EXE) scripts/clock_skew.sh $(FINAL_DEF) $(RESULTS)/6_final.spef build/checks/skew
