@@ -54,7 +54,7 @@ module brx_header (
   // natural order.
   logic        flushing;
   logic        advance;
-  logic        stage_valid [7];
+  logic [6:0]  stage_valid;
   logic [15:0] stage_data  [7];
 
   assign advance = combined_valid | flushing;
@@ -65,7 +65,7 @@ module brx_header (
     localparam int SPAN = 32 >> s;
     localparam int WIDTH = 11 + s;
 
-    logic signed [WIDTH-1:0] delay [SPAN];
+    logic [SPAN-1:0][WIDTH-1:0] delay;
     logic signed [WIDTH-1:0] head;
     logic signed [WIDTH-1:0] value;
     logic [7:0]              ticks;

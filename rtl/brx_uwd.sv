@@ -38,9 +38,9 @@ module brx_uwd
   logic signed [12:0] segment_real [8];
   logic signed [12:0] segment_imag [8];
   logic signed [12:0] negated_real [8];
-  logic               copy_swap [GROUPS];   // second half, one flag per group
-  logic signed [12:0] copy_cos [GROUPS][8];
-  logic signed [12:0] copy_sin [GROUPS][8];
+  logic [GROUPS-1:0]  copy_swap;            // second half, one flag per group
+  logic [GROUPS-1:0][7:0][12:0] copy_cos;
+  logic [GROUPS-1:0][7:0][12:0] copy_sin;
   logic        [29:0] bin_metric [16];     // zero above the last bin
   logic        [29:0] level1_metric [8];
   logic        [3:0]  level1_bin [8];
@@ -138,7 +138,7 @@ module brx_uwd
   // part of C_b from the same constant rotation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy_swap <= '{default: 1'b0};
+      copy_swap <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         copy_swap[g] <= window_valid[2];

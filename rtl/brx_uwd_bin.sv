@@ -6,8 +6,8 @@ module brx_uwd_bin
   parameter int BIN = 0
 ) (
   input  logic               clk,
-  input  logic signed [12:0] cos_operand [8],  // S_real, then S_imag
-  input  logic signed [12:0] sin_operand [8],  // S_imag, then -S_real
+  input  logic [7:0][12:0]   cos_operand,      // S_real, then S_imag
+  input  logic [7:0][12:0]   sin_operand,      // S_imag, then -S_real
   input  logic               second_half,      // second half of a window in the group sums
   output logic        [29:0] metric            // |C_b|^2
 );
@@ -30,9 +30,9 @@ module brx_uwd_bin
     localparam logic signed [20:0] SIN = 21'(coef_sin(BINS, BIN, m));
 
     if (m == 0) begin : first
-      assign term[m] = cos_operand[m] * COS;
+      assign term[m] = signed'(cos_operand[m]) * COS;
     end else begin : other
-      assign term[m] = cos_operand[m] * COS + sin_operand[m] * SIN;
+      assign term[m] = signed'(cos_operand[m]) * COS + signed'(sin_operand[m]) * SIN;
     end
   end
 
