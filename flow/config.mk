@@ -30,14 +30,14 @@ export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITI
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 2214.44 x 1278.40 um: three 683.1 um columns with 40 um gaps, a
-# 35 um west and a 50 um east margin, and the height that puts the standard
-# cells measured at the floorplan of the frozen RTL (0.517 mm^2) at 46% of
-# the core less the SRAMs, rounded to whole rows. The die margin is a whole
-# number of met4 track groups and rows, so the reserved tracks count from the
-# core origin.
-export DIE_AREA = 0 0 2236.52 1300.16
-export CORE_AREA = 11.04 10.88 2225.48 1289.28
+# Core 2232.84 x 1264.80 um: three 683.1 um columns with gaps of about 49 um,
+# a 35 um west and a 50 um east margin, and the height that puts the
+# standard cells measured at the floorplan of the frozen RTL (0.513 mm^2) at
+# 46% of the core less the SRAMs, rounded to whole rows (465). The die margin
+# is a whole number of met4 track groups and rows, so the reserved tracks
+# count from the core origin.
+export DIE_AREA = 0 0 2254.92 1286.56
+export CORE_AREA = 11.04 10.88 2243.88 1275.68
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 # No halo: the placer's default of 40 um around each SRAM would close the

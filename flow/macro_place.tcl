@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set column_gap 40.0
+set column_gap 49.2
 set west_margin 35.0
 set north_band 25.0
 set middle_band 204.5

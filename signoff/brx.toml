@@ -105,100 +105,99 @@ reason = "Flops become scan flops after the floorplan and the chains are stitche
 # Feed points at both ends of every met5 strap, where the SoC feeds the
 # block at its west and east edges
 sources.VDD = [
-  ["met5", 1.00, 1275.68], ["met5", 2235.52, 1275.68],
-  ["met5", 1.00, 1248.48], ["met5", 2235.52, 1248.48],
-  ["met5", 1.00, 1221.28], ["met5", 2235.52, 1221.28],
-  ["met5", 1.00, 1194.08], ["met5", 2235.52, 1194.08],
-  ["met5", 1.00, 1166.88], ["met5", 2235.52, 1166.88],
-  ["met5", 1.00, 1139.68], ["met5", 2235.52, 1139.68],
-  ["met5", 1.00, 1112.48], ["met5", 2235.52, 1112.48],
-  ["met5", 1.00, 1085.28], ["met5", 2235.52, 1085.28],
-  ["met5", 1.00, 1058.08], ["met5", 2235.52, 1058.08],
-  ["met5", 1.00, 1030.88], ["met5", 2235.52, 1030.88],
-  ["met5", 1.00, 1003.68], ["met5", 2235.52, 1003.68],
-  ["met5", 1.00, 976.48], ["met5", 2235.52, 976.48],
-  ["met5", 1.00, 949.28], ["met5", 2235.52, 949.28],
-  ["met5", 1.00, 922.08], ["met5", 2235.52, 922.08],
-  ["met5", 1.00, 894.88], ["met5", 2235.52, 894.88],
-  ["met5", 1.00, 867.68], ["met5", 2235.52, 867.68],
-  ["met5", 1.00, 840.48], ["met5", 2235.52, 840.48],
-  ["met5", 1.00, 813.28], ["met5", 2235.52, 813.28],
-  ["met5", 1.00, 786.08], ["met5", 2235.52, 786.08],
-  ["met5", 1.00, 758.88], ["met5", 2235.52, 758.88],
-  ["met5", 1.00, 731.68], ["met5", 2235.52, 731.68],
-  ["met5", 1.00, 704.48], ["met5", 2235.52, 704.48],
-  ["met5", 1.00, 677.28], ["met5", 2235.52, 677.28],
-  ["met5", 1.00, 650.08], ["met5", 2235.52, 650.08],
-  ["met5", 1.00, 622.88], ["met5", 2235.52, 622.88],
-  ["met5", 1.00, 595.68], ["met5", 2235.52, 595.68],
-  ["met5", 1.00, 568.48], ["met5", 2235.52, 568.48],
-  ["met5", 1.00, 541.28], ["met5", 2235.52, 541.28],
-  ["met5", 1.00, 514.08], ["met5", 2235.52, 514.08],
-  ["met5", 1.00, 486.88], ["met5", 2235.52, 486.88],
-  ["met5", 1.00, 459.68], ["met5", 2235.52, 459.68],
-  ["met5", 1.00, 432.48], ["met5", 2235.52, 432.48],
-  ["met5", 1.00, 405.28], ["met5", 2235.52, 405.28],
-  ["met5", 1.00, 378.08], ["met5", 2235.52, 378.08],
-  ["met5", 1.00, 350.88], ["met5", 2235.52, 350.88],
-  ["met5", 1.00, 323.68], ["met5", 2235.52, 323.68],
-  ["met5", 1.00, 296.48], ["met5", 2235.52, 296.48],
-  ["met5", 1.00, 269.28], ["met5", 2235.52, 269.28],
-  ["met5", 1.00, 242.08], ["met5", 2235.52, 242.08],
-  ["met5", 1.00, 214.88], ["met5", 2235.52, 214.88],
-  ["met5", 1.00, 187.68], ["met5", 2235.52, 187.68],
-  ["met5", 1.00, 160.48], ["met5", 2235.52, 160.48],
-  ["met5", 1.00, 133.28], ["met5", 2235.52, 133.28],
-  ["met5", 1.00, 106.08], ["met5", 2235.52, 106.08],
-  ["met5", 1.00, 78.88], ["met5", 2235.52, 78.88],
-  ["met5", 1.00, 51.68], ["met5", 2235.52, 51.68],
-  ["met5", 1.00, 24.48], ["met5", 2235.52, 24.48],
+  ["met5", 1.00, 1275.68], ["met5", 2253.92, 1275.68],
+  ["met5", 1.00, 1248.48], ["met5", 2253.92, 1248.48],
+  ["met5", 1.00, 1221.28], ["met5", 2253.92, 1221.28],
+  ["met5", 1.00, 1194.08], ["met5", 2253.92, 1194.08],
+  ["met5", 1.00, 1166.88], ["met5", 2253.92, 1166.88],
+  ["met5", 1.00, 1139.68], ["met5", 2253.92, 1139.68],
+  ["met5", 1.00, 1112.48], ["met5", 2253.92, 1112.48],
+  ["met5", 1.00, 1085.28], ["met5", 2253.92, 1085.28],
+  ["met5", 1.00, 1058.08], ["met5", 2253.92, 1058.08],
+  ["met5", 1.00, 1030.88], ["met5", 2253.92, 1030.88],
+  ["met5", 1.00, 1003.68], ["met5", 2253.92, 1003.68],
+  ["met5", 1.00, 976.48], ["met5", 2253.92, 976.48],
+  ["met5", 1.00, 949.28], ["met5", 2253.92, 949.28],
+  ["met5", 1.00, 922.08], ["met5", 2253.92, 922.08],
+  ["met5", 1.00, 894.88], ["met5", 2253.92, 894.88],
+  ["met5", 1.00, 867.68], ["met5", 2253.92, 867.68],
+  ["met5", 1.00, 840.48], ["met5", 2253.92, 840.48],
+  ["met5", 1.00, 813.28], ["met5", 2253.92, 813.28],
+  ["met5", 1.00, 786.08], ["met5", 2253.92, 786.08],
+  ["met5", 1.00, 758.88], ["met5", 2253.92, 758.88],
+  ["met5", 1.00, 731.68], ["met5", 2253.92, 731.68],
+  ["met5", 1.00, 704.48], ["met5", 2253.92, 704.48],
+  ["met5", 1.00, 677.28], ["met5", 2253.92, 677.28],
+  ["met5", 1.00, 650.08], ["met5", 2253.92, 650.08],
+  ["met5", 1.00, 622.88], ["met5", 2253.92, 622.88],
+  ["met5", 1.00, 595.68], ["met5", 2253.92, 595.68],
+  ["met5", 1.00, 568.48], ["met5", 2253.92, 568.48],
+  ["met5", 1.00, 541.28], ["met5", 2253.92, 541.28],
+  ["met5", 1.00, 514.08], ["met5", 2253.92, 514.08],
+  ["met5", 1.00, 486.88], ["met5", 2253.92, 486.88],
+  ["met5", 1.00, 459.68], ["met5", 2253.92, 459.68],
+  ["met5", 1.00, 432.48], ["met5", 2253.92, 432.48],
+  ["met5", 1.00, 405.28], ["met5", 2253.92, 405.28],
+  ["met5", 1.00, 378.08], ["met5", 2253.92, 378.08],
+  ["met5", 1.00, 350.88], ["met5", 2253.92, 350.88],
+  ["met5", 1.00, 323.68], ["met5", 2253.92, 323.68],
+  ["met5", 1.00, 296.48], ["met5", 2253.92, 296.48],
+  ["met5", 1.00, 269.28], ["met5", 2253.92, 269.28],
+  ["met5", 1.00, 242.08], ["met5", 2253.92, 242.08],
+  ["met5", 1.00, 214.88], ["met5", 2253.92, 214.88],
+  ["met5", 1.00, 187.68], ["met5", 2253.92, 187.68],
+  ["met5", 1.00, 160.48], ["met5", 2253.92, 160.48],
+  ["met5", 1.00, 133.28], ["met5", 2253.92, 133.28],
+  ["met5", 1.00, 106.08], ["met5", 2253.92, 106.08],
+  ["met5", 1.00, 78.88], ["met5", 2253.92, 78.88],
+  ["met5", 1.00, 51.68], ["met5", 2253.92, 51.68],
+  ["met5", 1.00, 24.48], ["met5", 2253.92, 24.48],
 ]
 sources.VSS = [
-  ["met5", 1.00, 1289.28], ["met5", 2235.52, 1289.28],
-  ["met5", 1.00, 1262.08], ["met5", 2235.52, 1262.08],
-  ["met5", 1.00, 1234.88], ["met5", 2235.52, 1234.88],
-  ["met5", 1.00, 1207.68], ["met5", 2235.52, 1207.68],
-  ["met5", 1.00, 1180.48], ["met5", 2235.52, 1180.48],
-  ["met5", 1.00, 1153.28], ["met5", 2235.52, 1153.28],
-  ["met5", 1.00, 1126.08], ["met5", 2235.52, 1126.08],
-  ["met5", 1.00, 1098.88], ["met5", 2235.52, 1098.88],
-  ["met5", 1.00, 1071.68], ["met5", 2235.52, 1071.68],
-  ["met5", 1.00, 1044.48], ["met5", 2235.52, 1044.48],
-  ["met5", 1.00, 1017.28], ["met5", 2235.52, 1017.28],
-  ["met5", 1.00, 990.08], ["met5", 2235.52, 990.08],
-  ["met5", 1.00, 962.88], ["met5", 2235.52, 962.88],
-  ["met5", 1.00, 935.68], ["met5", 2235.52, 935.68],
-  ["met5", 1.00, 908.48], ["met5", 2235.52, 908.48],
-  ["met5", 1.00, 881.28], ["met5", 2235.52, 881.28],
-  ["met5", 1.00, 854.08], ["met5", 2235.52, 854.08],
-  ["met5", 1.00, 826.88], ["met5", 2235.52, 826.88],
-  ["met5", 1.00, 799.68], ["met5", 2235.52, 799.68],
-  ["met5", 1.00, 772.48], ["met5", 2235.52, 772.48],
-  ["met5", 1.00, 745.28], ["met5", 2235.52, 745.28],
-  ["met5", 1.00, 718.08], ["met5", 2235.52, 718.08],
-  ["met5", 1.00, 690.88], ["met5", 2235.52, 690.88],
-  ["met5", 1.00, 663.68], ["met5", 2235.52, 663.68],
-  ["met5", 1.00, 636.48], ["met5", 2235.52, 636.48],
-  ["met5", 1.00, 609.28], ["met5", 2235.52, 609.28],
-  ["met5", 1.00, 582.08], ["met5", 2235.52, 582.08],
-  ["met5", 1.00, 554.88], ["met5", 2235.52, 554.88],
-  ["met5", 1.00, 527.68], ["met5", 2235.52, 527.68],
-  ["met5", 1.00, 500.48], ["met5", 2235.52, 500.48],
-  ["met5", 1.00, 473.28], ["met5", 2235.52, 473.28],
-  ["met5", 1.00, 446.08], ["met5", 2235.52, 446.08],
-  ["met5", 1.00, 418.88], ["met5", 2235.52, 418.88],
-  ["met5", 1.00, 391.68], ["met5", 2235.52, 391.68],
-  ["met5", 1.00, 364.48], ["met5", 2235.52, 364.48],
-  ["met5", 1.00, 337.28], ["met5", 2235.52, 337.28],
-  ["met5", 1.00, 310.08], ["met5", 2235.52, 310.08],
-  ["met5", 1.00, 282.88], ["met5", 2235.52, 282.88],
-  ["met5", 1.00, 255.68], ["met5", 2235.52, 255.68],
-  ["met5", 1.00, 228.48], ["met5", 2235.52, 228.48],
-  ["met5", 1.00, 201.28], ["met5", 2235.52, 201.28],
-  ["met5", 1.00, 174.08], ["met5", 2235.52, 174.08],
-  ["met5", 1.00, 146.88], ["met5", 2235.52, 146.88],
-  ["met5", 1.00, 119.68], ["met5", 2235.52, 119.68],
-  ["met5", 1.00, 92.48], ["met5", 2235.52, 92.48],
-  ["met5", 1.00, 65.28], ["met5", 2235.52, 65.28],
-  ["met5", 1.00, 38.08], ["met5", 2235.52, 38.08],
+  ["met5", 1.00, 1262.08], ["met5", 2253.92, 1262.08],
+  ["met5", 1.00, 1234.88], ["met5", 2253.92, 1234.88],
+  ["met5", 1.00, 1207.68], ["met5", 2253.92, 1207.68],
+  ["met5", 1.00, 1180.48], ["met5", 2253.92, 1180.48],
+  ["met5", 1.00, 1153.28], ["met5", 2253.92, 1153.28],
+  ["met5", 1.00, 1126.08], ["met5", 2253.92, 1126.08],
+  ["met5", 1.00, 1098.88], ["met5", 2253.92, 1098.88],
+  ["met5", 1.00, 1071.68], ["met5", 2253.92, 1071.68],
+  ["met5", 1.00, 1044.48], ["met5", 2253.92, 1044.48],
+  ["met5", 1.00, 1017.28], ["met5", 2253.92, 1017.28],
+  ["met5", 1.00, 990.08], ["met5", 2253.92, 990.08],
+  ["met5", 1.00, 962.88], ["met5", 2253.92, 962.88],
+  ["met5", 1.00, 935.68], ["met5", 2253.92, 935.68],
+  ["met5", 1.00, 908.48], ["met5", 2253.92, 908.48],
+  ["met5", 1.00, 881.28], ["met5", 2253.92, 881.28],
+  ["met5", 1.00, 854.08], ["met5", 2253.92, 854.08],
+  ["met5", 1.00, 826.88], ["met5", 2253.92, 826.88],
+  ["met5", 1.00, 799.68], ["met5", 2253.92, 799.68],
+  ["met5", 1.00, 772.48], ["met5", 2253.92, 772.48],
+  ["met5", 1.00, 745.28], ["met5", 2253.92, 745.28],
+  ["met5", 1.00, 718.08], ["met5", 2253.92, 718.08],
+  ["met5", 1.00, 690.88], ["met5", 2253.92, 690.88],
+  ["met5", 1.00, 663.68], ["met5", 2253.92, 663.68],
+  ["met5", 1.00, 636.48], ["met5", 2253.92, 636.48],
+  ["met5", 1.00, 609.28], ["met5", 2253.92, 609.28],
+  ["met5", 1.00, 582.08], ["met5", 2253.92, 582.08],
+  ["met5", 1.00, 554.88], ["met5", 2253.92, 554.88],
+  ["met5", 1.00, 527.68], ["met5", 2253.92, 527.68],
+  ["met5", 1.00, 500.48], ["met5", 2253.92, 500.48],
+  ["met5", 1.00, 473.28], ["met5", 2253.92, 473.28],
+  ["met5", 1.00, 446.08], ["met5", 2253.92, 446.08],
+  ["met5", 1.00, 418.88], ["met5", 2253.92, 418.88],
+  ["met5", 1.00, 391.68], ["met5", 2253.92, 391.68],
+  ["met5", 1.00, 364.48], ["met5", 2253.92, 364.48],
+  ["met5", 1.00, 337.28], ["met5", 2253.92, 337.28],
+  ["met5", 1.00, 310.08], ["met5", 2253.92, 310.08],
+  ["met5", 1.00, 282.88], ["met5", 2253.92, 282.88],
+  ["met5", 1.00, 255.68], ["met5", 2253.92, 255.68],
+  ["met5", 1.00, 228.48], ["met5", 2253.92, 228.48],
+  ["met5", 1.00, 201.28], ["met5", 2253.92, 201.28],
+  ["met5", 1.00, 174.08], ["met5", 2253.92, 174.08],
+  ["met5", 1.00, 146.88], ["met5", 2253.92, 146.88],
+  ["met5", 1.00, 119.68], ["met5", 2253.92, 119.68],
+  ["met5", 1.00, 92.48], ["met5", 2253.92, 92.48],
+  ["met5", 1.00, 65.28], ["met5", 2253.92, 65.28],
+  ["met5", 1.00, 38.08], ["met5", 2253.92, 38.08],
 ]
