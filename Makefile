@@ -290,7 +290,7 @@ $(FINAL_GDS): $(BLOCK)/final.done
 # verdict, and the target fails if either leaves a miss that signoff/pending
 # does not list. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS :=
-.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power
+.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power picture
 
 signoff: $(FINAL_GDS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=$$?; \
@@ -309,6 +309,12 @@ check-scan-final: $(BLOCK)/final.done
 check-floorplan-targets: $(BLOCK)/place.done
 	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Routed layout picture for the README, 800 pixels wide in 32 colours
+picture: $(BLOCK)/final.done
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(BLOCK)/brx_routed_full.png LAYOUT_WIDTH=900 \
+	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" openroad -exit -no_splash scripts/layout_picture.tcl > $(BLOCK)/picture.log 2>&1
+	convert $(BLOCK)/brx_routed_full.png -resize 800x -colors 32 PNG8:runs/brx_routed.png
 
 idle-power: $(BLOCK)/final.done
 	POWER_EXE=$(PNR_EXE) scripts/idle_power.sh $(RESULTS)/6_final.v $(FINAL_DEF) $(RESULTS)/6_final.spef build/checks/idle_power

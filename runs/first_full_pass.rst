@@ -5,7 +5,8 @@ First full pass
 ``make gds`` from a clean build of commit ``be5f558`` (RTL as of
 ``d1062c1``, 7 bins) ran synthesis, floorplan, placement, clock tree,
 routing, the ECO stage and GDS, and ``make signoff`` then ran the whole
-sign-off once. The layout is ``brx_routed.png``.
+sign-off once. Its layout picture has since been replaced by the second
+pass's (``second_full_pass.rst``).
 
 .. list-table::
    :header-rows: 1

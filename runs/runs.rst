@@ -74,6 +74,39 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 1,644 at global route
      - 0
      - 556,813 um^2 of cells, 78.0% with SRAMs
+   * - :doc:`second_full_pass`, 470 rows, RTL ``82d336e``
+     - 38,009 cells
+     - sign-off of the routed database and GDS
+     - +0.478 / 0, extracted, propagated clocks
+     - +0.128 (ff)
+     - routed
+     - 0
+     - OPEN: mutants, rtl, record
+   * - :doc:`second_full_pass`, 469 rows, RTL ``a28735d``
+     - 38,187 cells
+     - global route
+     - +0.290 / 0 after the clock tree
+     - +0.150
+     - failed: 5,543 on 3,219 edges
+     - not run
+     - 40 um gaps
+   * - :doc:`second_full_pass`, trial with the APB pins east
+     - 38,187 cells
+     - detailed route and ECO
+     - +0.101 / 0 after the ECO
+     - +0.125
+     - 3,806 on 2,112 edges
+     - 0
+     - 352 slew misses before the ECO
+   * - :doc:`second_full_pass`, ``2d7d440``
+     - 38,181 cells
+     - sign-off of the routed database and GDS
+     - +0.178 / 0, extracted, propagated clocks
+     - +0.137 (ff)
+     - 3,272 on 2,593 edges at global route
+     - 0
+     - 561,047 um^2 of cells, 81.0% with SRAMs, 45.9% at the floorplan
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, and the
-routed layout of :doc:`first_full_pass` is ``brx_routed.png``.
+routed layout of :doc:`second_full_pass` is ``brx_routed.png`` (``make
+picture``).
