@@ -89,9 +89,12 @@ covers it.
      - About 165 nets between bands against about 180 tracks in 15 um
        gaps, before straps and clocks.
      - medium
-     - Gaps of about 40 um and margins of about 25 um, sized from a count
-       of crossing nets. Readback uses port 1, so dout0 is unrouted.
-     - crossing-net count and global-route overflow (runs/)
+     - Gaps and margins sized from a count of crossing nets and the global
+       route: margins of 35 and 49 um, gaps of 49.2 um after 40 um gaps
+       failed on one placement of the frozen RTL. Readback uses port 1, so
+       dout0 is unrouted.
+     - crossing-net count and global-route overflow
+       (runs/second_full_pass.rst)
    * - R10
      - The unit table summed above the 39,000 cells the outline was sized
        on, and the plan's own rule picked 7 bins, not 8.

@@ -452,21 +452,24 @@ face each other across the middle band.
 Sizes
 -----
 
-The width is set by the columns: three macros of 683.1 um, two gaps of about
-40 um and margins of 35 um (west) and 49 um (east). The gaps and margins were
-sized from the global route of the trial placement. With 25 um margins and
-gaps of 38 to 42 um the route overflowed by 9,584, mostly in the margins. With
-35 um margins and narrower gaps it overflowed by 20,572. The chosen widths
-with soft blockages over the channels left an overflow of 1,903, 0.1% of the
-die above 100%, at the bottom mouth of the east gap, which carries 104 of
-the nets that cross between bands.
+The width is set by the columns: three macros of 683.1 um, two gaps of
+49.2 um and margins of 35 um (west) and 49 um (east). The margins were sized
+from the global route of the trial placement. With 25 um margins the route
+overflowed by 9,584, mostly in the margins. The gaps carry the side pins of
+two macros each as well as the nets between the bands. At 40 um they were
+enough for the placements whose inter-band nets crossed at the east margin,
+but one placement of the frozen RTL sent 149 and 118 of them through the two
+gaps of the bottom row, and global routing failed there (up to 214% of the
+tracks at the mouth of the west gap). At 49.2 um the same RTL routed with an
+overflow of 3,272 tracks against the adjusted capacity, every edge with
+free tracks, and a trial that steered the APB to the east margin instead
+left 352 slew violations from the detours there (``runs/second_full_pass.rst``).
 
-The height was sized on the trial netlist with 8 bins, whose standard cells
-took 0.561 mm^2 at the floorplan, taps and scan flops included. With the width
-fixed at 2,214.44 um by the columns, the core less the SRAMs had to hold
-0.561 / 0.46 = 1.220 mm^2, so the core is 1,321.92 um high. With 7 bins the
-cells take 0.517 mm^2, which is 42.4% of that core. The outline is sized again
-from the measured area when the RTL is frozen.
+The height follows from the plan's rule. The standard cells of the frozen
+RTL take 0.513 mm^2 at the floorplan, taps and scan flops included, which at
+46% needs 1.116 mm^2 of core outside the SRAMs. With the SRAMs' 1.707 mm^2
+and the width of 2,232.84 um the core is 1,264.2 um high, which we round to
+465 rows.
 
 .. list-table::
    :header-rows: 1
@@ -474,34 +477,34 @@ from the measured area when the RTL is frozen.
    * - item
      - value
    * - die
-     - 2,236.52 x 1,343.68 um
+     - 2,254.92 x 1,286.56 um
    * - core
-     - 2,214.44 x 1,321.92 um (11.04 um inside the die)
+     - 2,232.84 x 1,264.80 um (11.04 um and 10.88 um inside the die)
    * - SRAM footprint
      - 6 x 683.1 x 416.54 um = 1.707 mm^2
-   * - standard-cell area at the floorplan (7 bins)
-     - 0.517 mm^2, taps and scan flops included
+   * - standard-cell area at the floorplan
+     - 0.513 mm^2, taps and scan flops included
    * - utilization (cells over core less SRAMs)
-     - 42.4%
+     - 45.9%
    * - utilization counting the SRAMs (sign-off's utilisation_pct)
-     - 76.0%
+     - 78.6%
    * - south, middle and north band heights
-     - 242.7, 218.3 and 27.9 um
+     - 201.3, 204.5 and 26.0 um
    * - gaps between columns
-     - 38.2 and 41.9 um
+     - 49.2 and 49.2 um
    * - aspect ratio
-     - 1.68:1
+     - 1.77:1
 
 The requirements ask for about 1.5:1 at 46%. Both cannot hold with this cell
-area, because the columns fix the width: 1.5:1 would give a core 1,476 um
-high and a utilization of about 33%. We keep the utilization near 46%, which
+area, because the columns fix the width: 1.5:1 would give a core 1,489 um
+high and a utilization of about 32%. We keep the utilization at 46%, which
 sets routability, and list the aspect ratio as open.
 
-At the placement with 7 bins the south band holds 51.4% of the cell area at
-a density of 53.2%, the middle band 47.6% at 54.8%, and the north band 3.9%.
-Without guidance the placer put 3,062 processing registers into the south
-band (trial with 8 bins), so every cell is held to its band for the first
-placement.
+At the placement of the frozen RTL the south band holds 49.9% of the cell
+area at a density of 61.7%, the middle band 48.6% at 59.1%, and the north
+band 0.7% at 6.3%. Without guidance the placer put 3,062 processing
+registers into the south band (trial with 8 bins), so every cell is held to
+its band for the first placement.
 
 Reserved met4 tracks
 --------------------
@@ -510,15 +513,25 @@ Met4 tracks are taken in groups of four from the core origin. One track of
 each group is left for chip routing: index 3, or another index of the same
 group where a macro pin would lie within spacing of track 3. The floorplan
 script derives the pattern from the macro LEF and the placed macros, writes
-it to a file and obstructs those tracks on met4 outside the macros. Of 601
-groups, 72 needed another index (69 at index 0, three at index 2). The met4
-power straps lie between reserved tracks, every 29.44 um.
+it to a file and obstructs those tracks on met4 over the whole die height.
+The SRAM view obstructs met4 only under its own shapes, so the tracks are
+obstructed over the macros too, once the power grid has made its vias. Of
+606 groups, 72 needed another index (69 at index 0, three at index 2). The
+met4 power straps lie between reserved tracks, every 29.44 um.
 
 Power
 -----
 
 Met1 rails feed the cells, met4 straps cross them, and met5 straps run across
 the block as its power pins. The SoC feeds the met5 straps at the west and
-east edges, and sign-off's feed points are those strap ends (98 for VDD and
-96 for VSS, at x = 1.00 and 2,235.52 um). The static drop limit of 3% per
+east edges, and sign-off's feed points are those strap ends (94 for VDD and
+92 for VSS, at x = 1.00 and 2,253.92 um). The static drop limit of 3% per
 rail is taken with 8 mW in each SRAM.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit ``a28735d``, after the second full pass from
+RTL to GDS and sign-off (``runs/second_full_pass.rst``). The outline above
+is derived from that RTL's cell area. From then on an RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it.
