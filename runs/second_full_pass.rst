@@ -150,6 +150,20 @@ ECO stage took 45 slew misses to none and the flow's setup from +0.253 to
 +0.058 ns, which sign-off reads as +0.178 ns. The mutant survivors are the
 five of the first pass (4, 15, 27, 30 and 31), argued in ``signoff/pending``.
 
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit ``401dc3f``, with an empty home
+folder, rebuilt everything from synthesis to GDS and ran the sign-off and the
+own checks in 57 minutes (about 15 of them to GDS). The final netlist was
+identical to the one above, byte for byte, and so were the figures::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN brx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` has nothing to compare outside the work machine. The own checks gave
+the same results as below, and the target ended with exit status 0.
+
 Own checks
 ----------
 
