@@ -165,22 +165,15 @@ $(BLOCK)/place.done: $(BLOCK)/floorplan.done
 	grep -E '^(wns|tns|worst slack)' $(BLOCK)/place_timing.txt
 	touch $@
 
+check-floorplan-targets: $(BLOCK)/place.done
+	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
 # The placed design and the flow's settings against the floorplan and scan
 # targets. A miss passes only while signoff/pending lists its check, under the
 # key check_floorplan/CHECK with hyphens for spaces.
 check-floorplan: $(BLOCK)/place.done
-	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
-	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BLOCK)/check_floorplan_targets.log 2>&1 \
-	  || true
-	@grep -E '^(MISS|FLOORPLAN CHECK)' $(BLOCK)/check_floorplan_targets.log || true
-	@grep -q '^FLOORPLAN CHECK \(PASSED\|FAILED\)' $(BLOCK)/check_floorplan_targets.log \
-	  || { tail -20 $(BLOCK)/check_floorplan_targets.log; echo "check-floorplan: the script did not finish"; exit 1; }
-	@awk '/^== / { check = substr($$0, 4); gsub(/ /, "-", check) } /^MISS/ { print "check_floorplan/" check }' \
-	  $(BLOCK)/check_floorplan_targets.log | sort -u > $(BLOCK)/check_floorplan_misses.txt
-	@open=0; while read -r key; do \
-	  if grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then echo "$$key: listed in signoff/pending"; \
-	  else echo "$$key: not listed in signoff/pending"; open=1; fi; \
-	done < $(BLOCK)/check_floorplan_misses.txt; exit $$open
+	scripts/own_checks.sh $(BLOCK)/checks check_floorplan
 
 # EQUIVALENCE
 # The last netlist of the flow, or the synthesized one before the flow has
@@ -306,9 +299,6 @@ own-checks: $(FINAL_GDS)
 check-scan-final: $(BLOCK)/final.done
 	tests/scan/run.sh $(RESULTS)/6_final.v build/checks/scan_final
 
-check-floorplan-targets: $(BLOCK)/place.done
-	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
-	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # Routed layout picture for the README, 800 pixels wide in 32 colours
 picture: $(BLOCK)/final.done

@@ -40,8 +40,8 @@ if {$conflicts} {
 # The floorplan obstructs the reserved tracks outside the macros. The SRAM's
 # view obstructs met4 only under its own shapes, which leaves open strips
 # inside its outline (along its west edge, for one), so each reserved track
-# is obstructed over the macros too. This comes after the grid, whose vias
-# onto the SRAM rings it would otherwise keep out.
+# is obstructed over the macros too. They are added after the grid, so that
+# the grid is built exactly as before they existed.
 set half [expr {[$met4 getWidth] / 2}]
 set over_macros 0
 foreach inst [$block getInsts] {
