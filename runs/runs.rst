@@ -74,6 +74,14 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 1,644 at global route
      - 0
      - 556,813 um^2 of cells, 78.0% with SRAMs
+   * - :doc:`second_full_pass`, 470 rows, RTL before packing
+     - 38,164 cells
+     - detailed route and ECO
+     - +0.116 / 0 after the ECO
+     - +0.136
+     - 2,452 on 1,801 edges
+     - 0
+     - first layout with the reserved tracks obstructed over the SRAMs
    * - :doc:`second_full_pass`, 470 rows, RTL ``82d336e``
      - 38,009 cells
      - sign-off of the routed database and GDS
@@ -106,6 +114,14 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 3,272 on 2,593 edges at global route
      - 0
      - 561,047 um^2 of cells, 81.0% with SRAMs, 45.9% at the floorplan
+   * - :doc:`second_full_pass`, clean clone of ``401dc3f``
+     - 38,181 cells
+     - ``make signoff`` from synthesis
+     - +0.178 / 0, the same netlist byte for byte
+     - +0.137 (ff)
+     - 3,272 on 2,593 edges
+     - 0
+     - SIGNOFF OPEN, record passes
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, and the
 routed layout of :doc:`second_full_pass` is ``brx_routed.png`` (``make
