@@ -89,3 +89,10 @@ min = 0.5
 [[goal]]
 figure = "bench_max_ack_cycles"
 max = 440
+
+# OUTLINE
+# The die at 46% utilization of the frozen RTL's cells, outside the SRAMs
+
+[[goal]]
+figure = "die_area_um2"
+max = 2902000
