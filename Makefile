@@ -46,7 +46,7 @@ PLACED_V := $(RESULTS)/3_place.v
 NUM_CORES := 4
 SIGNOFF_CONFIG := signoff/brx.toml
 
-.PHONY: all ci tools views synth floorplan place check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
+.PHONY: all ci tools views synth floorplan place power-sources check-power-sources check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
 all: ci
 
 # A stage is redone when the content of its inputs changes: its stamp holds a
@@ -119,7 +119,6 @@ $(SYNTH)/$(TOP).sdc: $(FUNC_SDC) constraints/brx_common.sdc
 # The synthesized netlist is handed to the stock flow as its synthesis
 # result, and -o keeps the flow from synthesizing again. The flow leaves the
 # test inputs free (BRX_TEST_FREE), so that its hold repair covers shift.
-# Sign-off's power sources must be the strap ends that the power grid writes.
 ORFS = env -u MAKEFLAGS -u MFLAGS BRX_TEST_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH)/$(TOP).v SDC_FILE=$(CURDIR)/$(SYNTH)/$(TOP).sdc \
@@ -131,11 +130,38 @@ CHECK_LAYOUT = RESULTS_DIR=$(RESULTS) SDC=$(CURDIR)/$(FUNC_SDC) LIB_FILES="$(SLO
 floorplan: $(BLOCK)/floorplan.done
 place: $(BLOCK)/place.done
 
-$(BLOCK)/flow.sha: FORCE views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(wildcard flow/*) \
+# Each stage's stamp holds the stamp of the stage before and the hooks that
+# the stage runs, so that a changed hook reruns only its own stage and those
+# after it. The flow's settings come in at the floorplan.
+FLOORPLAN_HOOKS := flow/config.mk flow/macro_views.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/bands.tcl \
+  flow/pdn.tcl flow/post_pdn.tcl flow/pins.tcl
+PLACE_HOOKS := flow/pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl \
+  scripts/placed_timing.tcl
+CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl
+GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \
+  tools/trunk_layers.tcl
+FINAL_HOOKS := flow/eco.tcl flow/global_route.tcl flow/clock_trunks.tcl tools/routed_repair.tcl
+
+$(BLOCK)/floorplan.sha: FORCE views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(FLOORPLAN_HOOKS) \
     tools/tools.mk tools/check_logs.sh $(PNR_CHECK_SCRIPT) $(SRAM_LEF) $(SRAM_LIB)
 	$(call stamp,$(PNR_VERSION) NUM_CORES=$(NUM_CORES))
 
-$(BLOCK)/floorplan.done: $(BLOCK)/flow.sha
+$(BLOCK)/place.sha: FORCE $(BLOCK)/floorplan.sha $(PLACE_HOOKS)
+	$(call stamp,place)
+
+$(BLOCK)/cts.sha: FORCE $(BLOCK)/place.sha $(CTS_HOOKS)
+	$(call stamp,cts)
+
+$(BLOCK)/global_route.sha: FORCE $(BLOCK)/cts.sha $(GLOBAL_ROUTE_HOOKS)
+	$(call stamp,global_route ROUTE_CORES=$(ROUTE_CORES))
+
+$(BLOCK)/route.sha: FORCE $(BLOCK)/global_route.sha
+	$(call stamp,route)
+
+$(BLOCK)/final.sha: FORCE $(BLOCK)/route.sha $(FINAL_HOOKS)
+	$(call stamp,final)
+
+$(BLOCK)/floorplan.done: $(BLOCK)/floorplan.sha
 	rm -f $@ $(BLOCK)/place.done
 	rm -rf $(RESULTS) $(LOGS) $(FLOW_WORK)/reports/sky130hd/$(TOP)/base $(FLOW_WORK)/objects/sky130hd/$(TOP)/base
 	mkdir -p $(RESULTS)
@@ -146,14 +172,10 @@ $(BLOCK)/floorplan.done: $(BLOCK)/flow.sha
 	DATABASE=2_floorplan.odb CHECK_GRID=1 UNSTITCHED=1 $(CHECK_LAYOUT) > $(BLOCK)/check_floorplan.log 2>&1 \
 	  || { grep -v '^  ' $(BLOCK)/check_floorplan.log; exit 1; }
 	tail -1 $(BLOCK)/check_floorplan.log
-	python3 -c 'import sys, tomllib; grid = tomllib.load(open(sys.argv[1], "rb"))["sources"]; \
-	  config = tomllib.load(open(sys.argv[2], "rb"))["power"]["sources"]; sys.exit(grid != config)' \
-	  $(RESULTS)/power_sources.toml $(SIGNOFF_CONFIG) \
-	  || { echo "floorplan: [power] sources in $(SIGNOFF_CONFIG) differ from $(RESULTS)/power_sources.toml"; exit 1; }
 	touch $@
 
-$(BLOCK)/place.done: $(BLOCK)/floorplan.done
-	rm -f $@
+$(BLOCK)/place.done: $(BLOCK)/floorplan.done $(BLOCK)/place.sha
+	rm -f $@ $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) $(RESULTS)/3_place.odb > $(BLOCK)/place.log 2>&1 || { tail -40 $(BLOCK)/place.log; exit 1; }
 	tools/check_logs.sh flow $(LOGS) 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 	DATABASE=3_place.odb WRITE_DEF=$(PLACED_DEF) WRITE_VERILOG=$(PLACED_V) $(CHECK_LAYOUT) \
@@ -164,6 +186,13 @@ $(BLOCK)/place.done: $(BLOCK)/floorplan.done
 	  || { tail -20 $(BLOCK)/place_timing.log; exit 1; }
 	grep -E '^(wns|tns|worst slack)' $(BLOCK)/place_timing.txt
 	touch $@
+
+# Sign-off's feed points are the met5 strap ends that the power grid writes
+power-sources: $(BLOCK)/floorplan.done
+	python3 scripts/power_sources.py --write $(RESULTS)/power_sources.toml $(SIGNOFF_CONFIG)
+
+check-power-sources: $(BLOCK)/floorplan.done
+	python3 scripts/power_sources.py --check $(RESULTS)/power_sources.toml $(SIGNOFF_CONFIG)
 
 check-floorplan-targets: $(BLOCK)/place.done
 	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
@@ -205,7 +234,7 @@ $(EQUIV)/pass: $(EQUIV)/inputs.sha
 
 # SIGN-OFF
 # Constraints and taps on the placed design, before routing
-early: $(BLOCK)/place.done
+early: $(BLOCK)/place.done check-power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DEF)
 
 bench:
@@ -240,26 +269,31 @@ ROUTE_FLOW = $(ORFS) NUM_CORES=$(ROUTE_CORES) $(LAYOUT_HOOKS)
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 
-.PHONY: cts route final gds signoff
+.PHONY: cts global-route route final gds signoff
 
 cts: $(BLOCK)/cts.done
+global-route: $(BLOCK)/global_route.done
 route: $(BLOCK)/route.done
 final: $(BLOCK)/final.done
 gds: $(FINAL_GDS)
 
-$(BLOCK)/cts.done: $(BLOCK)/place.done
-	rm -f $@
+$(BLOCK)/cts.done: $(BLOCK)/place.done $(BLOCK)/cts.sha
+	rm -f $@ $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) $(LAYOUT_HOOKS) $(RESULTS)/4_cts.odb > $(BLOCK)/cts.log 2>&1 || { tail -40 $(BLOCK)/cts.log; exit 1; }
 	tools/check_logs.sh flow $(LOGS) 4_1_cts
 	grep -E '^(worst slack|tns)' $(LOGS)/4_1_cts.log | tail -3
 	touch $@
 
 # Global routing is judged before detailed routing starts
-$(BLOCK)/route.done: $(BLOCK)/cts.done
-	rm -f $@
+$(BLOCK)/global_route.done: $(BLOCK)/cts.done $(BLOCK)/global_route.sha
+	rm -f $@ $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ROUTE_FLOW) $(RESULTS)/5_1_grt.odb > $(BLOCK)/global_route.log 2>&1 || { tail -40 $(BLOCK)/global_route.log; exit 1; }
 	tools/check_logs.sh flow $(LOGS) 5_1_grt
 	grep -E '^(worst slack|tns)|GRT-9010' $(LOGS)/5_1_grt.log | tail -4
+	touch $@
+
+$(BLOCK)/route.done: $(BLOCK)/global_route.done $(BLOCK)/route.sha
+	rm -f $@ $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ROUTE_FLOW) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc > $(BLOCK)/route.log 2>&1 || { tail -40 $(BLOCK)/route.log; exit 1; }
 	tools/check_logs.sh flow $(LOGS) 5_2_route 5_3_fillcell
 	grep -E 'DRT-0199' $(LOGS)/5_2_route.log | tail -1
@@ -267,7 +301,7 @@ $(BLOCK)/route.done: $(BLOCK)/cts.done
 
 # The ECO runs in the fill step, on the routed database. A failed step leaves
 # its copy of the routed database behind, so every final result is made anew.
-$(BLOCK)/final.done: $(BLOCK)/route.done
+$(BLOCK)/final.done: $(BLOCK)/route.done $(BLOCK)/final.sha
 	rm -f $@ $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_eco.spef $(RESULTS)/6_final.*
 	$(ROUTE_FLOW) $(FINAL_DEF) $(RESULTS)/6_final.v > $(BLOCK)/final.log 2>&1 || { tail -40 $(BLOCK)/final.log; exit 1; }
 	tools/check_logs.sh flow $(LOGS) 6_1_fill 6_report
@@ -285,7 +319,7 @@ $(FINAL_GDS): $(BLOCK)/final.done
 SIGNOFF_ARGS :=
 .PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power picture
 
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=$$?; \
 	  echo $$status > build/signoff.status
 	grep -E '^ *(PASS|FAIL|OPEN|ERROR) ' build/signoff.log || true

@@ -423,6 +423,16 @@ gates while armed and during a burst, and the processing gate from the start
 of processing until its results are issued. ``test_mode`` and ``scan_en``
 open every gate.
 
+The skew limit of 0.7 ns applies to the spread of the rising edge of clk
+over every clock pin that it reaches in the core domain: the registers behind
+the three root gates and on the always-on branch, and the SRAMs' clk0 and
+clk1 pins. It is taken at each corner alone, with propagated clocks on the
+extracted wires, as the latest arrival less the earliest. The OCV derates of
+the SDC are left out of it. They make every late arrival 5% slower and every
+early one 5% faster at once, which is a margin that the setup and hold
+checks apply to both ends of each path, and not a spread of the tree. The
+derated spread is reported beside the limit for reference.
+
 Scan
 ====
 
@@ -435,41 +445,80 @@ its own buffer tree. ``scan_out`` is tied low in the RTL until stitching.
 Floorplan
 =========
 
-The core holds the six SRAMs in two rows of three, with the standard cells in
-three bands between and around them. The bottom row is placed R0 and the top
-row MX, so that port 1 of every macro faces the middle band and port 0 faces
-the south or the north band. Buffer b takes column b, with bank 2b at the
-bottom and bank 2b + 1 at the top, so the processing reads two macros that
-face each other across the middle band.
+The core holds the six SRAMs in two rows of three, against its south and
+north edges, with all the standard cells in one band between the rows. The
+bottom row is placed R0 and the top row MX, so that port 1 of every macro
+faces the band and port 0 faces a thin channel along the core edge. Buffer b
+takes column b, with bank 2b at the bottom and bank 2b + 1 at the top, so the
+processing reads two macros that face each other across the band.
 
-* South band: the UW detector in the west beside the symbol pins, capture
-  and the bottom row's port 0 write registers, and the APB registers at the
-  centre beside the APB pins.
-* Middle band: the port 1 read registers under each macro, processing and
-  the sequencer, with the results at the east end beside their pins.
-* North band: a pin channel with the top row's port 0 write registers.
+No net between units crosses a row. What leaves the band are the nets to
+port 0 and to the side pins, the APB and the test ports. They pass through
+the west margin, the two gaps and the east margin:
+
+* Port 0 of each row is driven by one bus (16 data bits written to 32 pins,
+  9 address bits, 2 mask bits to 4 pins) and a select for each bank, and is
+  clocked by the capture gate: 31 nets that run along the outer channel.
+* The SRAM has side pins at its port 0 end. In the bottom row these are
+  addr0[8:2], csb0, clk0 and web0 on the west side and addr1[6:2] on the east
+  side, with addr1[8:7] on the bottom edge: the gap beside each macro takes
+  seven port 1 address nets from the band and the port 0 nets of the next
+  column from the outer channel. The top row is the same, mirrored.
+* The APB (85 pins and clock and reset) is on the south edge, split over the
+  four channels by the nets each can take: pclk, presetn and the strobes
+  under the west margin, the address and write data 23 to 0 under the west
+  gap, write data 31 to 24 and read data 31 to 8 under the east gap, and
+  read data 7 to 0, ready, error and the interrupt under the east margin.
+* The 18 test ports are on the north edge over the west gap.
+
+The SRAM view obstructs met1 to met4 over nearly the whole macro, met4
+included (only strips about 7 um wide inside its west and east edges stay
+open, and its power ring lies there), so no signal crosses a row over a
+macro.
 
 Sizes
 -----
 
-The width is set by the columns: three macros of 683.1 um, two gaps of
-49.2 um and margins of 35 um (west) and 49 um (east). The margins were sized
-from the global route of the trial placement. With 25 um margins the route
-overflowed by 9,584, mostly in the margins. The gaps carry the side pins of
-two macros each as well as the nets between the bands. At 40 um they were
-enough for the placements whose inter-band nets crossed at the east margin,
-but one placement of the frozen RTL sent 149 and 118 of them through the two
-gaps of the bottom row, and global routing failed there (up to 214% of the
-tracks at the mouth of the west gap). At 49.2 um the same RTL routed with an
-overflow of 3,272 tracks against the adjusted capacity, every edge with
-free tracks, and a trial that steered the APB to the east margin instead
-left 352 slew violations from the detours there (``runs/second_full_pass.rst``).
+The width is three columns of 683.1 um and the channels between and beside
+them. A channel's vertical tracks are met2 (0.46 um pitch) and met4 (0.69 um
+pitch, one track in four reserved and a 1.6 um strap every 14.72 um). At the
+global router's adjustments (20% on met2, 10% on met4) that is about 2.4
+tracks per um.
 
-The height follows from the plan's rule. The standard cells of the frozen
-RTL take 0.513 mm^2 at the floorplan, taps and scan flops included, which at
-46% needs 1.116 mm^2 of core outside the SRAMs. With the SRAMs' 1.707 mm^2
-and the width of 2,232.84 um the core is 1,264.2 um high, which we round to
-465 rows.
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - nets at the bottom row
+     - width
+     - tracks
+   * - west margin
+     - 31 (port 0 bus) and 5 APB
+     - 17.7 um
+     - 44
+   * - west gap
+     - 7 + 11 side pins and 37 APB
+     - 27.1 um
+     - 67
+   * - east gap
+     - 7 + 11 side pins and 32 APB
+     - 23.5 um
+     - 58
+   * - east margin
+     - 7 side pins and 11 APB
+     - 9.9 um
+     - 24
+
+The gaps come out of the column positions that the reserved tracks allow,
+which move each column by up to 1.84 um from its nominal place (gaps of 30
+and 22 um, margins of 16 and 10 um). The outer channels are about 20 um high:
+the port 0 bus of a row runs along one of them on met1 and met3.
+
+The height follows from the die area goal and the plan's utilization. With
+the width fixed at 2,127.50 um by the columns, the die of at most
+2,902,000 um^2 and the aspect ratio of at most 1.6, the core is 490 rows high.
+The standard cells of the frozen RTL take 0.513 mm^2 at the floorplan, taps
+and scan flops included, which is 45.5% of the core less the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -477,34 +526,24 @@ and the width of 2,232.84 um the core is 1,264.2 um high, which we round to
    * - item
      - value
    * - die
-     - 2,254.92 x 1,286.56 um
+     - 2,138.54 x 1,343.68 um (2,873,515 um^2)
    * - core
-     - 2,232.84 x 1,264.80 um (11.04 um and 10.88 um inside the die)
+     - 2,127.50 x 1,332.80 um (5.52 um and 5.44 um inside the die)
    * - SRAM footprint
      - 6 x 683.1 x 416.54 um = 1.707 mm^2
    * - standard-cell area at the floorplan
      - 0.513 mm^2, taps and scan flops included
    * - utilization (cells over core less SRAMs)
-     - 45.9%
-   * - utilization counting the SRAMs (sign-off's utilisation_pct)
-     - 78.6%
-   * - south, middle and north band heights
-     - 201.3, 204.5 and 26.0 um
-   * - gaps between columns
-     - 49.2 and 49.2 um
+     - 45.5%
+   * - south channel, band and north channel
+     - 20.4, 459.8 and 19.5 um
    * - aspect ratio
-     - 1.77:1
+     - 1.60:1
 
-The requirements ask for about 1.5:1 at 46%. Both cannot hold with this cell
-area, because the columns fix the width: 1.5:1 would give a core 1,489 um
-high and a utilization of about 32%. We keep the utilization at 46%, which
-sets routability, and list the aspect ratio as open.
-
-At the placement of the frozen RTL the south band holds 49.9% of the cell
-area at a density of 61.7%, the middle band 48.6% at 59.1%, and the north
-band 0.7% at 6.3%. Without guidance the placer put 3,062 processing
-registers into the south band (trial with 8 bins), so every cell is held to
-its band for the first placement.
+The band holds 0.98 mm^2, so the cells fill it to about 52% at placement.
+Its aspect is that of the core less the rows, so the detector, capture and
+the APB lie in its west half, near the symbol port and the APB's west
+channels, and processing and the results in its east half.
 
 Reserved met4 tracks
 --------------------
@@ -512,21 +551,22 @@ Reserved met4 tracks
 Met4 tracks are taken in groups of four from the core origin. One track of
 each group is left for chip routing: index 3, or another index of the same
 group where a macro pin would lie within spacing of track 3. The floorplan
-script derives the pattern from the macro LEF and the placed macros, writes
-it to a file and obstructs those tracks on met4 over the whole die height.
-The SRAM view obstructs met4 only under its own shapes, so the tracks are
-obstructed over the macros too, once the power grid has made its vias. Of
-606 groups, 72 needed another index (69 at index 0, three at index 2). The
-met4 power straps lie between reserved tracks, every 29.44 um.
+script derives the pattern from the macro LEF and the placed macros and
+writes it to a file, and the power grid script obstructs those tracks on
+met4 over the whole die height before it builds the grid. The SRAM view
+obstructs met4 only under its own shapes, so the tracks are obstructed over
+the macros too. Of 578 groups, 72 needed another index. The met4 power
+straps lie between reserved tracks, every 29.44 um.
 
 Power
 -----
 
 Met1 rails feed the cells, met4 straps cross them, and met5 straps run across
 the block as its power pins. The SoC feeds the met5 straps at the west and
-east edges, and sign-off's feed points are those strap ends (94 for VDD and
-92 for VSS, at x = 1.00 and 2,253.92 um). The static drop limit of 3% per
-rail is taken with 8 mW in each SRAM.
+east edges, and sign-off's feed points are those strap ends (98 for VDD and
+98 for VSS, at x = 1.00 and 2,137.54 um), which scripts/power_sources.py
+copies from the grid into the sign-off configuration. The static drop limit
+of 3% per rail is taken with 8 mW in each SRAM.
 
 RTL freeze
 ==========

@@ -30,18 +30,18 @@ export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITI
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 2232.84 x 1264.80 um: three 683.1 um columns with gaps of about 49 um,
-# a 35 um west and a 50 um east margin, and the height that puts the
-# standard cells measured at the floorplan of the frozen RTL (0.513 mm^2) at
-# 46% of the core less the SRAMs, rounded to whole rows (465). The die margin
-# is a whole number of met4 track groups and rows, so the reserved tracks
+# Core 2127.50 x 1332.80 um: two rows of three 683.1 um columns with a
+# 16 um west margin, gaps of 30 and 22 um and a 10 um east margin, and the
+# height that puts the standard cells of the frozen RTL (0.513 mm^2 at the
+# floorplan) at 45.5% of the core less the SRAMs, in whole rows (490). The
+# die margin is two met4 track groups and two rows, so the reserved tracks
 # count from the core origin.
-export DIE_AREA = 0 0 2254.92 1286.56
-export CORE_AREA = 11.04 10.88 2243.88 1275.68
+export DIE_AREA = 0 0 2138.54 1343.68
+export CORE_AREA = 5.52 5.44 2133.02 1338.24
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 # No halo: the placer's default of 40 um around each SRAM would close the
-# north band and most of the middle one. The pin-edge keep-outs stand instead.
+# outer channels and the gaps. The pin-edge keep-outs stand instead.
 export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/bands.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -49,13 +49,13 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export RESERVED_TRACKS_FILE = $(RESULTS_DIR)/reserved_met4_tracks.txt
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export MIN_CLK_ROUTING_LAYER = met3
+export MIN_CLK_ROUTING_LAYER = met1
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # PLACEMENT
 # The timing-driven global placement runs in the first placement hook, from
-# the cells' places in their bands. The flow's own global placement, which
+# the cells' places in the band. The flow's own global placement, which
 # would start again from the centre, then finds every cell held and only
 # places the port buffers. Padding is set by master before each
 # legalization, so the flow's padding for all cells stays at 0.

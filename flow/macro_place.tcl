@@ -1,14 +1,18 @@
-# SRAM COLUMNS
+# SRAM ROWS
 # Buffer b is column b: bank 2b in the bottom row (R0), bank 2b+1 in the top
-# row (MX), so port 1 of every bank faces the middle band.
+# row (MX). Port 1 of every bank faces the band between the rows, which holds
+# all the logic, and port 0 faces a thin channel along the south or north
+# core edge. The gaps and margins carry the side pins and the nets from the
+# band to port 0 and to the pins at the south and north edges; the west gap
+# is wider for the APB inputs, the east one for its outputs.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set column_gap 49.2
-set west_margin 35.0
-set north_band 25.0
-set middle_band 204.5
+set west_margin 12.0
+set column_gaps {30.0 26.0}
+set south_channel 20.0
+set north_channel 20.0
 set pin_keepout 12.0
 
 set banks [dict create]
@@ -36,15 +40,18 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 
 # ROW HEIGHTS
 # Each top edge sits 0.8 um above a multiple of 6.9 um, where SRAM columns
-# of this kind routed and others overflowed. The bands move by under 3.5 um.
+# of this kind routed and others overflowed. The rows move by under 3.5 um.
 proc snap_top_edge {y} {
   set base [expr {round(($y - 0.8) / 6.9) * 6.9 + 0.8}]
   return [expr {round($base * 1000.0) / 1000.0}]
 }
-set top_row_top [snap_top_edge [expr {$core_uy - $north_band}]]
+set top_row_top [snap_top_edge [expr {$core_uy - $north_channel}]]
 set top_row_y [expr {$top_row_top - $macro_height}]
-set bottom_row_top [snap_top_edge [expr {$top_row_y - $middle_band}]]
+set bottom_row_top [snap_top_edge [expr {$core_ly + $south_channel + $macro_height}]]
 set bottom_row_y [expr {$bottom_row_top - $macro_height}]
+if {$bottom_row_y < $core_ly + $pin_keepout} {
+  utl::error FLW 906 [format "bottom row at %.2f um leaves no south channel" $bottom_row_y]
+}
 
 # MET4 PINS OF THE MACRO
 # Edges of every met4 signal pin, relative to the macro origin. R0 and MX
@@ -120,7 +127,11 @@ proc group_index {blocked group} {
 set column_x {}
 set reserved [dict create]
 for {set column 0} {$column < 3} {incr column} {
-  set nominal [expr {round(($core_lx + $west_margin + $column * ($macro_width + $column_gap)) * 100.0) / 100.0}]
+  set nominal [expr {$core_lx + $west_margin + $column * $macro_width}]
+  for {set gap 0} {$gap < $column} {incr gap} {
+    set nominal [expr {$nominal + [lindex $column_gaps $gap]}]
+  }
+  set nominal [expr {round($nominal * 100.0) / 100.0}]
   set best {}
   for {set step -184} {$step <= 184} {incr step} {
     set x [expr {round(($nominal + $step * 0.01) * 1000.0) / 1000.0}]
@@ -173,7 +184,6 @@ dict for {bank inst} $banks {
 set moved 0
 set pattern [open $::env(RESERVED_TRACKS_FILE) w]
 puts $pattern "# group index x_um"
-set reserved_x {}
 for {set group 0} {$group < $group_count} {incr group} {
   set index 3
   if {[dict exists $reserved $group]} {
@@ -183,44 +193,10 @@ for {set group 0} {$group < $group_count} {incr group} {
     incr moved
   }
   set x [lindex $tracks [expr {4 * $group + $index}]]
-  lappend reserved_x $x
   puts $pattern [format "%d %d %.3f" $group $index $x]
 }
 close $pattern
 utl::info FLW 905 "$group_count met4 track groups, $moved of them off index 3"
-
-# OBSTRUCTIONS ON RESERVED TRACKS
-# Each reserved track is blocked on met4 over the die height outside the
-# macros here, and over the macros once the power grid is built
-# (post_pdn.tcl).
-set die [$block getDieArea]
-set macro_boxes {}
-dict for {bank inst} $banks {
-  set box [$inst getBBox]
-  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set half [expr {round($wire_half * $dbu)}]
-foreach x $reserved_x {
-  set x [expr {round($x * $dbu)}]
-  set spans {}
-  foreach box $macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x + $half > $bx0 && $x - $half < $bx1} {
-      lappend spans [list $by0 $by1]
-    }
-  }
-  set y [$die yMin]
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span y0 y1
-    if {$y0 > $y} {
-      odb::dbObstruction_create $block $met4 [expr {$x - $half}] $y [expr {$x + $half}] $y0
-    }
-    set y [expr {max($y, $y1)}]
-  }
-  if {$y < [$die yMax]} {
-    odb::dbObstruction_create $block $met4 [expr {$x - $half}] $y [expr {$x + $half}] [$die yMax]
-  }
-}
 
 # KEEP-OUTS AT PIN EDGES
 # Soft blockages keep global placement off a strip along every edge with
@@ -293,10 +269,12 @@ foreach y [list $bottom_row_y $top_row_y] {
   }
 }
 
-# NORTH BAND
-# The north band is a pin channel for the top row's port 0. A partial
-# blockage keeps the processing units from spilling into it, whose nets
-# would then cross the top row.
-set blockage [odb::dbBlockage_create $block [expr {round($core_lx * $dbu)}] [expr {round(($top_row_y + $macro_height) * $dbu)}] \
-  [expr {round($core_ux * $dbu)}] [expr {round($core_uy * $dbu)}]]
-$blockage setMaxDensity 30
+# OUTER CHANNELS
+# The channels along the south and north edges are for port 0 and the
+# pins. A partial blockage keeps the band's logic from spilling into them,
+# whose nets would then cross a row.
+foreach {y0 y1} [list $core_ly $bottom_row_y [expr {$top_row_y + $macro_height}] $core_uy] {
+  set blockage [odb::dbBlockage_create $block [expr {round($core_lx * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($core_ux * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity 30
+}

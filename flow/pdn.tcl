@@ -24,6 +24,20 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+
+# OBSTRUCTIONS ON RESERVED TRACKS
+# Each reserved track is obstructed on met4 over the whole die height, over
+# the macros too, since the SRAM view obstructs met4 only under its own
+# shapes and leaves strips open inside its outline. The grid is built with
+# them in place, so that no via or strap lands on a reserved track.
+set met4_half [expr {[$met4 getWidth] / 2}]
+set die [$block getDieArea]
+foreach x $reserved_x {
+  set x [expr {round($x * $dbu)}]
+  odb::dbObstruction_create $block $met4 [expr {$x - $met4_half}] [$die yMin] [expr {$x + $met4_half}] [$die yMax]
+}
+utl::info FLW 923 "[llength $reserved_x] reserved met4 tracks obstructed over the die height"
+
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]

@@ -36,28 +36,6 @@ if {$conflicts} {
   utl::error FLW 931 "$conflicts met4 supply shapes lie within spacing of a reserved track"
 }
 
-# RESERVED TRACKS OVER THE MACROS
-# The floorplan obstructs the reserved tracks outside the macros. The SRAM's
-# view obstructs met4 only under its own shapes, which leaves open strips
-# inside its outline (along its west edge, for one), so each reserved track
-# is obstructed over the macros too. They are added after the grid, so that
-# the grid is built exactly as before they existed.
-set half [expr {[$met4 getWidth] / 2}]
-set over_macros 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach x $reserved_x {
-    if {$x + $half > [$box xMin] && $x - $half < [$box xMax]} {
-      odb::dbObstruction_create $block $met4 [expr {$x - $half}] [$box yMin] [expr {$x + $half}] [$box yMax]
-      incr over_macros
-    }
-  }
-}
-utl::info FLW 933 "$over_macros reserved-track obstructions over the macros"
-
 # POWER SOURCES
 # Feed points for the drop analysis: both ends of every met5 strap.
 set die [$block getDieArea]
