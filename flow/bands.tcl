@@ -1,33 +1,36 @@
-# BAND BETWEEN THE ROWS
-# Every unit belongs in the band between the SRAM rows. Left to itself the
-# placer also fills the outer channels and the gaps, and the nets from there
-# cross a row, so for the first global placement every cell is held to the
-# band. The region goes again once that placement is done, so later cells
-# and repairs are free.
+# CENTRE COLUMN
+# Every unit takes its inputs or gives its outputs at the channel mouths on
+# both sides of the column, so the column is one region. For the first
+# global placement every cell is held to it, and the placer orders the units
+# along it from their pins. The region goes again once that placement is
+# done, so later cells and repairs are free.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-
-set row_bottoms {}
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend row_bottoms [[$inst getBBox] yMin]
-    set macro_height [[$inst getMaster] getHeight]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= $middle} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } elseif {[$box xMin] >= $middle} {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
   }
 }
-set row_bottoms [lsort -integer -unique $row_bottoms]
-set band_bottom [expr {[lindex $row_bottoms 0] + $macro_height}]
-set band_top [lindex $row_bottoms end]
 
-set region [odb::dbRegion_create $block band]
+set region [odb::dbRegion_create $block centre_column]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] $band_bottom [$core xMax] $band_top
-set group [odb::dbGroup_create $region band]
-set count 0
+odb::dbBox_create $region $west_edge [$core yMin] $east_edge [$core yMax]
+set group [odb::dbGroup_create $region centre_column]
+set held 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     continue
   }
   $group addInst $inst
-  incr count
+  incr held
 }
-utl::info FLW 951 "$count cells held to the band for the first placement"
+utl::info FLW 951 "$held cells held to the centre column for the first placement"

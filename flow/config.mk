@@ -30,18 +30,20 @@ export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITI
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 2127.50 x 1332.80 um: two rows of three 683.1 um columns with a
-# 16 um west margin, gaps of 30 and 22 um and a 10 um east margin, and the
-# height that puts the standard cells of the frozen RTL (0.513 mm^2 at the
-# floorplan) at 45.5% of the core less the SRAMs, in whole rows (490). The
-# die margin is two met4 track groups and two rows, so the reserved tracks
-# count from the core origin.
-export DIE_AREA = 0 0 2138.54 1343.68
-export CORE_AREA = 5.52 5.44 2133.02 1338.24
+# Core 2027.68 x 1392.64 um (551 met4 track groups by 512 rows): two SRAM
+# columns with 18 um margins and a centre column of about 625 um, three SRAM
+# rows with 143 um of channels among them. The channel where rows 0 and 1
+# read across is the widest, since it takes both rows' port 1 nets. The
+# standard cells measured at the floorplan of the frozen RTL (0.513 mm^2)
+# take 46% of the core less the SRAMs. The die margin is a whole number of
+# met4 track groups and rows, so the reserved tracks count from the core
+# origin.
+export DIE_AREA = 0 0 2049.76 1414.40
+export CORE_AREA = 11.04 10.88 2038.72 1403.52
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
-# No halo: the placer's default of 40 um around each SRAM would close the
-# outer channels and the gaps. The pin-edge keep-outs stand instead.
+# No halo: the placer's default of 40 um around each SRAM would close every
+# channel and margin. The pin-edge keep-outs stand instead.
 export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/bands.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -55,9 +57,9 @@ export IO_PLACER_V = met2
 
 # PLACEMENT
 # The timing-driven global placement runs in the first placement hook, from
-# the cells' places in the band. The flow's own global placement, which
-# would start again from the centre, then finds every cell held and only
-# places the port buffers. Padding is set by master before each
+# the cells' places in the centre column. The flow's own global placement,
+# which would start again from the centre, then finds every cell held and
+# only places the port buffers. Padding is set by master before each
 # legalization, so the flow's padding for all cells stays at 0.
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -71,6 +73,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export TNS_END_PERCENT = 100
+# Sign-off reads slews on long nets about a third above the flow's estimate,
+# and the routed ECO then had 45 nets over its 0.55 ns target to mend, whose
+# new wires cost setup margin. Every design repair works to that target too.
+export SLEW_MARGIN = 27
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl

@@ -5,7 +5,8 @@ set stripe_height 20.0
 
 # FIRST PLACEMENT
 # The pins are placed with the floorplan, so the flow skips its placement
-# without pins, and the first placement, within the bands, is made here.
+# without pins, and the first placement, within the centre column, is made
+# here.
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
@@ -370,9 +371,9 @@ foreach inst [$block getInsts] {
   utl::info FLW 947 "root gate $name at [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}], centre of [llength $points] clock pins"
 }
 
-# BANDS RELEASED
-# Cells made from here on join no group, so the band regions go before the
-# timing-driven placement, which goes on from the places in the bands.
+# REGION RELEASED
+# Cells made from here on join no group, so the region goes before the
+# timing-driven placement, which goes on from the places in the column.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

@@ -11,7 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 949 "$released cells released after global placement"
 
-# The partial blockage over the north band guides global placement only.
+# Partial blockages guide global placement only.
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage

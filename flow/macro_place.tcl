@@ -1,18 +1,16 @@
 # SRAM ROWS
-# Buffer b is column b: bank 2b in the bottom row (R0), bank 2b+1 in the top
-# row (MX). Port 1 of every bank faces the band between the rows, which holds
-# all the logic, and port 0 faces a thin channel along the south or north
-# core edge. The gaps and margins carry the side pins and the nets from the
-# band to port 0 and to the pins at the south and north edges; the west gap
-# is wider for the APB inputs, the east one for its outputs.
+# Buffer b is row b: bank 2b in the west column, bank 2b+1 in the east
+# column. Every bank turns its port 1 side pins to the centre column. Row 0
+# turns dout1 up and rows 1 and 2 turn it down, so rows 0 and 1 read across
+# one channel and row 2 reads into the next.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set west_margin 12.0
-set column_gaps {30.0 26.0}
-set south_channel 20.0
-set north_channel 20.0
+set west_margin 18.0
+set east_margin 18.0
+set row_channels {28.78 52.66 31.96}  ;# below rows 0, 1 and 2
+set row_orients {{R0 MY} {MX R180} {MX R180}}
 set pin_keepout 12.0
 
 set banks [dict create]
@@ -39,39 +37,48 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
 # ROW HEIGHTS
-# Each top edge sits 0.8 um above a multiple of 6.9 um, where SRAM columns
-# of this kind routed and others overflowed. The rows move by under 3.5 um.
+# Each top edge sits 0.8 um above a multiple of 6.9 um, where SRAM rows of
+# this kind routed and others overflowed. The channels move by under 3.5 um.
 proc snap_top_edge {y} {
   set base [expr {round(($y - 0.8) / 6.9) * 6.9 + 0.8}]
   return [expr {round($base * 1000.0) / 1000.0}]
 }
-set top_row_top [snap_top_edge [expr {$core_uy - $north_channel}]]
-set top_row_y [expr {$top_row_top - $macro_height}]
-set bottom_row_top [snap_top_edge [expr {$core_ly + $south_channel + $macro_height}]]
-set bottom_row_y [expr {$bottom_row_top - $macro_height}]
-if {$bottom_row_y < $core_ly + $pin_keepout} {
-  utl::error FLW 906 [format "bottom row at %.2f um leaves no south channel" $bottom_row_y]
+set row_y {}
+set top $core_ly
+foreach channel $row_channels {
+  set top [snap_top_edge [expr {$top + $channel + $macro_height}]]
+  lappend row_y [expr {$top - $macro_height}]
+}
+if {$top > $core_uy} {
+  utl::error FLW 906 "the top SRAM row ends at $top um, above the core"
 }
 
 # MET4 PINS OF THE MACRO
-# Edges of every met4 signal pin, relative to the macro origin. R0 and MX
-# leave x unchanged, so one list serves both rows of a column.
+# Edges of every met4 signal pin, relative to the left edge of the placed
+# macro. The west column is R0 or MX and keeps the x of the view, the east
+# column is MY or R180 and mirrors it.
 set met4 [$tech findLayer met4]
 set wire_half [expr {[$met4 getWidth] / 2.0 / $dbu}]
 set spacing [expr {[$met4 getSpacing] / double($dbu)}]
-set pin_edges {}
+set west_pins {}
+set east_pins {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
     continue
   }
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
-      if {[$box getTechLayer] eq $met4} {
-        lappend pin_edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      if {[$box getTechLayer] ne $met4} {
+        continue
       }
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      lappend west_pins [list $x0 $x1]
+      lappend east_pins [list [expr {$macro_width - $x1}] [expr {$macro_width - $x0}]]
     }
   }
 }
+set column_pins [list $west_pins $east_pins]
 
 # RESERVED TRACK GROUPS
 # Met4 tracks are taken four at a time from the first track in the core.
@@ -89,8 +96,8 @@ set group_pitch [expr {4 * ([lindex $tracks 1] - [lindex $tracks 0])}]
 set first_track [lindex $tracks 0]
 set group_count [expr {[llength $tracks] / 4}]
 
-proc blocked_groups {origin} {
-  upvar pin_edges pin_edges first_track first_track group_pitch group_pitch
+proc blocked_groups {origin pin_edges} {
+  upvar first_track first_track group_pitch group_pitch
   upvar wire_half wire_half spacing spacing
   set reach [expr {$wire_half + $spacing}]
   set track_pitch [expr {$group_pitch / 4.0}]
@@ -124,18 +131,15 @@ proc group_index {blocked group} {
 # Each column moves by less than half a group from its nominal place, to the
 # position with every group free and the fewest groups off index 3. Indexes
 # 1 and 2 cost more, since they leave less room for the met4 straps.
+set nominal_x [list [expr {$core_lx + $west_margin}] [expr {$core_ux - $east_margin - $macro_width}]]
 set column_x {}
 set reserved [dict create]
-for {set column 0} {$column < 3} {incr column} {
-  set nominal [expr {$core_lx + $west_margin + $column * $macro_width}]
-  for {set gap 0} {$gap < $column} {incr gap} {
-    set nominal [expr {$nominal + [lindex $column_gaps $gap]}]
-  }
-  set nominal [expr {round($nominal * 100.0) / 100.0}]
+for {set column 0} {$column < 2} {incr column} {
+  set nominal [expr {round([lindex $nominal_x $column] * 100.0) / 100.0}]
   set best {}
   for {set step -184} {$step <= 184} {incr step} {
     set x [expr {round(($nominal + $step * 0.01) * 1000.0) / 1000.0}]
-    set blocked [blocked_groups $x]
+    set blocked [blocked_groups $x [lindex $column_pins $column]]
     set cost [expr {abs($step) * 0.001}]
     set feasible 1
     dict for {group indexes} $blocked {
@@ -166,18 +170,17 @@ for {set column 0} {$column < 3} {incr column} {
 
 # PLACE THE BANKS
 dict for {bank inst} $banks {
-  set column [expr {$bank / 2}]
-  if {$bank % 2 == 0} {
-    set orient R0
-    set y $bottom_row_y
-  } else {
-    set orient MX
-    set y $top_row_y
-  }
+  set row [expr {$bank / 2}]
+  set column [expr {$bank % 2}]
+  set orient [lindex $row_orients $row $column]
+  set x [lindex $column_x $column]
+  set y [lindex $row_y $row]
   $inst setOrient $orient
-  $inst setLocation [expr {round([lindex $column_x $column] * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  utl::info FLW 904 [format "%s %s at %.3f %.3f um" [$inst getName] $orient [lindex $column_x $column] $y]
+  set box [$inst getBBox]
+  utl::info FLW 904 [format "%s %s at %.3f %.3f um" [$inst getName] $orient \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
 # RESERVED TRACK PATTERN
@@ -199,39 +202,16 @@ close $pattern
 utl::info FLW 905 "$group_count met4 track groups, $moved of them off index 3"
 
 # KEEP-OUTS AT PIN EDGES
-# Soft blockages keep global placement off a strip along every edge with
-# pins, so that padded cells leave room for pin access. Side pins are
-# grouped into spans.
+# Soft blockages keep global placement off a strip along the top and bottom
+# edges and beside every group of side pins, so that padded cells leave room
+# for pin access. Pins are taken from the placed instance, so every
+# orientation is covered.
 proc soft_blockage {block x0 y0 x1 y1} {
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   $blockage setSoft
 }
 set depth [expr {round($pin_keepout * $dbu)}]
-set side_spans [dict create left {} right {}]
-foreach mterm [$master getMTerms] {
-  if {[$mterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set box [$mterm getBBox]
-  if {[$box xMin] == 0} {
-    dict lappend side_spans left [list [$box yMin] [$box yMax]]
-  } elseif {[$box xMax] == [$master getWidth]} {
-    dict lappend side_spans right [list [$box yMin] [$box yMax]]
-  }
-}
 set reach [expr {round(5.0 * $dbu)}]
-dict for {side pins} $side_spans {
-  set merged {}
-  foreach pin [lsort -integer -index 0 $pins] {
-    lassign $pin y0 y1
-    if {[llength $merged] && $y0 - [lindex $merged end 1] < 4 * $reach} {
-      lset merged end 1 [expr {max([lindex $merged end 1], $y1)}]
-    } else {
-      lappend merged [list $y0 $y1]
-    }
-  }
-  dict set side_spans $side $merged
-}
 dict for {bank inst} $banks {
   set box [$inst getBBox]
   set x0 [$box xMin]
@@ -240,41 +220,42 @@ dict for {bank inst} $banks {
   set y1 [$box yMax]
   soft_blockage $block $x0 [expr {$y0 - $depth}] $x1 $y0
   soft_blockage $block $x0 $y1 $x1 [expr {$y1 + $depth}]
+
+  set side_pins [dict create left {} right {}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == $x0} {
+      dict lappend side_pins left [list [$pin yMin] [$pin yMax]]
+    } elseif {[$pin xMax] == $x1} {
+      dict lappend side_pins right [list [$pin yMin] [$pin yMax]]
+    }
+  }
   foreach {side x_from x_to} [list left [expr {$x0 - $depth}] $x0 right $x1 [expr {$x1 + $depth}]] {
-    foreach span [dict get $side_spans $side] {
-      lassign $span s0 s1
-      if {[$inst getOrient] eq "MX"} {
-        lassign [list [expr {$y1 - $s1}] [expr {$y1 - $s0}]] p0 p1
+    set merged {}
+    foreach pin [lsort -integer -index 0 [dict get $side_pins $side]] {
+      lassign $pin p0 p1
+      if {[llength $merged] && $p0 - [lindex $merged end 1] < 4 * $reach} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $p1)}]
       } else {
-        lassign [list [expr {$y0 + $s0}] [expr {$y0 + $s1}]] p0 p1
+        lappend merged [list $p0 $p1]
       }
+    }
+    foreach span $merged {
+      lassign $span p0 p1
       soft_blockage $block $x_from [expr {$p0 - $reach}] $x_to [expr {$p1 + $reach}]
     }
   }
 }
 
-# CHANNELS BESIDE THE SRAMS
-# Logic placed in the gaps between columns, or in the margins beside them,
-# takes the room of the nets between bands and blocks them at the channel
-# mouths, so the channels are kept free of it.
-foreach y [list $bottom_row_y $top_row_y] {
-  set edges [list $core_lx]
-  foreach x $column_x {
-    lappend edges $x [expr {$x + $macro_width}]
-  }
-  lappend edges $core_ux
-  foreach {x0 x1} $edges {
-    soft_blockage $block [expr {round($x0 * $dbu)}] [expr {round($y * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round(($y + $macro_height) * $dbu)}]
-  }
-}
-
-# OUTER CHANNELS
-# The channels along the south and north edges are for port 0 and the
-# pins. A partial blockage keeps the band's logic from spilling into them,
-# whose nets would then cross a row.
-foreach {y0 y1} [list $core_ly $bottom_row_y [expr {$top_row_y + $macro_height}] $core_uy] {
-  set blockage [odb::dbBlockage_create $block [expr {round($core_lx * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($core_ux * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setMaxDensity 30
-}
+# CHANNELS AND MARGINS
+# Logic placed in the channels between the rows, or in the margins beside
+# the columns, takes the room of the SRAM and port nets that run there, so
+# global placement keeps to the centre column.
+set west_edge [expr {round(([lindex $column_x 0] + $macro_width) * $dbu)}]
+set east_edge [expr {round([lindex $column_x 1] * $dbu)}]
+soft_blockage $block [$core xMin] [$core yMin] $west_edge [$core yMax]
+soft_blockage $block $east_edge [$core yMin] [$core xMax] [$core yMax]
+utl::info FLW 907 [format "centre column from %.3f to %.3f um" [expr {$west_edge / double($dbu)}] [expr {$east_edge / double($dbu)}]]
