@@ -46,14 +46,14 @@ PLACED_V := $(RESULTS)/3_place.v
 NUM_CORES := 4
 SIGNOFF_CONFIG := signoff/brx.toml
 
-.PHONY: all ci tools views synth floorplan place power-sources check-power-sources check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
+.PHONY: all ci tools macro-views synth floorplan place power-sources check-power-sources check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
 all: ci
 
 # A stage is redone when the content of its inputs changes: its stamp holds a
 # hash of the inputs and settings, and is rewritten only when that changes.
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(1); sha256sum $(filter-out FORCE views,$^); } | sha256sum > $@.new
+	@{ printf '%s\n' $(1); sha256sum $(filter-out FORCE macro-views,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -79,7 +79,7 @@ tools:
 # MACRO VIEWS
 # Run-time copies of the SRAM views: an antenna gate area on every input pin,
 # and no 0.04 ns slew limit on the address and mask pins.
-views:
+macro-views:
 	@tclsh flow/macro_views.tcl $(KIT)/sky130_sram_macros $(SRAM) $(VIEWS) > /dev/null
 	@test -s $(SRAM_LEF) && test -s $(SRAM_LIB)
 	@! grep -q 'max_transition *: *0.04 *;' $(SRAM_LIB)
@@ -92,7 +92,7 @@ TIME_NETLIST = NETLIST=$(SYNTH)/$(TOP).v TOP=$(TOP) SDC=$(FUNC_SDC) LEF_FILES="$
 
 synth: $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc
 
-$(SYNTH)/inputs.sha: FORCE views design.json $(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) $(PNR_TIME_SCRIPT) \
+$(SYNTH)/inputs.sha: FORCE macro-views design.json $(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) $(PNR_TIME_SCRIPT) \
     tools/tools.mk tools/check_logs.sh $(SRAM_LIB) $(SRAM_LEF)
 	$(call stamp,$(SYNTH_VERSION) $(PNR_VERSION))
 
@@ -142,7 +142,7 @@ GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.t
   tools/trunk_layers.tcl
 FINAL_HOOKS := flow/eco.tcl flow/global_route.tcl flow/clock_trunks.tcl tools/routed_repair.tcl
 
-$(BLOCK)/floorplan.sha: FORCE views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(FLOORPLAN_HOOKS) \
+$(BLOCK)/floorplan.sha: FORCE macro-views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(FLOORPLAN_HOOKS) \
     tools/tools.mk tools/check_logs.sh $(PNR_CHECK_SCRIPT) $(SRAM_LEF) $(SRAM_LIB)
 	$(call stamp,$(PNR_VERSION) NUM_CORES=$(NUM_CORES))
 
@@ -214,7 +214,7 @@ EQUIV_NETLIST := $(if $(wildcard $(BLOCK)/place.done),$(PLACED_V),$(SYNTH)/$(TOP
 
 equivalence: $(EQUIV)/pass
 
-$(EQUIV)/inputs.sha: FORCE views $(EQUIV_NETLIST) $(SYNTH)/$(TOP).v design.json $(RTL) $(EQUIV_JOB) \
+$(EQUIV)/inputs.sha: FORCE macro-views $(EQUIV_NETLIST) $(SYNTH)/$(TOP).v design.json $(RTL) $(EQUIV_JOB) \
     $(EQUIV_NETLIST_COPY) tools/tools.mk
 	$(call stamp,$(EQUIV_VERSION) $(EQUIV_NETLIST))
 
