@@ -345,3 +345,65 @@ idle-power: $(BLOCK)/final.done
 
 clock-skew: $(BLOCK)/final.done
 	PNR_EXE=$(PNR_EXE) scripts/clock_skew.sh $(FINAL_DEF) $(RESULTS)/6_final.spef build/checks/skew
+
+# HAND-OFF VIEWS
+# Views for chip integration from the final database, in build/views.
+# VIEWS_FROM names the flow's work folder that holds the database and the
+# run-time SRAM views, so that the views of another routed run can be made
+# without running the flow (make views VIEWS_FROM=/path/to/flow).
+VIEWS_FROM := $(FLOW_WORK)
+VIEWS_RESULTS = $(VIEWS_FROM)/results/sky130hd/$(TOP)/base
+VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_SRAM_LIB = $(VIEWS_FROM)/views/$(SRAM)_TT_1p8V_25C.lib
+HANDOFF := build/views
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_ss_100C_1v60 := max
+RC_tt_025C_1v80 := nom
+RC_ff_n40C_1v95 := min
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v _func.sdc _shift.sdc _max.spef _nom.spef _min.spef \
+  $(addsuffix .lib,$(addprefix _,$(HANDOFF_CORNERS))))
+
+.PHONY: views
+
+views: $(HANDOFF_VIEWS)
+	@ls -l $^
+
+# With the default VIEWS_FROM the GDS is the flow's own target, so it comes
+# first and builds the final database if needed.
+$(HANDOFF)/inputs.sha: FORCE $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DB) $(VIEWS_RESULTS)/reserved_met4_tracks.txt \
+    $(VIEWS_SRAM_LIB) $(SDC_FILES)
+	$(call stamp,$(PNR_VERSION) $(VIEWS_FROM))
+
+# The flow's GDS has the SRAM cells merged in already
+$(HANDOFF)/$(TOP).gds: $(HANDOFF)/inputs.sha scripts/views_gds.py
+	python3 scripts/views_gds.py $(VIEWS_RESULTS)/6_final.gds $@ $(TOP)
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v &: $(HANDOFF)/inputs.sha scripts/views_layout.tcl
+	DATABASE=$(VIEWS_DB) TRACKS=$(VIEWS_RESULTS)/reserved_met4_tracks.txt LEF=$(HANDOFF)/$(TOP).lef \
+	  NETLIST=$(HANDOFF)/$(TOP).v POWER_NETLIST=$(HANDOFF)/$(TOP)_power.v \
+	  $(PNR_EXE) -exit -no_splash scripts/views_layout.tcl > $(HANDOFF)/layout.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/layout.log; exit 1; }
+
+# Constraints of each mode, written out whole with the port budgets as numbers
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/inputs.sha constraints/brx_%.sdc scripts/views_sdc.tcl
+	LIB_FILES="$(SLOW_LIB) $(VIEWS_SRAM_LIB)" DATABASE=$(VIEWS_DB) SDC=constraints/brx_$*.sdc OUTPUT=$@ \
+	  $(PNR_EXE) -exit -no_splash scripts/views_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
+
+# Parasitics with the PDK's rules for the max, nominal and min RC corners
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/inputs.sha scripts/views_spef.tcl
+	DATABASE=$(VIEWS_DB) LAYER_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl RULES=$(call RC_RULES,$*) OUTPUT=$@ \
+	  $(PNR_EXE) -exit -no_splash scripts/views_spef.tcl > $(HANDOFF)/spef_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/spef_$*.log; exit 1; }
+
+# Timing models of the functional mode. The slow corner takes the max RC
+# parasitics, the fast one the min, and the SRAM its typical view at each.
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/$(TOP)_$(corner).lib: $(HANDOFF)/$(TOP)_$(RC_$(corner)).spef))
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%_clocks.txt: $(HANDOFF)/$(TOP)_func.sdc scripts/views_timing.tcl
+	LIB_FILES="$(call CELL_LIB,$*) $(VIEWS_SRAM_LIB)" DATABASE=$(VIEWS_DB) SDC=$(HANDOFF)/$(TOP)_func.sdc \
+	  SPEF=$(HANDOFF)/$(TOP)_$(RC_$*).spef CORNER=$* LIBERTY=$(HANDOFF)/$(TOP)_$*.lib CLOCKS=$(HANDOFF)/$(TOP)_$*_clocks.txt \
+	  $(PNR_EXE) -exit -no_splash scripts/views_timing.tcl > $(HANDOFF)/timing_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
