@@ -366,7 +366,7 @@ RC_ff_n40C_1v95 := min
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v _func.sdc _shift.sdc _max.spef _nom.spef _min.spef \
   $(addsuffix .lib,$(addprefix _,$(HANDOFF_CORNERS))))
 
-.PHONY: views
+.PHONY: views check-views
 
 views: $(HANDOFF_VIEWS)
 	@ls -l $^
@@ -407,3 +407,19 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%_clocks.txt: $(HANDOFF)/$(TOP)_func.s
 	  SPEF=$(HANDOFF)/$(TOP)_$(RC_$*).spef CORNER=$* LIBERTY=$(HANDOFF)/$(TOP)_$*.lib CLOCKS=$(HANDOFF)/$(TOP)_$*_clocks.txt \
 	  $(PNR_EXE) -exit -no_splash scripts/views_timing.tcl > $(HANDOFF)/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
+
+# VIEW CHECKS
+# The views against each other, the final database and the specification,
+# with flat timing of the database at each corner for the timing models.
+# The port resets are timed there as the models time them (port_timing.tcl).
+ASYNC_INPUTS := rst_n presetn
+
+check-views: $(addprefix $(HANDOFF)/check/flat_,$(addsuffix .txt,$(HANDOFF_CORNERS)))
+	python3 scripts/check_views.py $(HANDOFF) $(VIEWS_RESULTS)/reserved_met4_tracks.txt $(TECH_LEF) \
+	  | tee $(HANDOFF)/check/report.txt
+
+$(HANDOFF)/check/flat_%.txt: $(HANDOFF_VIEWS) scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	LIB_FILES="$(call CELL_LIB,$*) $(VIEWS_SRAM_LIB)" DATABASE=$(VIEWS_DB) SDC=$(HANDOFF)/$(TOP)_func.sdc \
+	  SPEF=$(HANDOFF)/$(TOP)_$(RC_$*).spef ASYNC_INPUTS="$(ASYNC_INPUTS)" REPORT=$@ $(PNR_EXE) -exit -no_splash scripts/port_timing.tcl > $(@D)/flat_$*.log 2>&1 \
+	  || { tail -20 $(@D)/flat_$*.log; exit 1; }
