@@ -122,6 +122,22 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 3,272 on 2,593 edges
      - 0
      - SIGNOFF OPEN, record passes
+   * - :doc:`floorplan_three_rows`, run 1
+     - netlist of ``401dc3f``
+     - global route
+     - +0.551 / 0 after the clock tree, +0.748 / 0 at global route
+     - +0.150
+     - 63 on 62 edges
+     - not run
+     - three rows of two, 46.1% at the floorplan, aspect 1.50
+   * - :doc:`floorplan_three_rows`, run 2
+     - netlist of ``401dc3f``
+     - global route
+     - +0.488 / 0 after the clock tree, +0.847 / 0 at global route
+     - +0.150
+     - 2 on 2 edges
+     - not run
+     - three rows of two, 46.0% at the floorplan, aspect 1.46
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, and the
 routed layout of :doc:`second_full_pass` is ``brx_routed.png`` (``make
