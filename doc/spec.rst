@@ -445,80 +445,117 @@ its own buffer tree. ``scan_out`` is tied low in the RTL until stitching.
 Floorplan
 =========
 
-The core holds the six SRAMs in two rows of three, against its south and
-north edges, with all the standard cells in one band between the rows. The
-bottom row is placed R0 and the top row MX, so that port 1 of every macro
-faces the band and port 0 faces a thin channel along the core edge. Buffer b
-takes column b, with bank 2b at the bottom and bank 2b + 1 at the top, so the
-processing reads two macros that face each other across the band.
-
-No net between units crosses a row. What leaves the band are the nets to
-port 0 and to the side pins, the APB and the test ports. They pass through
-the west margin, the two gaps and the east margin:
-
-* Port 0 of each row is driven by one bus (16 data bits written to 32 pins,
-  9 address bits, 2 mask bits to 4 pins) and a select for each bank, and is
-  clocked by the capture gate: 31 nets that run along the outer channel.
-* The SRAM has side pins at its port 0 end. In the bottom row these are
-  addr0[8:2], csb0, clk0 and web0 on the west side and addr1[6:2] on the east
-  side, with addr1[8:7] on the bottom edge: the gap beside each macro takes
-  seven port 1 address nets from the band and the port 0 nets of the next
-  column from the outer channel. The top row is the same, mirrored.
-* The APB (85 pins and clock and reset) is on the south edge, split over the
-  four channels by the nets each can take: pclk, presetn and the strobes
-  under the west margin, the address and write data 23 to 0 under the west
-  gap, write data 31 to 24 and read data 31 to 8 under the east gap, and
-  read data 7 to 0, ready, error and the interrupt under the east margin.
-* The 18 test ports are on the north edge over the west gap.
-
-The SRAM view obstructs met1 to met4 over nearly the whole macro, met4
-included (only strips about 7 um wide inside its west and east edges stay
-open, and its power ring lies there), so no signal crosses a row over a
-macro.
-
-Sizes
------
-
-The width is three columns of 683.1 um and the channels between and beside
-them. A channel's vertical tracks are met2 (0.46 um pitch) and met4 (0.69 um
-pitch, one track in four reserved and a 1.6 um strap every 14.72 um). At the
-global router's adjustments (20% on met2, 10% on met4) that is about 2.4
-tracks per um.
+The core holds the six SRAMs in three rows of two, with all the standard
+cells in a centre column between the two SRAM columns. Buffer b is row b,
+with bank 2b in the west column and bank 2b + 1 in the east column, so the
+processing reads two macros that face each other across the centre column.
+The west column is placed R0 or MX and the east column MY or R180, so that
+every bank turns its port 1 side pins (``addr1[6:2]``, ``csb1``) to the
+centre column. Row 0 turns its dout1 edge up and rows 1 and 2 turn it down,
+so the read data of all three buffers enters the centre column within
+about 500 um of height, where the read registers and processing sit.
 
 .. list-table::
    :header-rows: 1
 
-   * - channel
-     - nets at the bottom row
-     - width
-     - tracks
-   * - west margin
-     - 31 (port 0 bus) and 5 APB
-     - 17.7 um
-     - 44
-   * - west gap
-     - 7 + 11 side pins and 37 APB
-     - 27.1 um
-     - 67
-   * - east gap
-     - 7 + 11 side pins and 32 APB
-     - 23.5 um
-     - 58
-   * - east margin
-     - 7 side pins and 11 APB
-     - 9.9 um
-     - 24
+   * - banks
+     - row
+     - west / east
+     - dout1 faces
+     - port 0 edge faces
+   * - 0, 1
+     - 0
+     - R0 / MY
+     - channel 0-1
+     - south channel
+   * - 2, 3
+     - 1
+     - MX / R180
+     - channel 0-1
+     - channel 1-2
+   * - 4, 5
+     - 2
+     - MX / R180
+     - channel 1-2
+     - north channel
 
-The gaps come out of the column positions that the reserved tracks allow,
-which move each column by up to 1.84 um from its nominal place (gaps of 30
-and 22 um, margins of 16 and 10 um). The outer channels are about 20 um high:
-the port 0 bus of a row runs along one of them on met1 and met3.
+No net between units leaves the centre column. What runs in the channels
+between and beside the rows are the SRAM pins and the ports:
 
-The height follows from the die area goal and the plan's utilization. With
-the width fixed at 2,127.50 um by the columns, the die of at most
-2,902,000 um^2 and the aspect ratio of at most 1.6, the core is 490 rows high.
-The standard cells of the frozen RTL take 0.513 mm^2 at the floorplan, taps
-and scan flops included, which is 45.5% of the core less the SRAMs.
+* A port 1 edge has dout1 (32 nets), ``addr1[1:0]`` and ``clk1``, and all
+  35 run along the channel into the centre column.
+* A port 0 edge has ``din0`` (32 pins on 16 nets), ``wmask0`` (4 pins on 2
+  nets), ``addr0[1:0]`` and ``addr1[8:7]``. The outer side of a column has
+  ``addr0[8:2]``, ``csb0``, ``clk0`` and ``web0``. The write bus of a
+  column (16 data, 9 address and 2 mask nets) is shared by its three banks.
+* The symbol port with ``clk`` and ``rst_n`` enters at the west edge beside
+  the south channel. The 42 result ports do not fit beside one channel at
+  two met3 tracks apart, so ``lc_*`` and ``dm_freq`` are beside the south
+  channel and ``dm_valid``, ``dm_phase`` and ``dm_mode`` beside the north
+  channel, both at the east edge. The APB (85 pins) and the test ports (18)
+  lie on the south and north edges of the centre column and use no
+  channel.
+
+The SRAM view obstructs met1 to met4 over nearly the whole macro, so no
+signal crosses a macro.
+
+Sizes
+-----
+
+A channel's horizontal tracks are met1 (0.34 um pitch) and met3 (0.68 um).
+At the global router's adjustments (45% on met1, 10% on met3) a gcell of
+6.9 um offers 12 to 15 of them beside the rails and taps. The channels were
+first sized for 75% use from the count of their nets, and then resized from
+the first global route, which found more nets in the channel where rows 0
+and 1 read across than counted: the router feeds the port 0 edges of row 1
+from the centre column through the channels, and part of the east column's
+write bus takes that channel to the side pins
+(``runs/floorplan_three_rows.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - what runs along it
+     - nets at the busiest cut, west / east
+     - size
+   * - south channel
+     - row 0 port 0, symbol port (west), ``lc_*`` and ``dm_freq`` (east)
+     - 38 / 32
+     - 28.78 um
+   * - channel 0-1
+     - port 1 of rows 0 and 1, part of the write bus
+     - 92 / 89
+     - 52.66 um
+   * - channel 1-2
+     - port 1 of row 2, row 1 port 0
+     - 58 / 58
+     - 31.96 um
+   * - north channel
+     - row 2 port 0, ``dm_valid``, ``dm_phase``, ``dm_mode`` (east)
+     - 20 / 40
+     - 29.62 um
+   * - west and east margins
+     - side pins and write bus (vertical)
+     - 16 / 12
+     - 18.75 and 17.91 um
+   * - centre column
+     - every standard cell
+     - 0.513 mm^2 at the floorplan
+     - 625.86 um
+
+Each channel's upper edge, the top edge of a row, sits 0.8 um above a
+multiple of 6.9 um, where SRAM rows of this kind routed and others
+overflowed, so the channels come in steps of one gcell. The margins differ
+from the nominal 18 um because each column moves by under half a track group
+to keep a free reserved track in every group.
+
+The outline follows from the die area goal of at most 2,902,000 um^2 and the
+plan's utilization. The standard cells of the frozen RTL take 0.513 mm^2 at
+the floorplan, taps and scan flops included, which at 46% needs 1.116 mm^2
+of core outside the SRAMs. With the SRAMs' 1.707 mm^2, the two columns and
+the centre column set the width at 2,027.68 um (551 met4 track groups), and
+the core is 512 rows high.
 
 .. list-table::
    :header-rows: 1
@@ -526,24 +563,23 @@ and scan flops included, which is 45.5% of the core less the SRAMs.
    * - item
      - value
    * - die
-     - 2,138.54 x 1,343.68 um (2,873,515 um^2)
+     - 2,049.76 x 1,414.40 um (2,899,180 um^2)
    * - core
-     - 2,127.50 x 1,332.80 um (5.52 um and 5.44 um inside the die)
+     - 2,027.68 x 1,392.64 um (11.04 um and 10.88 um inside the die)
    * - SRAM footprint
      - 6 x 683.1 x 416.54 um = 1.707 mm^2
    * - standard-cell area at the floorplan
      - 0.513 mm^2, taps and scan flops included
    * - utilization (cells over core less SRAMs)
-     - 45.5%
-   * - south channel, band and north channel
-     - 20.4, 459.8 and 19.5 um
+     - 46.0%
    * - aspect ratio
-     - 1.60:1
+     - 1.46:1
 
-The band holds 0.98 mm^2, so the cells fill it to about 52% at placement.
-Its aspect is that of the core less the rows, so the detector, capture and
-the APB lie in its west half, near the symbol port and the APB's west
-channels, and processing and the results in its east half.
+The centre column holds 98.5% of the cell area at a density of about 61%
+after placement. Two rows of three with all the logic in one band between
+the rows were tried first (``runs/floorplan_two_rows.rst``): the APB and the
+port 0 buses of the bottom row must then pass the bottom row through gaps
+that the width leaves at 10 to 31 um, and global routing overflowed there.
 
 Reserved met4 tracks
 --------------------
@@ -555,16 +591,18 @@ script derives the pattern from the macro LEF and the placed macros and
 writes it to a file, and the power grid script obstructs those tracks on
 met4 over the whole die height before it builds the grid. The SRAM view
 obstructs met4 only under its own shapes, so the tracks are obstructed over
-the macros too. Of 578 groups, 72 needed another index. The met4 power
-straps lie between reserved tracks, every 29.44 um.
+the macros too. Of 551 groups, 44 needed another index. The met4 power
+straps lie between reserved tracks, every 29.44 um. Chip routes can use a
+reserved track from the south edge to the north edge only outside the SRAM
+columns, in the centre column and the margins.
 
 Power
 -----
 
 Met1 rails feed the cells, met4 straps cross them, and met5 straps run across
 the block as its power pins. The SoC feeds the met5 straps at the west and
-east edges, and sign-off's feed points are those strap ends (98 for VDD and
-98 for VSS, at x = 1.00 and 2,137.54 um), which scripts/power_sources.py
+east edges, and sign-off's feed points are those strap ends (102 for VDD and
+102 for VSS, at x = 1.00 and 2,048.76 um), which scripts/power_sources.py
 copies from the grid into the sign-off configuration. The static drop limit
 of 3% per rail is taken with 8 mW in each SRAM.
 
