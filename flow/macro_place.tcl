@@ -54,18 +54,17 @@ if {$top > $core_uy} {
 }
 
 # MET4 PINS OF THE MACRO
-# Edges of every met4 signal pin, relative to the left edge of the placed
-# macro. The west column is R0 or MX and keeps the x of the view, the east
-# column is MY or R180 and mirrors it.
+# Edges of every met4 pin, relative to the left edge of the placed macro.
+# The supply stripes count too: the grid reaches the macro only through
+# them, and a reserved track obstructed beside one takes its vias away. The
+# west column is R0 or MX and keeps the x of the view, the east column is MY
+# or R180 and mirrors it.
 set met4 [$tech findLayer met4]
 set wire_half [expr {[$met4 getWidth] / 2.0 / $dbu}]
 set spacing [expr {[$met4 getSpacing] / double($dbu)}]
 set west_pins {}
 set east_pins {}
 foreach mterm [$master getMTerms] {
-  if {[$mterm getSigType] in {POWER GROUND}} {
-    continue
-  }
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       if {[$box getTechLayer] ne $met4} {
