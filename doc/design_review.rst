@@ -6,7 +6,9 @@ The plan was reviewed before design work by readers who had no part in it
 and were given only the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. A second reading
 of the plan added six more cases (S1 to S6). Every case below held for the
-plan as first written. Each row names the fix and the test or run that
+plan as first written. The floorplan was later redrawn as three rows of two
+around a centre column, and the revised section was read in the same way by
+a reader who had no part in it (F1 to F7). Each row names the fix and the test or run that
 covers it.
 
 .. list-table::
@@ -158,3 +160,56 @@ covers it.
        the burst number and a kept flag. The held buffer matches only
        kept results.
      - testbench run ``readback`` (lock held over a burst)
+   * - F1
+     - The reserved index was chosen against the SRAMs' met4 signal pins
+       only, so reserved tracks came within spacing of the macros' met4
+       supply stripes, the grid's only way into an SRAM.
+     - high
+     - The macro placement counts every met4 pin of the macro, supply
+       stripes included, when it chooses the reserved index (50 groups off
+       index 3).
+     - floorplan of the signed-off layout, rule report, LVS and IR drop at
+       sign-off
+   * - F2
+     - The feed points were given at x = 2,137.54 um, outside a die of
+       2,049.76 um, left over from an earlier outline.
+     - medium
+     - The feed points are copied from the grid by a script, and the flow
+       stops where the sign-off configuration differs from the grid.
+     - ``make check-power-sources`` ahead of ``early`` and ``signoff``, IR
+       drop at sign-off
+   * - F3
+     - The plan said the SRAM view obstructs met4 only under its own
+       shapes. It obstructs nearly the whole macro, and the SRAMs' met4 lies
+       under the reserved tracks that cross them, so chip routes there would
+       short.
+     - medium
+     - The plan states that reserved tracks cross the block from edge to
+       edge only outside the SRAM columns, and the block's LEF obstructs
+       them across each SRAM.
+     - ``make check-views`` (met4 openings against the reserved-track
+       pattern and the macro outlines), integration notes
+   * - F4
+     - The widths in the table added up to 1.04 um more than the core.
+     - low
+     - The sizes are taken from the placed columns (margins 17.71 and
+       17.99 um, centre column 625.78 um).
+     - floorplan log of the signed-off layout
+   * - F5
+     - The tracks per gcell given for the channels did not match their
+       stated 75% use.
+     - low
+     - The plan gives the router's own capacity and each channel's use at
+       its busiest cut.
+     - global route of the signed-off layout
+   * - F6
+     - The text allowed APB pins on the north edge.
+     - low
+     - All 85 APB pins are stated to lie on the south edge.
+     - pin sides in the floorplan check, ``make check-views``
+   * - F7
+     - 24 result pins at two met3 tracks need 31.6 um, more than the
+       29.62 um north channel.
+     - low
+     - Their pin range reaches into the die margin above the core.
+     - pin placement of the signed-off layout, floorplan check

@@ -492,19 +492,24 @@ between and beside the rows are the SRAM pins and the ports:
   the south channel. The 42 result ports do not fit beside one channel at
   two met3 tracks apart, so ``lc_*`` and ``dm_freq`` are beside the south
   channel and ``dm_valid``, ``dm_phase`` and ``dm_mode`` beside the north
-  channel, both at the east edge. The APB (85 pins) and the test ports (18)
-  lie on the south and north edges of the centre column and use no
+  channel, both at the east edge. The north group may use the die margin
+  above the core, since 24 pins at two met3 tracks need 31.6 um. All 85 APB
+  pins, ``pclk`` and ``presetn`` among them, lie on the south edge of the
+  centre column, and the 18 test ports on its north edge, so neither uses a
   channel.
 
-The SRAM view obstructs met1 to met4 over nearly the whole macro, so no
-signal crosses a macro.
+The SRAM view obstructs met1 to met3 over the whole macro and met4 over all
+of it but its supply stripes and a few edge strips, so no signal crosses a
+macro.
 
 Sizes
 -----
 
 A channel's horizontal tracks are met1 (0.34 um pitch) and met3 (0.68 um).
-At the global router's adjustments (45% on met1, 10% on met3) a gcell of
-6.9 um offers 12 to 15 of them beside the rails and taps. The channels were
+At the global router's adjustments (45% on met1, 10% on met3) the router
+gives a channel gcell of 6.9 um 12 to 15 of them beside the rails and taps
+(its congestion report), so a channel's use at its busiest cut below is
+between 75% and 100% of what the router offers. The channels were
 first sized for 75% use from the count of their nets, and then resized from
 the first global route, which found more nets in the channel where rows 0
 and 1 read across than counted: the router feeds the port 0 edges of row 1
@@ -538,17 +543,18 @@ write bus takes that channel to the side pins
    * - west and east margins
      - side pins and write bus (vertical)
      - 16 / 12
-     - 18.75 and 17.91 um
+     - 17.71 and 17.99 um
    * - centre column
      - every standard cell
      - 0.513 mm^2 at the floorplan
-     - 625.86 um
+     - 625.78 um
 
 Each channel's upper edge, the top edge of a row, sits 0.8 um above a
 multiple of 6.9 um, where SRAM rows of this kind routed and others
 overflowed, so the channels come in steps of one gcell. The margins differ
 from the nominal 18 um because each column moves by under half a track group
-to keep a free reserved track in every group.
+to keep a free reserved track in every group. The west column stands at
+x = 28.75 um and the east column at x = 1,337.63 um.
 
 The outline follows from the die area goal of at most 2,902,000 um^2 and the
 plan's utilization. The standard cells of the frozen RTL take 0.513 mm^2 at
@@ -586,15 +592,17 @@ Reserved met4 tracks
 
 Met4 tracks are taken in groups of four from the core origin. One track of
 each group is left for chip routing: index 3, or another index of the same
-group where a macro pin would lie within spacing of track 3. The floorplan
+group where a met4 pin of a macro, its supply stripes included, would lie
+within spacing of track 3. The floorplan
 script derives the pattern from the macro LEF and the placed macros and
 writes it to a file, and the power grid script obstructs those tracks on
-met4 over the whole die height before it builds the grid. The SRAM view
-obstructs met4 only under its own shapes, so the tracks are obstructed over
-the macros too. Of 551 groups, 44 needed another index. The met4 power
-straps lie between reserved tracks, every 29.44 um. Chip routes can use a
+met4 over the whole die height before it builds the grid, so that no strap
+or via of the grid lands on them. Of 551 groups, 50 needed another index. The met4 power
+straps lie between reserved tracks, every 29.44 um. The SRAMs' own met4
+lies under the reserved tracks that cross them, so chip routes can use a
 reserved track from the south edge to the north edge only outside the SRAM
-columns, in the centre column and the margins.
+columns, in the centre column and the margins, and the block's LEF
+obstructs the reserved tracks across each SRAM.
 
 Power
 -----
