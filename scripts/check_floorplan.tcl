@@ -63,46 +63,163 @@ foreach inst [$block getInsts] {
     dict set banks $bank $inst
   }
 }
+set macro_boxes {}
+dict for {bank inst} $banks {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# CENTRE COLUMN AND ROWS
+# The centre column runs the full core height between the two SRAM columns.
+# Rows are the SRAMs grouped by overlapping heights, from south to north.
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set column_west [$core xMin]
+set column_east [$core xMax]
+set row_spans {}
+foreach box [lsort -integer -index 1 $macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {$x1 <= $middle} {
+    set column_west [expr {max($column_west, $x1)}]
+  } elseif {$x0 >= $middle} {
+    set column_east [expr {min($column_east, $x0)}]
+  }
+  if {[llength $row_spans] && $y0 < [lindex $row_spans end 1]} {
+    lset row_spans end 1 [expr {max([lindex $row_spans end 1], $y1)}]
+  } else {
+    lappend row_spans [list $y0 $y1]
+  }
+}
+proc in_column {x} {
+  return [expr {$x >= $::column_west && $x <= $::column_east}]
+}
+
+# Buffer b is row b, bank 2b west and bank 2b+1 east
+set row_orients {{R0 MY} {MX R180} {MX R180}}
 
 run_check "macro rows and columns" {
   if {[dict size $banks] != 6} {
     miss "expected 6 SRAMs u_bank0..5, found [dict size $banks]"
   }
-  set column_x {}
+  set column_x [dict create]
+  set row_y [dict create]
+  set row_top [dict create]
   dict for {bank inst} $banks {
-    set want [expr {$bank % 2 ? "MX" : "R0"}]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set row [expr {$bank / 2}]
+    set column [expr {$bank % 2 ? "east" : "west"}]
+    if {$row >= [llength $row_orients]} {
+      miss "$name has no place in the three rows"
+      continue
+    }
+    set want [lindex $row_orients $row [expr {$bank % 2}]]
     if {[$inst getOrient] ne $want} {
-      miss "[$inst getName] is [$inst getOrient], expected $want"
+      miss "$name is [$inst getOrient], expected $want"
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      miss "[$inst getName] is not fixed"
+      miss "$name is not fixed"
     }
-    dict lappend column_x [expr {$bank / 2}] [[$inst getBBox] xMin]
-    dict lappend row_y [expr {$bank % 2}] [[$inst getBBox] yMin]
+    set side ""
+    if {[$box xMax] <= $middle} {
+      set side west
+    } elseif {[$box xMin] >= $middle} {
+      set side east
+    }
+    if {$side ne $column} {
+      miss "$name is not in the $column column"
+    }
+    dict lappend column_x $column [list [$box xMin] [$box xMax]]
+    dict lappend row_y $row [$box yMin]
+    if {![dict exists $row_top $row] || [$box yMax] > [dict get $row_top $row]} {
+      dict set row_top $row [$box yMax]
+    }
+    puts [format "%s %-4s at %8.2f %8.2f um, row %d, %s column" $name [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $row $column]
+
+    # Side pins of port 1 face the centre column, those of port 0 the margin
+    if {$side eq ""} {
+      continue
+    }
+    set inward [expr {$side eq "west" ? "east" : "west"}]
+    set astray {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} || ![regexp {^[a-z]+(\d)} [$mterm getName] -> port]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin yMin] <= [$box yMin] || [$pin yMax] >= [$box yMax]} {
+        continue
+      }
+      if {[$pin xMin] <= [$box xMin]} {
+        set pin_side west
+      } elseif {[$pin xMax] >= [$box xMax]} {
+        set pin_side east
+      } else {
+        continue
+      }
+      if {($port == 1) != ($pin_side eq $inward)} {
+        lappend astray [$mterm getName]
+      }
+    }
+    if {[llength $astray]} {
+      miss "$name: [llength $astray] side pins on the wrong side, port 1 must face the centre column, such as [lrange $astray 0 4]"
+    }
   }
-  set previous -1
-  for {set column 0} {$column < 3} {incr column} {
+
+  # The macro placement moves each column by up to half a met4 track group
+  # from its margin, to a place where every group keeps a free track.
+  set macro_script [file join [file dirname $flow_config] macro_place.tcl]
+  set channel [open $macro_script]
+  set settings [read $channel]
+  close $channel
+  set track_xs [[$block findTrackGrid [$tech findLayer met4]] getGridX]
+  set half_group [expr {2 * ([lindex $track_xs 1] - [lindex $track_xs 0])}]
+  foreach column {west east} {
     if {![dict exists $column_x $column]} {
       continue
     }
-    set xs [lsort -unique [dict get $column_x $column]]
-    if {[llength $xs] != 1} {
-      miss "column $column: banks [expr {2 * $column}] and [expr {2 * $column + 1}] are not at one x"
+    if {![regexp -line "^set ${column}_margin\\s+(\[0-9.\]+)" $settings -> nominal]} {
+      error "$macro_script sets no ${column}_margin"
     }
-    if {[lindex $xs 0] <= $previous} {
-      miss "column $column is not east of column [expr {$column - 1}]"
+    set spans [lsort -unique [dict get $column_x $column]]
+    if {[llength $spans] != 1} {
+      miss "the $column column: its banks are not at one x"
     }
-    set previous [lindex $xs 0]
-    puts [format "column %d at x %.2f um" $column [um [lindex $xs 0]]]
-  }
-  foreach row {0 1} {
-    if {[dict exists $row_y $row] && [llength [lsort -unique [dict get $row_y $row]]] != 1} {
-      miss "the [expr {$row ? "top" : "bottom"}] row is not at one y"
+    foreach span $spans {
+      lassign $span x0 x1
+      set margin [expr {$column eq "west" ? $x0 - [$core xMin] : [$core xMax] - $x1}]
+      puts [format "%s column margin %.2f um (%.2f within %.2f)" $column [um $margin] $nominal [um $half_group]]
+      if {abs($margin - $nominal * $dbu) > $half_group} {
+        miss [format "the %s column stands %.2f um from the core edge, not %.2f within %.2f um" $column [um $margin] $nominal [um $half_group]]
+      }
     }
   }
-  if {[dict exists $row_y 0] && [dict exists $row_y 1] && [lindex [dict get $row_y 0] 0] >= [lindex [dict get $row_y 1] 0]} {
-    miss "the R0 row is not below the MX row"
+  puts [format "centre column from %.2f to %.2f um, %.2f um wide" [um $column_west] [um $column_east] [um [expr {$column_east - $column_west}]]]
+
+  # Rows in order, clear of each other and of the core edges
+  set top [$core yMin]
+  set channels {}
+  for {set row 0} {$row < [llength $row_orients]} {incr row} {
+    if {![dict exists $row_y $row]} {
+      miss "row $row has no banks"
+      continue
+    }
+    set ys [lsort -unique -integer [dict get $row_y $row]]
+    if {[llength $ys] != 1} {
+      miss "row $row: banks [expr {2 * $row}] and [expr {2 * $row + 1}] are not at one y"
+    }
+    set bottom [lindex $ys 0]
+    if {$bottom < $top} {
+      miss [format "row %d starts at %.2f um, below %s at %.2f um" $row [um $bottom] [expr {$row ? "the top of row [expr {$row - 1}]" : "the core"}] [um $top]]
+    }
+    lappend channels [format %.2f [um [expr {$bottom - $top}]]]
+    set top [dict get $row_top $row]
   }
+  if {$top > [$core yMax]} {
+    miss [format "the top row ends at %.2f um, above the core" [um $top]]
+  }
+  lappend channels [format %.2f [um [expr {[$core yMax] - $top}]]]
+  puts "channels from south to north: [join $channels { }] um"
 }
 
 # BANDS
@@ -112,10 +229,8 @@ set bottom_y0 [$core yMin]
 set bottom_y1 [$core yMin]
 set top_y0 [$core yMax]
 set top_y1 [$core yMax]
-set macro_boxes {}
 dict for {bank inst} $banks {
   set box [$inst getBBox]
-  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {$bank % 2} {
     lassign [list [$box yMin] [$box yMax]] top_y0 top_y1
   } else {
