@@ -334,49 +334,109 @@ run_check "utilization" {
   }
 }
 
-run_check "density per band" {
-  set width [um [$core dx]]
-  set heights [dict create south [um [expr {$bottom_y0 - [$core yMin]}]] middle [um [expr {$top_y0 - $bottom_y1}]] north [um [expr {[$core yMax] - $top_y1}]]]
-  set areas [dict create south 0.0 middle 0.0 north 0.0]
-  set channel_area 0.0
-  set units_in [dict create]
-  set unit_names [dict create]
+# CELL KINDS
+# A repeater has one signal input and one output, a tie cell outputs only.
+# Taps and fill are physical cells, not logic.
+set cell_kinds [dict create]
+proc cell_kind {master} {
+  set name [$master getName]
+  if {[dict exists $::cell_kinds $name]} {
+    return [dict get $::cell_kinds $name]
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } else {
+      incr outputs
+    }
+  }
+  if {[$master getType] eq "BLOCK"} {
+    set kind sram
+  } elseif {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    set kind physical
+  } elseif {[$master findMTerm Q] ne "NULL" && ([$master findMTerm CLK] ne "NULL" || [$master findMTerm CLK_N] ne "NULL")} {
+    set kind register
+  } elseif {$inputs == 0} {
+    set kind tie
+  } elseif {$inputs == 1 && $outputs == 1} {
+    set kind repeater
+  } else {
+    set kind logic
+  }
+  dict set ::cell_kinds $name $kind
+  return $kind
+}
+proc unit_of {inst} {
+  if {[regexp {^(u_[a-z]+)} [$inst getName] -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+run_check "centre column density" {
+  if {$column_east <= $column_west} {
+    error "no centre column between the SRAM columns"
+  }
+  set column_area [expr {[um [expr {$column_east - $column_west}]] * [um [$core dy]]}]
+  set inside_area 0.0
+  set logic_area 0.0
+  set outside [dict create repeater 0.0 tie 0.0 register 0.0 logic 0.0]
+  set registers [dict create]
+  set units {}
+  set strays [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "BLOCK" || [string match *SPACER* [$master getType]] || ![$inst isPlaced]} {
+    set kind [cell_kind $master]
+    if {$kind eq "sram" || [string match *SPACER* [$master getType]] || ![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {($y > $bottom_y0 && $y < $bottom_y1) || ($y > $top_y0 && $y < $top_y1)} {
-      set channel_area [expr {$channel_area + $area}]
-      set band beside
-    } else {
-      set band [band_of $y]
-      dict set areas $band [expr {[dict get $areas $band] + $area}]
+    set inside [in_column [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$inside} {
+      set inside_area [expr {$inside_area + $area}]
     }
-    if {[$master findMTerm SCD] ne "NULL" && [regexp {^(u_[a-z]+)} [$inst getName] -> unit]} {
-      dict incr units_in "$unit $band"
-      dict set unit_names $unit 1
+    if {$kind ne "physical"} {
+      set logic_area [expr {$logic_area + $area}]
+      if {!$inside} {
+        dict set outside $kind [expr {[dict get $outside $kind] + $area}]
+      }
+    }
+    if {$kind eq "register"} {
+      set unit [unit_of $inst]
+      lappend units $unit
+      dict incr registers "$unit $inside"
+      if {!$inside} {
+        dict lappend strays $unit [$inst getName]
+      }
     }
   }
-  set total [expr {[dict get $areas south] + [dict get $areas middle] + [dict get $areas north] + $channel_area}]
-  foreach band {south middle north} {
-    set band_area [expr {$width * [dict get $heights $band]}]
-    puts [format "%-7s %7.1f um high  cells %9.0f um2  %5.1f%% of the logic  density %5.1f%%" $band [dict get $heights $band] \
-      [dict get $areas $band] [expr {100.0 * [dict get $areas $band] / max($total, 1)}] [expr {100.0 * [dict get $areas $band] / max($band_area, 1)}]]
-  }
-  puts [format "beside the SRAM rows: cells %.0f um2, %.1f%% of the logic" $channel_area [expr {100.0 * $channel_area / max($total, 1)}]]
-  puts "registers of each unit by band"
-  puts [format "%-14s %9s %9s %9s %9s" unit south middle north beside]
-  foreach unit [lsort [dict keys $unit_names]] {
-    set line [format "%-14s" $unit]
-    foreach band {south middle north beside} {
-      set value [expr {[dict exists $units_in "$unit $band"] ? [dict get $units_in "$unit $band"] : 0}]
-      append line [format " %9d" $value]
+  set outside_area [tcl::mathop::+ {*}[dict values $outside]]
+  puts [format "centre column %.2f x %.2f um: cells %.0f um2, density %.1f%%" [um [expr {$column_east - $column_west}]] [um [$core dy]] \
+    $inside_area [expr {100.0 * $inside_area / $column_area}]]
+  puts [format "logic outside the column: %.0f um2, %.2f%% of the logic (repeaters %.0f, tie cells %.0f, registers %.0f, other %.0f um2)" \
+    $outside_area [expr {100.0 * $outside_area / max($logic_area, 1)}] \
+    [dict get $outside repeater] [dict get $outside tie] [dict get $outside register] [dict get $outside logic]]
+
+  puts "registers of each unit"
+  puts [format "%-14s %8s %8s" unit inside outside]
+  foreach unit [lsort -unique $units] {
+    set counts {}
+    foreach inside {1 0} {
+      lappend counts [expr {[dict exists $registers "$unit $inside"] ? [dict get $registers "$unit $inside"] : 0}]
     }
-    puts $line
+    puts [format "%-14s %8d %8d" $unit {*}$counts]
+  }
+  if {[llength $units] == 0} {
+    miss "no registers found"
+  }
+  dict for {unit names} $strays {
+    miss "[llength $names] registers of $unit lie outside the centre column, such as [lrange $names 0 2]"
   }
 }
 
@@ -922,3 +982,4 @@ if {[llength $misses]} {
 }
 puts "FLOORPLAN CHECK PASSED"
 exit 0
+
