@@ -222,29 +222,7 @@ run_check "macro rows and columns" {
   puts "channels from south to north: [join $channels { }] um"
 }
 
-# BANDS
-# South, middle and north lie between the rows; a point inside a row counts
-# to the band nearer to it.
-set bottom_y0 [$core yMin]
-set bottom_y1 [$core yMin]
-set top_y0 [$core yMax]
-set top_y1 [$core yMax]
-dict for {bank inst} $banks {
-  set box [$inst getBBox]
-  if {$bank % 2} {
-    lassign [list [$box yMin] [$box yMax]] top_y0 top_y1
-  } else {
-    lassign [list [$box yMin] [$box yMax]] bottom_y0 bottom_y1
-  }
-}
-proc band_of {y} {
-  if {$y < ($::bottom_y0 + $::bottom_y1) / 2} {
-    return south
-  } elseif {$y < ($::top_y0 + $::top_y1) / 2} {
-    return middle
-  }
-  return north
-}
+# CELL AREA
 proc cell_area {block predicate} {
   set area 0.0
   foreach inst [$block getInsts] {
@@ -440,75 +418,211 @@ run_check "centre column density" {
   }
 }
 
-# CROSSING NETS
-# A net with pins in two bands crosses the SRAM row between them through
-# the margin or gap nearest to its pins.
-run_check "nets between bands" {
-  set channels [dict create]
-  set edges [list [$core xMin]]
-  foreach box [lsort -integer -index 0 [lsearch -all -inline -index 1 $macro_boxes $bottom_y0]] {
-    lappend edges [lindex $box 0] [lindex $box 2]
+# NETS LEAVING THE CENTRE COLUMN
+# Outside the column a terminal lies on the west or east side, at a level
+# counted from the south: channel k below row k (even levels 2k) or beside
+# row r in the margin (odd levels 2r+1). An SRAM pin counts at the channel or
+# margin it faces, so side pins facing the column count as inside it.
+proc place_of {x y} {
+  if {[in_column $x]} {
+    return column
   }
-  lappend edges [$core xMax]
-  set channel_names {west gap1 gap2 east}
-  set spans {}
-  foreach {x0 x1} $edges name $channel_names {
-    lappend spans [list $name $x0 $x1]
+  set side [expr {$x < $::column_west ? "west" : "east"}]
+  set level 0
+  foreach span $::row_spans {
+    lassign $span y0 y1
+    if {$y < $y0} {
+      return [list $side $level]
+    }
+    if {$y <= $y1} {
+      return [list $side [expr {$level + 1}]]
+    }
+    incr level 2
   }
-  set counts [dict create]
+  return [list $side $level]
+}
+proc level_name {level} {
+  if {$level % 2} {
+    return "beside row [expr {$level / 2}]"
+  }
+  return "channel [expr {$level / 2}]"
+}
+proc terminal_place {iterm} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  if {[cell_kind [$inst getMaster]] ne "sram"} {
+    return [place_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[$pin yMin] <= [$box yMin]} {
+    return [place_of $x [expr {[$box yMin] - 1}]]
+  } elseif {[$pin yMax] >= [$box yMax]} {
+    return [place_of $x [expr {[$box yMax] + 1}]]
+  } elseif {[$pin xMin] <= [$box xMin]} {
+    return [place_of [expr {[$box xMin] - 1}] $y]
+  }
+  return [place_of [expr {[$box xMax] + 1}] $y]
+}
+
+# Logic outside the column is a miss, and so is a connection between units
+# that crosses an SRAM row outside the column. Repairs put repeaters in the
+# channels on the SRAM and port nets, so repeaters outside the column join
+# their nets into one connection, which is judged by its ends.
+run_check "nets leaving the centre column" {
+  set terminals [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set bands {}
-    set xs {}
+    set entries {}
     foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend bands [band_of [expr {([$box yMin] + [$box yMax]) / 2}]]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend entries [list [cell_kind [$inst getMaster]] [terminal_place $iterm] [$inst getName]]
     }
     foreach bterm [$net getBTerms] {
+      if {[llength [$bterm getBPins]] == 0} {
+        continue
+      }
       set box [$bterm getBBox]
-      lappend bands [band_of [expr {([$box yMin] + [$box yMax]) / 2}]]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend entries [list port [place_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] [$bterm getName]]
     }
-    set bands [lsort -unique $bands]
-    if {[llength $bands] < 2 || [llength $xs] == 0} {
+    dict set terminals [$net getName] $entries
+  }
+
+  # Join the nets through repeaters outside the column
+  set links [dict create]
+  foreach inst [$block getInsts] {
+    if {[cell_kind [$inst getMaster]] ne "repeater"} {
       continue
     }
-    set rows {}
-    if {"south" in $bands && ("middle" in $bands || "north" in $bands)} {
-      lappend rows bottom
+    set box [$inst getBBox]
+    if {[in_column [expr {([$box xMin] + [$box xMax]) / 2}]]} {
+      continue
     }
-    if {"north" in $bands && ("middle" in $bands || "south" in $bands)} {
-      lappend rows top
-    }
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set centre [expr {($x0 + $x1) / 2.0}]
-    set best {}
-    foreach span $spans {
-      lassign $span name s0 s1
-      set middle [expr {($s0 + $s1) / 2.0}]
-      set inside [expr {$middle >= $x0 && $middle <= $x1}]
-      set distance [expr {$inside ? abs($middle - $centre) : 1e12 + min(abs($middle - $x0), abs($middle - $x1))}]
-      if {$best eq {} || $distance < [lindex $best 1]} {
-        set best [list $name $distance]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
       }
     }
-    foreach row $rows {
-      dict incr counts "$row [lindex $best 0]"
+    if {[llength $nets] == 2} {
+      lassign $nets a b
+      dict lappend links $a $b
+      dict lappend links $b $a
     }
   }
-  foreach row {bottom top} {
-    set line "$row row:"
-    foreach span $spans {
-      lassign $span name s0 s1
-      set count [expr {[dict exists $counts "$row $name"] ? [dict get $counts "$row $name"] : 0}]
-      append line [format "  %s %.1f um %d nets" $name [um [expr {$s1 - $s0}]] $count]
+  set end_groups {sram sram port port tie logic register logic logic logic}
+  set counts [dict create]
+  set visited [dict create]
+  set stray_logic [dict create]
+  set between_units 0
+  set crossings 0
+  dict for {start entries} $terminals {
+    if {[dict exists $visited $start]} {
+      continue
     }
-    puts $line
+    set queue [list $start]
+    set members {}
+    dict set visited $start 1
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lappend members $net
+      if {[dict exists $links $net]} {
+        foreach next [dict get $links $net] {
+          if {![dict exists $visited $next]} {
+            dict set visited $next 1
+            lappend queue $next
+          }
+        }
+      }
+    }
+
+    set ends {}
+    set from_column 0
+    set reached [dict create]
+    set levels [dict create west {} east {}]
+    foreach net $members {
+      foreach entry [dict get $terminals $net] {
+        lassign $entry kind place name
+        if {$place ne "column"} {
+          dict lappend levels [lindex $place 0] [lindex $place 1]
+          dict set reached "$place all" 1
+          if {$kind in {register logic}} {
+            dict set stray_logic $name $place
+          }
+          if {[dict exists $end_groups $kind]} {
+            dict set reached "$place [dict get $end_groups $kind]" 1
+          }
+        }
+        if {$place eq "column"} {
+          set from_column 1
+        } elseif {$kind ne "repeater"} {
+          lappend ends $kind
+        }
+      }
+    }
+    if {[dict size $reached] == 0} {
+      continue
+    }
+    if {$from_column} {
+      foreach key [dict keys $reached] {
+        dict incr counts $key
+      }
+      foreach key [dict keys $reached "* all"] {
+        set place [lrange $key 0 1]
+        if {![dict exists $reached "$place sram"] && ![dict exists $reached "$place port"] && ![dict exists $reached "$place logic"]} {
+          dict incr counts "$place repeaters"
+        }
+      }
+    }
+    if {"sram" in $ends || "port" in $ends} {
+      continue
+    }
+    incr between_units
+    dict for {side list} $levels {
+      if {[llength $list] < 2} {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$list]
+      set high [tcl::mathfunc::max {*}$list]
+      for {set level [expr {$low + 1}]} {$level < $high} {incr level} {
+        if {$level % 2} {
+          incr crossings
+          miss "net $start between units crosses row [expr {$level / 2}] on the $side side, from [level_name $low] to [level_name $high]"
+          break
+        }
+      }
+    }
   }
+  puts "nets leaving the centre column, joined through repeaters outside it, by what they reach"
+  puts [format "%-5s %-14s %5s %5s %5s %5s %14s" side place nets SRAMs ports logic "repeaters only"]
+  foreach side {west east} {
+    for {set level 0} {$level <= 2 * [llength $row_spans]} {incr level} {
+      set numbers {}
+      foreach group {all sram port logic repeaters} {
+        set key "$side $level $group"
+        lappend numbers [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
+      }
+      puts [format "%-5s %-14s %5d %5d %5d %5d %14d" $side [level_name $level] {*}$numbers]
+    }
+  }
+  if {[dict size $stray_logic]} {
+    set examples {}
+    dict for {name place} $stray_logic {
+      lappend examples "$name ([lindex $place 0] [level_name [lindex $place 1]])"
+      if {[llength $examples] == 3} {
+        break
+      }
+    }
+    miss "[dict size $stray_logic] logic cells outside the centre column, such as [join $examples {, }]"
+  }
+  puts "$between_units nets between units leave the column, $crossings of them cross an SRAM row"
 }
 
 # KEEP-OUTS
@@ -982,4 +1096,3 @@ if {[llength $misses]} {
 }
 puts "FLOORPLAN CHECK PASSED"
 exit 0
-
