@@ -108,6 +108,21 @@ a4. We moved 6 um from the west margin to gap 2 and eight APB inputs to the
 west margin. Gap 2 then carried 62 nets at the bottom row and overflowed by
 457 tracks.
 
+Review
+------
+
+The floorplan section written for this arrangement was read by a reviewer
+who had no part in it, with the requirements alone. Two of its findings
+decided more than the figures above. The reserved index had been chosen
+against the SRAMs' signal pins only, so reserved tracks ran on the east
+supply stripe of every macro, where the grid's vias to met5 must land; the
+rule now counts the supply stripes too, in either arrangement. And the
+SRAM view obstructs met4 over the whole macro but its edge strips, so of
+578 reserved tracks only 20, all in the gaps and margins, are clear from
+the south edge to the north edge. The others (a row count nearer 46%, the
+met4 pitch of 0.92 um, the side pin count) were not taken further, since
+the arrangement was not kept.
+
 Verdict
 -------
 
