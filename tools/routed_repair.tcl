@@ -1,4 +1,4 @@
 # Repair on extracted wires, with rerouting, by the router's own command. It
 # also shortens nets that the detailed router led round the crowded channels,
 # and keeps a round only where it gains.
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 0.02 -all_gains
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $hold_target -all_gains
