@@ -80,6 +80,26 @@ foreach net $trunk_nets {
 }
 utl::info FLW 962 "[llength $trunk_nets] clock trunk nets at double width and spacing: [lmap net $trunk_nets {$net getName}]"
 
+# ROOM AT TRUNK PINS
+# A trunk pin needs room to drop from met3 at double spacing. A buffer that
+# abuts a root gate left one pin reachable only by a 1.9 um jog on met2, so
+# the movable cells on trunk nets get two sites of padding and are legalized
+# again before routing.
+set trunk_cells {}
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend trunk_cells [$inst getName]
+    }
+  }
+}
+set trunk_cells [lsort -unique $trunk_cells]
+set_placement_padding -instances $trunk_cells -left 2 -right 2
+detailed_placement
+check_placement -verbose
+utl::info FLW 963 "[llength $trunk_cells] cells on trunk nets padded by two sites"
+
 # The range of layers is set on the trunk nets alone, by the router's own
 # command, so that the rest of the tree may use every signal layer.
 source $::env(TRUNK_LAYERS_TCL)

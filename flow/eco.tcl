@@ -28,11 +28,17 @@ proc timing_misses {} {
 # therefore works to 0.55 ns, inside the SDC's 0.75 ns.
 set_max_transition 0.55 [current_design]
 
+# HOLD MARGIN
+# Sign-off read the worst hold at ff 14 ps below this extraction on the first
+# routed layout of three rows of two. The ECO holds 0.16 ns here, so that
+# sign-off keeps the 0.137 ns of the earlier layouts.
+set hold_target 0.16
+
 extract_routed $spef
 set misses [timing_misses]
 utl::info FLW 971 "routed timing: $misses"
 dict with misses {
-  set needed [expr {$setup_ns < 0 || $hold_ns < 0 || $slew > 0 || $capacitance > 0 || $fanout > 0}]
+  set needed [expr {$setup_ns < 0 || $hold_ns < $hold_target || $slew > 0 || $capacitance > 0 || $fanout > 0}]
 }
 if {!$needed} {
   utl::info FLW 972 "nothing to repair"
