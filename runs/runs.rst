@@ -122,6 +122,38 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 3,272 on 2,593 edges
      - 0
      - SIGNOFF OPEN, record passes
+   * - :doc:`floorplan_two_rows`, a1
+     - netlist of ``401dc3f``
+     - global route
+     - +0.419 / 0 after the clock tree, +0.279 / 0 at global route
+     - +0.150
+     - 745 on 530 edges
+     - not run
+     - two rows of three, APB under the gaps, 45.5%, aspect 1.60
+   * - :doc:`floorplan_two_rows`, a2
+     - netlist of ``401dc3f``
+     - global route
+     - as a1
+     - +0.150
+     - 2,738 on 1,013 edges
+     - not run
+     - a1 with a region adjustment of 0 in the gaps
+   * - :doc:`floorplan_two_rows`, a3
+     - netlist of ``401dc3f``
+     - global route
+     - +0.464 / 0 after the clock tree, +0.251 / 0 at global route
+     - +0.150
+     - 64 on 61 edges
+     - not run
+     - APB over four channels, met2 adjustment 0.2
+   * - :doc:`floorplan_two_rows`, a4
+     - netlist of ``401dc3f``
+     - global route
+     - +0.380 / 0 after the clock tree, +0.715 / 0 at global route
+     - +0.150
+     - 578 on 397 edges
+     - not run
+     - 6 um moved from the west margin to gap 2 (``f7d17f8``)
    * - :doc:`floorplan_three_rows`, run 1
      - netlist of ``401dc3f``
      - global route
