@@ -39,13 +39,27 @@ if {![llength $reserved_x]} {
   utl::error FLW 942 "no reserved tracks in $::env(TRACKS)"
 }
 
+# SRAM FOOTPRINTS
+set footprints {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {![llength $footprints]} {
+  utl::error FLW 952 "no SRAM in the database"
+}
+
 # OPENINGS
 # Each layer is obstructed over the die but for its pins, grown by the
 # layer's spacing, and on met4 for a strip around each reserved track. The
 # strip is a minimum-width wire on the track and its spacing on each side,
-# which is where the block keeps its own met4 away.
+# which is where the block keeps its own met4 away. A track is closed across
+# every SRAM whose outline holds it, because the SRAM's own met4 lies on or
+# beside many of those tracks.
 proc layer_openings {layer} {
-  global block die met4 reserved_x
+  global block die met4 reserved_x footprints
   set spacing [$layer getSpacing]
   set openings {}
   foreach bterm [$block getBTerms] {
@@ -64,7 +78,24 @@ proc layer_openings {layer} {
   if {$layer eq $met4} {
     set half [expr {[$met4 getWidth] / 2 + $spacing}]
     foreach x $reserved_x {
-      lappend openings [list [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]]
+      set covered {}
+      foreach footprint $footprints {
+        lassign $footprint x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1} {
+          lappend covered [list $y0 $y1]
+        }
+      }
+      set y [$die yMin]
+      foreach span [lsort -integer -index 0 $covered] {
+        lassign $span y0 y1
+        if {$y0 > $y} {
+          lappend openings [list [expr {$x - $half}] $y [expr {$x + $half}] $y0]
+        }
+        set y [expr {max($y, $y1)}]
+      }
+      if {$y < [$die yMax]} {
+        lappend openings [list [expr {$x - $half}] $y [expr {$x + $half}] [$die yMax]]
+      }
     }
   }
   return $openings
