@@ -355,6 +355,7 @@ VIEWS_FROM := $(FLOW_WORK)
 VIEWS_RESULTS = $(VIEWS_FROM)/results/sky130hd/$(TOP)/base
 VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SRAM_LIB = $(VIEWS_FROM)/views/$(SRAM)_TT_1p8V_25C.lib
+VIEWS_SRAM_LEF = $(VIEWS_FROM)/views/$(SRAM).lef
 HANDOFF := build/views
 TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
@@ -412,11 +413,12 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%_clocks.txt: $(HANDOFF)/$(TOP)_func.s
 # The views against each other, the final database and the specification,
 # with flat timing of the database at each corner for the timing models.
 # The port resets are timed there as the models time them (port_timing.tcl).
+# The SRAM footprints that close the reserved tracks come from the final DEF.
 ASYNC_INPUTS := rst_n presetn
 
 check-views: $(addprefix $(HANDOFF)/check/flat_,$(addsuffix .txt,$(HANDOFF_CORNERS)))
 	python3 scripts/check_views.py $(HANDOFF) $(VIEWS_RESULTS)/reserved_met4_tracks.txt $(TECH_LEF) \
-	  | tee $(HANDOFF)/check/report.txt
+	  $(VIEWS_RESULTS)/6_final.def $(VIEWS_SRAM_LEF) | tee $(HANDOFF)/check/report.txt
 
 $(HANDOFF)/check/flat_%.txt: $(HANDOFF_VIEWS) scripts/port_timing.tcl
 	@mkdir -p $(@D)

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Hand-off views against each other, the final database and the specification.
 
-    python3 scripts/check_views.py VIEWS TRACKS TECH_LEF
+    python3 scripts/check_views.py VIEWS TRACKS TECH_LEF FINAL_DEF SRAM_LEF
 
 VIEWS holds the views and, in check/, the flat timing of each corner from
-scripts/port_timing.tcl. Exits 1 on any miss, and on any view it cannot read.
+scripts/port_timing.tcl. TRACKS is the reserved met4 track pattern, and the
+SRAM footprints come from FINAL_DEF and SRAM_LEF. Exits 1 on any miss, and on
+any view it cannot read.
 """
 import math
 import re
@@ -141,15 +143,31 @@ def uncovered(rects, die):
     return holes
 
 
-def join_columns(holes):
-    """Full-height holes of neighbouring slabs joined into one span each."""
-    spans = []
-    for x0, y0, x1, y1 in sorted(holes):
-        if spans and same(spans[-1][1], x0):
-            spans[-1][1] = x1
-        else:
-            spans.append([x0, x1])
-    return spans
+# DEF
+def read_def_macros(path, master, size):
+    """Database units and the outline of every placed instance of a macro."""
+    units, outlines = None, {}
+    placed = re.compile(rf"-\s+(\S+)\s+{master}\s.*\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    inside = False
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and master in line:
+                match = placed.search(line)
+                if not match:
+                    fail(f"{path}: cannot read the placement of {line.strip()[:80]}")
+                name, x, y, orient = match.groups()
+                width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
+                x, y = int(x) / units, int(y) / units
+                outlines[name] = (x, y, x + width, y + height)
+    if units is None or not outlines:
+        fail(f"{path}: no units or no placed {master}")
+    return units, outlines
 
 
 # LIBERTY
@@ -390,10 +408,14 @@ def port_base(name):
 
 # CHECKS
 def main(argv):
-    if len(argv) != 4:
+    if len(argv) != 6:
         print(__doc__)
         return 2
-    views, tracks_path, tech_path = Path(argv[1]), Path(argv[2]), argv[3]
+    views, tracks_path, tech_path, def_path, sram_lef_path = Path(argv[1]), Path(argv[2]), argv[3], argv[4], argv[5]
+    try:
+        import klayout.db
+    except ImportError:
+        fail("the LEF openings and the GDS need the klayout Python module")
     for name in [f"{TOP}.lef", f"{TOP}.v", f"{TOP}_power.v", f"{TOP}.gds"] + [f"{TOP}_{mode}.sdc" for mode in MODES] \
             + [f"{TOP}_{corner}.lib" for corner in CORNERS] + [f"{TOP}_{rc}.spef" for rc in CORNERS.values()] \
             + [f"check/flat_{corner}.txt" for corner in CORNERS]:
@@ -532,30 +554,82 @@ def main(argv):
         if group != number or index not in range(4) or not same(x, first + (4 * group + index) * pitch):
             miss(f"reserved track line {number}: group {group} index {index} at {x} is off the one-in-four pattern")
     half = met4["WIDTH"] / 2 + met4["SPACING"]
-    wanted = [[x - half, x + half] for group, index, x in reserved]
+    units, srams = read_def_macros(def_path, SRAM, read_lef(sram_lef_path)["size"])
+
+    def box(x0, y0, x1, y1):
+        return klayout.db.Box(*(round(value * units) for value in (x0, y0, x1, y1)))
+
+    def region(rects):
+        shapes = klayout.db.Region()
+        for rect in rects:
+            shapes.insert(box(*rect))
+        return shapes
+
+    # Each reserved track is open over the die height but across every SRAM
+    # whose outline holds the track
+    crossings = {}
+    open_pattern = klayout.db.Region()
+    for group, index, x in reserved:
+        crossings[x] = [name for name, outline in sorted(srams.items())
+                        if round(outline[0] * units) <= round(x * units) <= round(outline[2] * units)]
+        strip = region([(x - half, die[1], x + half, die[3])])
+        strip -= region([(x - half, srams[name][1], x + half, srams[name][3]) for name in crossings[x]])
+        open_pattern += strip
+    open_pattern.merge()
+
+    def west_first(shapes):
+        return sorted(shapes.each(), key=lambda polygon: (polygon.bbox().left, polygon.bbox().bottom))
+
+    def track_at(bounds):
+        return next((x for group, index, x in reserved
+                     if round((x - half) * units) <= bounds.left and bounds.right <= round((x + half) * units)), math.nan)
+
     routing = [name for name, layer in tech.items() if layer.get("TYPE") == "ROUTING"]
     for layer in routing[:routing.index(SIGNAL_TOP_LAYER) + 1]:
         rects = lef["obs"].get(layer)
         if not rects:
             miss(f"LEF has no obstruction on {layer}")
             continue
-        holes = uncovered(rects, die)
         if layer == SIGNAL_TOP_LAYER:
-            partial = [hole for hole in holes if not (same(hole[1], die[1]) and same(hole[3], die[3]))]
-            for hole in partial[:10]:
-                miss(f"{layer} opening {hole} does not run from the bottom to the top of the block")
-            openings = join_columns([hole for hole in holes if hole not in partial])
-            found = {round(x0, 3): x1 for x0, x1 in openings}
-            for x0, x1 in wanted:
-                if round(x0, 3) not in found or not same(found[round(x0, 3)], x1):
-                    miss(f"reserved track at x = {x0 + half:.3f} um is not open over the whole block on {layer}")
-            extra = [opening for opening in openings if [round(v, 3) for v in opening] not in
-                     [[round(v, 3) for v in want] for want in wanted]]
-            for x0, x1 in extra[:10]:
-                miss(f"{layer} is open from x = {x0:.3f} to {x1:.3f} um, which is no reserved track")
-            print(f"{layer}: {len(openings)} openings over the whole height, {len(reserved)} reserved tracks, "
-                  f"each {2 * half:.2f} um wide")
+            opened = region([die]) - region(rects)
+            closed = west_first(open_pattern - opened)
+            for polygon in closed[:10]:
+                bounds = polygon.bbox()
+                x = track_at(bounds)
+                miss(f"reserved track at x = {x:.3f} um is obstructed on {layer} from y = {bounds.bottom / units:.3f} "
+                     f"to {bounds.top / units:.3f} um, outside every SRAM")
+            stray = west_first(opened - open_pattern)
+            for polygon in stray[:10]:
+                bounds = polygon.bbox()
+                x = track_at(bounds)
+                over = [name for name in crossings.get(x, [])
+                        if srams[name][1] * units < bounds.top and srams[name][3] * units > bounds.bottom]
+                if over:
+                    miss(f"reserved track at x = {x:.3f} um is open on {layer} from y = {bounds.bottom / units:.3f} "
+                         f"to {bounds.top / units:.3f} um across {', '.join(over)}")
+                else:
+                    miss(f"{layer} is open at ({bounds.left / units:.3f}, {bounds.bottom / units:.3f}, "
+                         f"{bounds.right / units:.3f}, {bounds.top / units:.3f}) um, off every reserved track")
+            if len(closed) + len(stray) > 20:
+                miss(f"{layer}: {len(closed)} closed and {len(stray)} stray openings in all")
+
+            # Tracks open from bottom to top, in runs of neighbouring groups
+            runs = []
+            for number, (group, index, x) in enumerate(reserved):
+                if not (region([(x - half, die[1], x + half, die[3])]) - opened).is_empty():
+                    continue
+                if runs and runs[-1][3] == number - 1:
+                    runs[-1][1:] = [x, runs[-1][2] + 1, number]
+                else:
+                    runs.append([x, x, 1, number])
+            through = sum(run[2] for run in runs)
+            crossed = sum(1 for names in crossings.values() if names)
+            print(f"{layer}: {len(reserved)} reserved tracks, each {2 * half:.2f} um wide; {crossed} cross SRAMs "
+                  f"({sum(len(names) for names in crossings.values())} crossings), where they must be closed")
+            print(f"{layer}: {through} reserved tracks open from bottom to top: "
+                  + ", ".join(f"x = {first:.3f} to {last:.3f} um ({count})" for first, last, count, number in runs))
         else:
+            holes = uncovered(rects, die)
             spacing = tech[layer].get("SPACING", 0.0)
             notches = [(x0 - spacing, y0 - spacing, x1 + spacing, y1 + spacing)
                        for pin in signal_pins.values() for pin_layer, x0, y0, x1, y1 in pin["shapes"] if pin_layer == layer]
@@ -743,10 +817,6 @@ def main(argv):
 
     # GDS
     print("== GDS")
-    try:
-        import klayout.db
-    except ImportError:
-        fail("the GDS needs the klayout Python module")
     layout = klayout.db.Layout()
     layout.read(str(views / f"{TOP}.gds"))
     top = layout.cell(TOP)
