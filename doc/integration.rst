@@ -1,0 +1,353 @@
+=================
+Integration notes
+=================
+
+``brx`` is a hard block with six SRAMs, and the terminal SoC places two
+instances of it, one for each crosslink head. The chip sees it through the
+views that ``make views`` writes into ``build/views`` and that ``make
+check-views`` holds to each other, to the final database and to the
+specification. What each port does is in :doc:`interface`, and the
+floorplan and clocking are in :doc:`spec`.
+
+The layout figures here come from the final database of commit ``fc245b2``
+and the views made from it. Each names its file, where ``results/`` stands
+for ``build/flow/results/sky130hd/brx/base/`` and ``views/`` for
+``build/views/``.
+
+Outline and pins
+================
+
+The block is a rectangle of 2,049.76 x 1,414.40 um, and its LEF
+(``views/brx.lef``) has the same size with its origin at the lower left
+corner of the die (``results/6_final.def``). The core lies 11.04 um inside
+the west and east edges and 10.88 um inside the south and north edges. The
+SRAMs stand in two columns of three, from x = 28.75 to 711.85 um and from
+x = 1,337.63 to 2,020.73 um, and every standard cell is in the centre column
+between them. The LEF gives no symmetry, so both instances are placed R0,
+which also keeps each interface on the edge that faces its unit.
+
+Signal pins are on met3 at the west and east edges (0.80 x 0.30 um) and on
+met2 at the south and north edges (0.14 x 0.485 um), each at the edge of the
+die (``views/brx.lef``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - along the edge (um)
+   * - west
+     - met3
+     - 20
+     - ``clk``, ``rst_n``, ``sym_valid``, ``sym_ready``, ``sym_i``, ``sym_q``
+     - y = 11.22 to 37.06
+   * - east
+     - met3
+     - 18
+     - ``lc_window``, ``lc_ack_req``, ``dm_freq``
+     - y = 13.94 to 37.06
+   * - east
+     - met3
+     - 24
+     - ``dm_valid``, ``dm_phase``, ``dm_mode``
+     - y = 1,376.66 to 1,407.94
+   * - south
+     - met2
+     - 85
+     - ``pclk``, ``presetn``, ``apb_*``
+     - x = 722.43 to 1,326.87
+   * - north
+     - met2
+     - 18
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - x = 748.19 to 1,231.19
+
+Power
+=====
+
+The supply pins are the met5 straps that cross the block from the west edge
+to the east edge, 51 for VDD and 51 for VSS, each 1.6 um wide, every
+27.2 um, with VSS 13.6 um above VDD (``views/brx.lef``). The chip feeds them
+at both ends. Sign-off takes its feed points there, 1 um inside the die at
+x = 1.00 and x = 2,048.76 um, 102 for each net
+(``results/power_sources.toml``, the same as in ``signoff/brx.toml``).
+
+The block's static drop, with 8 mW in each SRAM and the supplies ideal at
+those feed points, is 0.312% (5.61 mV) on VDD and 0.319% (5.75 mV) on VSS
+(``build/signoff/brx/report.json``, sign-off of the same database). The SRAM
+power is the specification's assumption and not a figure of the SRAM view,
+so the drop is an estimate. The drops of the chip and of the block add, and
+their sum must stay within 3% of 1.8 V on each rail. The chip's own drop
+from its supply to the feed points of each instance must therefore stay
+within 2.68% (48.2 mV) on either rail.
+
+Routing over the block and placement around it
+==============================================
+
+One met4 track in each group of four, counted from the core origin, is left
+empty for chip routing. The pattern is in ``results/reserved_met4_tracks.txt``
+(one line a group, with the x of its track), and the LEF leaves a strip of
+0.90 um open on each reserved track, which is a 0.30 um wire and its spacing
+on both sides. Within an SRAM's outline the SRAM's own met4 lies on or
+beside many of these tracks, so the LEF closes every reserved track across
+each SRAM that it crosses. A chip route can therefore cross the block from
+the south edge to the north edge only on the tracks outside the SRAM
+columns (``views/check/report.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the block
+     - reserved tracks open from bottom to top
+     - x of the first and last (um)
+   * - west margin
+     - 4
+     - 14.26 to 25.30
+   * - centre column
+     - 171
+     - 713.46 to 1,336.30
+   * - east margin
+     - 5
+     - 2,023.54 to 2,038.26
+
+The other 371 of the 551 reserved tracks cross the SRAM columns and are open
+only in the channels below, between and above the SRAM rows, which serves
+no route across the block. The strips lie on the platform's met4 grid
+(offset 0.46 um, pitch 0.92 um), so chip tracks on the same grid meet them
+when the block's origin is at a whole multiple of 0.92 um in x.
+Met5 carries the supply straps alone, and the LEF leaves it free between
+them.
+
+We keep a placement halo of 12 um around each instance, free of chip cells.
+The chip's router then has room to fan out the pins that stand close
+together (20 pins in 26 um of the west edge, and the two groups of
+results on the east edge) and to reach the strap ends on the west and east
+edges. The block keeps the same 12 um along the pin edges of its own SRAMs.
+The halo has not been tried at chip level.
+
+Clocks
+======
+
+``clk`` (core, 80 MHz) enters at the west edge at y = 37.06 um and ``pclk``
+(APB, 50 MHz) at the south edge at x = 1,129.99 um (``views/brx.lef``). The
+two are asynchronous, and every crossing between them lies inside the block.
+A reset flushes every handshake line before either side leaves its clear
+only while the two periods are within a factor of two of each other
+(:doc:`interface`, Crossings), so the chip must keep them within it. In
+shift both clocks run at 20 MHz.
+
+The insertion delay is the latency from the clock pin to the register and
+SRAM clock pins that the clock reaches, without the OCV derates, and its
+spread is the latest arrival less the earliest
+(``views/brx_<corner>_clocks.txt``). The ``clk`` figures take in its 12 SRAM
+clock pins, whose load comes from the typical SRAM view, so they are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - RC
+     - clk mean (ns)
+     - clk spread (ns)
+     - pclk mean (ns)
+     - pclk spread (ns)
+   * - ss_100C_1v60
+     - max
+     - 3.257
+     - 0.542
+     - 0.938
+     - 0.018
+   * - tt_025C_1v80
+     - nom
+     - 1.775
+     - 0.226
+     - 0.515
+     - 0.032
+   * - ff_n40C_1v95
+     - min
+     - 1.179
+     - 0.132
+     - 0.346
+     - 0.030
+
+The timing models carry the same latency as clock tree arcs, so the chip can
+balance its own tree against them. Without that, an input that changes at
+the edge at the block's clock pin misses hold by up to 2.58 ns at ss
+(``scan_in[6]``, and 2.46 ns on the symbol port, from
+``views/check/flat_ss_100C_1v60.txt``).
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each can be
+asserted at any time and is released through a two-stage synchronizer in its
+own domain, so the chip may drive it without regard to either clock. With
+``test_mode`` at 1 the synchronizers pass the port resets straight through,
+and both must then be held inactive. No port takes a transfer while the
+logic behind it is in reset. Each reset alone does the following
+(:doc:`interface`, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - core domain
+     - APB domain
+   * - ``rst_n``
+     - Returns to idle. The receiver is disarmed, every buffer is free, the
+       counters, burst numbers and results port are 0 and ``sym_ready`` is
+       low. A result or reply in flight is dropped. ``sym_ready`` rises at
+       the third ``clk`` edge after the release (the fourth if the release
+       meets the first edge).
+     - Registers keep their values and STATUS.CORE_RESET is 1. Core-backed
+       accesses end with ``pslverr`` and ``prdata`` 0. The configuration is
+       sent to the core again once it leaves reset.
+   * - ``presetn``
+     - Sees the enable and the lock request cleared. It disarms, drops a
+       burst in progress (counted in DROPPED) and releases the lock. Buffers
+       and counters are kept, and a burst in processing is completed and
+       issued. A readback in flight is dropped.
+     - Registers return to their reset values, and ``apb_irq`` and
+       ``apb_pready`` go low. The configuration, now the reset values, is
+       sent to the core again.
+
+After either release a core-backed access waits until the crossing is up,
+10 to 11 ``pclk`` edges after the release.
+
+Port budgets
+============
+
+Budgets are the external delays of functional mode: for an input the latest
+arrival after the launching edge, for an output the time that the receiver
+needs before the capturing edge. Minimum delays are 0 ns. Every port below
+has a register at the edge of the block (``constraints/brx_func.sdc``,
+``signoff/brx.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - ports
+     - budget (ns)
+   * - front end
+     - west
+     - clk
+     - ``sym_valid``, ``sym_i[7:0]``, ``sym_q[7:0]`` in, ``sym_ready`` out
+     - 5.0 in, 5.0 out
+   * - link controller
+     - east
+     - clk
+     - ``lc_window`` in, ``lc_ack_req`` out
+     - 5.6 in, 6.25 out
+   * - data demodulator
+     - east
+     - clk
+     - ``dm_valid``, ``dm_freq[15:0]``, ``dm_phase[15:0]``, ``dm_mode[6:0]``
+       out
+     - 6.25 out
+   * - APB
+     - south
+     - pclk
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[12:0]``,
+       ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``, ``apb_irq`` out
+     - 9 in, 10 out
+   * - scan data, chains 0 to 6
+     - north
+     - clk
+     - ``scan_in[6:0]`` in, ``scan_out[6:0]`` out
+     - 2.5 in, 2.5 out
+   * - scan data, chain 7
+     - north
+     - pclk
+     - ``scan_in[7]`` in, ``scan_out[7]`` out
+     - 4 in, 4 out
+
+Sign-off counts the budgets from the mean clock arrival at the port
+registers, with a ``sky130_fd_sc_hd__buf_4`` driving each input and 20 fF on
+each output. The hand-off SDC and the timing models count them from the edge
+at the block's clock pin instead, so the models' arcs include the block's
+own insertion delay. In shift every data port takes a fifth of the 50 ns
+period at each end.
+
+Scan
+====
+
+There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
+0 to 6 shift on ``clk`` and hold 1,311 or 1,312 flops each, and chain 7
+shifts on ``pclk`` with 241 flops
+(``build/flow/logs/sky130hd/brx/base/3_1_place_gp_skip_io.log``). In shift,
+``scan_en`` and ``test_mode`` are held at 1 and both resets at 1.
+Either of them opens every clock gate, ``test_mode`` passes the port resets
+through the reset synchronizers, and ``scan_en`` has its own buffer tree.
+In functional mode both are held at 0, as ``brx_func.sdc`` states by case
+analysis. There is no timing model of shift, and its port budgets are in
+``views/brx_shift.sdc``.
+
+SRAM view and derate
+====================
+
+The SRAM (``sky130_sram_2kbyte_1rw1r_32x512_8``) has a typical view only
+(TT, 1.8 V, 25 C), and every corner of the block's timing and of the timing
+models uses it. ``constraints/brx_common.sdc`` covers this by derating the
+SRAM's own delays by 1.10 late and 0.90 early, where every other cell takes
+1.05 and 0.95. ``signoff/brx.toml`` names the run-time copy of the SRAM LEF
+that the flow reads, and holds the address and mask pins to the SDC's
+0.75 ns slew limit in place of the view's 0.04 ns. Figures that rest on the
+SRAM view are estimates. They are the SRAM read paths, the
+``minimum_period`` of ``clk`` in the models (11.956, 6.067 and 3.837 ns at
+ss, tt and ff, from ``views/check/report.txt``) and the ``clk`` insertion
+delay above. The setup, hold and output arcs of the ports do not pass
+through an SRAM.
+
+Views
+=====
+
+``make check-views`` passed on these views (``views/check/report.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made from
+     - leaves out
+   * - ``brx.gds``
+     - The flow's merged GDS, with the top cell's pin shapes copied onto the
+       drawing datatype, so that a chip wire that ends on a pin joins the
+       block's metal.
+     -
+   * - ``brx.lef``
+     - The router's abstract for the outline, the pins with their antenna
+       areas and the met5 supply pins. Its obstructions are rewritten. Li1
+       to met4 are closed but for the pin notches and the 0.90 um met4
+       strips on the reserved tracks, which are closed across every SRAM.
+       Each obstruction has the minimum design-rule width, so that the
+       wide-metal spacing does not close the strips.
+     - The block's shapes under the obstructions.
+   * - ``brx.v``, ``brx_power.v``
+     - The final netlist, without and with the supplies, fill and tap cells
+       included.
+     -
+   * - ``brx_func.sdc``, ``brx_shift.sdc``
+     - The project's constraints written out flat, with propagated clocks and
+       the budgets as numbers from the clock pin.
+     - Port drivers. The crossing exceptions name internal pins, so the
+       files serve the models and the chip's budgets. Flat timing of the
+       block stays with ``constraints/``.
+   * - ``brx_max.spef``, ``brx_nom.spef``, ``brx_min.spef``
+     - Extraction with the PDK's max, nominal and min rules and the
+       platform's via resistances.
+     -
+   * - ``brx_ss_100C_1v60.lib``, ``brx_tt_025C_1v80.lib``,
+       ``brx_ff_n40C_1v95.lib``
+     - One session a corner, functional mode, with the max, nominal and min
+       SPEF. Setup and hold include the block's derates.
+     - Shift mode. The output and clock tree arcs carry no OCV derate, so the
+       chip applies its own cell derate to them. The reset releases are
+       setup checks against ``clk`` and ``pclk``, with no removal arc and
+       without the block's 12.5 ns bound on the reset ports.
