@@ -83,7 +83,7 @@ utl::info FLW 962 "[llength $trunk_nets] clock trunk nets at double width and sp
 # ROOM AT TRUNK PINS
 # A trunk pin needs room to drop from met3 at double spacing. A buffer that
 # abuts a root gate left one pin reachable only by a 1.9 um jog on met2, so
-# the movable cells on trunk nets get two sites of padding and are legalized
+# the movable cells on trunk nets get six sites of padding and are legalized
 # again before routing.
 set trunk_cells {}
 foreach net $trunk_nets {
@@ -95,10 +95,10 @@ foreach net $trunk_nets {
   }
 }
 set trunk_cells [lsort -unique $trunk_cells]
-set_placement_padding -instances $trunk_cells -left 2 -right 2
+set_placement_padding -instances $trunk_cells -left 6 -right 6
 detailed_placement
 check_placement -verbose
-utl::info FLW 963 "[llength $trunk_cells] cells on trunk nets padded by two sites"
+utl::info FLW 963 "[llength $trunk_cells] cells on trunk nets padded by six sites"
 
 # The range of layers is set on the trunk nets alone, by the router's own
 # command, so that the rest of the tree may use every signal layer.
