@@ -140,7 +140,7 @@ PLACE_HOOKS := flow/pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_p
 CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \
   tools/trunk_layers.tcl
-FINAL_HOOKS := flow/eco.tcl flow/global_route.tcl flow/clock_trunks.tcl tools/routed_repair.tcl
+FINAL_HOOKS := flow/eco.tcl flow/antenna_reroute.tcl flow/global_route.tcl flow/clock_trunks.tcl tools/routed_repair.tcl
 
 $(BLOCK)/floorplan.sha: FORCE macro-views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(FLOORPLAN_HOOKS) \
     tools/tools.mk tools/check_logs.sh $(PNR_CHECK_SCRIPT) $(SRAM_LEF) $(SRAM_LIB)

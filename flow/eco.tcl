@@ -52,6 +52,7 @@ source $::env(FLOW_DIR)/global_route.tcl
 source $::env(ECO_REPAIR_TCL)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+source $::env(FLOW_DIR)/antenna_reroute.tcl
 filler_placement $::env(BRX_FILL_CELLS)
 global_connect
 
