@@ -9,7 +9,7 @@ check-views`` holds to each other, to the final database and to the
 specification. What each port does is in :doc:`interface`, and the
 floorplan and clocking are in :doc:`spec`.
 
-The layout figures here come from the final database of commit ``fc245b2``
+The layout figures here come from the final database of commit ``6913619``
 and the views made from it. Each names its file, where ``results/`` stands
 for ``build/flow/results/sky130hd/brx/base/`` and ``views/`` for
 ``build/views/``.
@@ -157,26 +157,26 @@ estimates.
    * - ss_100C_1v60
      - max
      - 3.257
-     - 0.542
-     - 0.938
-     - 0.018
+     - 0.579
+     - 0.939
+     - 0.019
    * - tt_025C_1v80
      - nom
      - 1.775
-     - 0.226
-     - 0.515
+     - 0.247
+     - 0.516
      - 0.032
    * - ff_n40C_1v95
      - min
      - 1.179
-     - 0.132
+     - 0.144
      - 0.346
      - 0.030
 
 The timing models carry the same latency as clock tree arcs, so the chip can
 balance its own tree against them. Without that, an input that changes at
-the edge at the block's clock pin misses hold by up to 2.58 ns at ss
-(``scan_in[6]``, and 2.46 ns on the symbol port, from
+the edge at the block's clock pin misses hold by up to 2.39 ns at ss
+(``scan_in[2]``, and 2.35 ns on the symbol port, from
 ``views/check/flat_ss_100C_1v60.txt``).
 
 Resets
@@ -300,7 +300,7 @@ SRAM's own delays by 1.10 late and 0.90 early, where every other cell takes
 that the flow reads, and holds the address and mask pins to the SDC's
 0.75 ns slew limit in place of the view's 0.04 ns. Figures that rest on the
 SRAM view are estimates. They are the SRAM read paths, the
-``minimum_period`` of ``clk`` in the models (11.956, 6.067 and 3.837 ns at
+``minimum_period`` of ``clk`` in the models (11.951, 6.063 and 3.823 ns at
 ss, tt and ff, from ``views/check/report.txt``) and the ``clk`` insertion
 delay above. The setup, hold and output arcs of the ports do not pass
 through an SRAM.

@@ -170,7 +170,31 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 2 on 2 edges
      - not run
      - three rows of two, 46.0% at the floorplan, aspect 1.46
+   * - :doc:`third_full_pass`, first routing of three rows of two (flow of ``fc245b2``)
+     - 38,181 cells
+     - sign-off of the routed database and GDS
+     - +0.893 / 0, extracted, propagated clocks
+     - +0.118 (ff)
+     - 4 on 4 edges at global route
+     - 0
+     - 543,005 um^2 of cells, 46.0% at the floorplan, aspect 1.46; rule report missed a trunk net (2.84 um)
+   * - :doc:`third_full_pass`, clean clone of ``9193256``
+     - 38,181 cells
+     - ``make signoff`` from synthesis
+     - +0.892 / 0
+     - +0.177 (ff)
+     - 4 on 4 edges
+     - 0
+     - antenna failed on 2 nets; every own check passed
+   * - :doc:`release_1_0`, clean clone of ``6913619``
+     - 38,181 cells
+     - ``make signoff`` from synthesis
+     - +0.892 / 0
+     - +0.177 (ff)
+     - 4 on 4 edges
+     - 0
+     - SIGNOFF OPEN, mutants open; every own check passes; 545,343 um^2 of cells
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, and the
-routed layout of :doc:`second_full_pass` is ``brx_routed.png`` (``make
+routed layout of :doc:`release_1_0` is ``brx_routed.png`` (``make
 picture``).

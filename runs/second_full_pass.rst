@@ -6,7 +6,7 @@ The second pass took the RTL to its freeze and the outline to its final
 size, and closed the RTL check and the reserved-track rule. ``make signoff``
 then ran from the committed flow (commit ``2d7d440``, RTL frozen at
 ``a28735d``) with the sign-off command and every project script. The layout
-is ``brx_routed.png``.
+was ``brx_routed.png`` at that commit.
 
 RTL changes for the RTL check
 -----------------------------
