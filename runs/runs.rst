@@ -178,6 +178,30 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 4 on 4 edges at global route
      - 0
      - 543,005 um^2 of cells, 46.0% at the floorplan, aspect 1.46; rule report missed a trunk net (2.84 um)
+   * - :doc:`third_full_pass`, first try of three rows of two in this tree (``db9876c``)
+     - 38,181 cells
+     - detailed placement, then stopped
+     - +0.679 / 0 (ideal clocks)
+     - +0.549 (ideal clocks)
+     - not run
+     - not run
+     - stopped when the review found reserved tracks beside the SRAM supply stripes
+   * - :doc:`third_full_pass`, trunk cells padded by two sites
+     - 38,181 cells
+     - routed database, ECO and GDS (work build)
+     - +0.840 / 0, flow's extraction after the ECO
+     - +0.184, flow's extraction
+     - 2 on 2 edges
+     - 0
+     - rule report missed two trunk nets (3.52 and 2.04 um)
+   * - :doc:`third_full_pass`, trunk cells padded by six sites (``9193256``)
+     - 38,181 cells
+     - routed database, ECO and GDS (work build)
+     - +0.841 / 0, flow's extraction after the ECO
+     - +0.184, flow's extraction
+     - 4 on 4 edges
+     - 0
+     - rule report clean (1.36 um at most)
    * - :doc:`third_full_pass`, clean clone of ``9193256``
      - 38,181 cells
      - ``make signoff`` from synthesis
@@ -186,6 +210,14 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 4 on 4 edges
      - 0
      - antenna failed on 2 nets; every own check passed
+   * - :doc:`release_1_0`, ``--release`` on the work build of ``6913619``
+     - 38,181 cells
+     - sign-off at the release bars
+     - +0.892 / 0
+     - +0.177 (ff)
+     - 4 on 4 edges
+     - 0
+     - SIGNOFF FAIL: mutants, and record before it was renewed; 28 checks pass
    * - :doc:`release_1_0`, clean clone of ``6913619``
      - 38,181 cells
      - ``make signoff`` from synthesis

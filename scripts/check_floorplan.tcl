@@ -315,12 +315,7 @@ run_check "utilization" {
 # CELL KINDS
 # A repeater has one signal input and one output, a tie cell outputs only.
 # Taps and fill are physical cells, not logic.
-set cell_kinds [dict create]
-proc cell_kind {master} {
-  set name [$master getName]
-  if {[dict exists $::cell_kinds $name]} {
-    return [dict get $::cell_kinds $name]
-  }
+proc signal_pin_counts {master} {
   set inputs 0
   set outputs 0
   foreach mterm [$master getMTerms] {
@@ -333,6 +328,16 @@ proc cell_kind {master} {
       incr outputs
     }
   }
+  return [list $inputs $outputs]
+}
+
+set cell_kinds [dict create]
+proc cell_kind {master} {
+  set name [$master getName]
+  if {[dict exists $::cell_kinds $name]} {
+    return [dict get $::cell_kinds $name]
+  }
+  lassign [signal_pin_counts $master] inputs outputs
   if {[$master getType] eq "BLOCK"} {
     set kind sram
   } elseif {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
@@ -903,18 +908,7 @@ proc flop_domain {inst} {
 # The next element of a chain: the SCD pin or scan_out port reached from a
 # net through buffers and inverters, which placement and repair put in.
 proc single_stage {inst} {
-  set inputs 0
-  set outputs 0
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-      incr inputs
-    } else {
-      incr outputs
-    }
-  }
+  lassign [signal_pin_counts [$inst getMaster]] inputs outputs
   return [expr {$inputs == 1 && $outputs == 1 && [[$inst getMaster] getType] eq "CORE"}]
 }
 

@@ -1,7 +1,9 @@
 """Overflow of a global route by area of the floorplan.
 
-Reads the router's congestion report (one entry per congested gcell edge,
-with its capacity, usage and box) and the placed macros of a DEF, and sums
+It serves the arrangement of two rows of three SRAMs, the candidate of
+runs/floorplan_two_rows.rst, and stops on any other. It reads the router's
+congestion report (one entry per congested gcell edge, with its capacity,
+usage and box) and the placed macros of a DEF, and sums
 the overflow over the outer channels, the band, the gaps and margins beside
 each row, and the die margin. Given the route guides too, it counts the nets
 whose guides cross the middle of each row in each channel.
@@ -74,8 +76,11 @@ def main():
     guide_path = sys.argv[3] if len(sys.argv) > 3 else None
     margin = 6.0
     die, boxes = macro_boxes(def_path)
-    if len(boxes) != 6:
-        print(f"expected 6 SRAMs in {def_path}, found {len(boxes)}")
+    rows = {(box[1], box[3]) for box in boxes}
+    columns = {(box[0], box[2]) for box in boxes}
+    if len(boxes) != 6 or len(rows) != 2 or len(columns) != 3:
+        print(f"expected 6 SRAMs in two rows of three in {def_path}, found {len(boxes)} in "
+              f"{len(rows)} rows and {len(columns)} columns")
         return 1
     totals = defaultdict(lambda: [0, 0, 0, 0])
     entries = 0
