@@ -69,7 +69,7 @@ covers it.
      - Every step uses the buffer number and UW start copied at its start.
        The guard counts from the UW start modulo the ring.
      - testbench run ``ring`` (UW at and near the ring wrap), read-guard
-       assertion in processing
+       assertion in processing, the SRAM model's port check in every run
    * - R7
      - A burst ending on the first symbol of a word waited for the next
        symbol, so a closing window or a pause dropped it or broke the
@@ -213,3 +213,39 @@ covers it.
      - low
      - Their pin range reaches into the die margin above the core.
      - pin placement of the signed-off layout, floorplan check
+
+SRAM port rules
+===============
+
+The meetings of ``doc/interface.rst`` that fall on the SRAM ports, and the
+idle rule of ``doc/spec.rst`` (Clocks and power), are checked by the
+project's SRAM model (``tests/models/``), which sign-off loads for every
+bank in the RTL, in both netlists and in each mutant. It fails a run when
+port 0 writes an address at the same rising edge at which port 1 reads it,
+and when a bank is selected on either port inside an idle window that the
+testbench declares from its own APB traffic and the results it has seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - meeting or rule
+     - outcome
+     - covered by
+   * - capture write against processing read
+     - processing reads a word only after both its symbols are stored
+     - SRAM model's port check in every run, runs ``ring`` and
+       ``back_to_back``, read-guard assertion in processing
+   * - capture write against readback
+     - never the same buffer
+     - SRAM model's port check in every run, run ``readback`` (readbacks
+       while a burst is stored and ends)
+   * - processing read against readback
+     - never the same buffer
+     - run ``readback`` (every word read back is compared while processing
+       runs), ownership assertion in the sequencer
+   * - SRAMs while the receiver is idle
+     - both ports deselected
+     - SRAM model's idle check in every run, run ``idle`` (each buffer held
+       in an idle window, after a readback of an even and of an odd word)
+

@@ -423,6 +423,19 @@ gates while armed and during a burst, and the processing gate from the start
 of processing until its results are issued. ``test_mode`` and ``scan_en``
 open every gate.
 
+The SRAMs are deselected on both ports while the receiver is idle, that is,
+while CTRL.ENABLE is 0, no burst is being processed and no readback word is
+in flight. Port 0 is selected only for capture writes, and port 1 only for
+the reads of the processing buffer and for one read for each readback word.
+The testbench holds every bank to this from 80 clk cycles after the APB
+write that clears CTRL.ENABLE completes or after either reset is released,
+from 8 cycles after ``dm_valid`` of the last expected result and from 8
+cycles after the last access to the buffer window ends. The idle window ends
+when an access to the buffer window starts, when CTRL.ENABLE is written to 1
+or when a reset is asserted. The 80 cycles cover a CTRL write that waits
+behind a configuration copy in flight (three core-backed round trips of at
+most 12 ``pclk`` cycles).
+
 The skew limit of 0.7 ns applies to the spread of the rising edge of clk
 over every clock pin that it reaches in the core domain: the registers behind
 the three root gates and on the always-on branch, and the SRAMs' clk0 and

@@ -52,6 +52,9 @@ load_ff = 20
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# The project's model fails a run on a word read and written at one edge, and
+# on a bank selected while the testbench declares the receiver idle.
+model = ["tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[timing.macro_pin]]
 name = ["u_bank*.u_macro/addr0*", "u_bank*.u_macro/addr1*", "u_bank*.u_macro/wmask0*"]

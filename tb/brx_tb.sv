@@ -598,6 +598,73 @@ module brx_tb;
     rst_n = 1'b1;
   endtask
 
+  // SRAM IDLE WINDOW
+  // While CTRL.ENABLE is 0, no result is due and no readback is on the bus,
+  // every bank must be deselected once the margins below have passed. They
+  // are in clk cycles. A CTRL write can wait behind a configuration copy in
+  // flight, whose handshake makes four crossings, and then needs one more:
+  // at most three core-backed round trips of 12 pclk cycles (57.6 clk
+  // cycles), and a few cycles for the core to stop processing.
+  localparam int QUIET_AFTER_CONTROL = 80;  // after CTRL.ENABLE is cleared or a reset released
+  localparam int QUIET_AFTER_RESULT = 8;    // after dm_valid
+  localparam int QUIET_AFTER_READBACK = 8;  // after psel of a buffer access falls
+
+  logic   enable_written = 1'b0;           // CTRL.ENABLE as the APB side holds it
+  longint enable_cleared_cycle = 0;
+  longint reset_cycle = 0;
+  longint result_issue_cycle = 0;
+  longint readback_cycle = 0;
+  int     quiet_windows = 0;
+  int     quiet_after_read [brx_sram_check_pkg::MAX_BANKS] = '{default: 0};
+
+  always @(posedge pclk) begin
+    if (presetn && apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr[12:2] == '0) begin
+      if (enable_written && !apb_pwdata[0])
+        enable_cleared_cycle = cycle;
+      enable_written = apb_pwdata[0];
+    end
+  end
+
+  // A stretch that opens after a readback, with no result issued since, is
+  // counted against the one bank that the readback read.
+  always @(negedge clk) begin
+    logic quiet;
+    if (!rst_n || !presetn)
+      reset_cycle = cycle;
+    if (!presetn)
+      enable_written = 1'b0;
+    if (apb_psel && apb_pwrite && apb_paddr[12:2] == '0 && apb_pwdata[0])
+      enable_written = 1'b1;
+    if (apb_psel && apb_paddr[12])
+      readback_cycle = cycle;
+    if (dm_valid)
+      result_issue_cycle = cycle;
+
+    quiet = brx_sram_check_pkg::checking && rst_n && presetn && !enable_written && result_head == result_tail &&
+            cycle >= enable_cleared_cycle + QUIET_AFTER_CONTROL && cycle >= reset_cycle + QUIET_AFTER_CONTROL &&
+            cycle >= result_issue_cycle + QUIET_AFTER_RESULT && cycle >= readback_cycle + QUIET_AFTER_READBACK;
+    if (quiet && !brx_sram_check_pkg::idle) begin
+      quiet_windows++;
+      if (brx_sram_check_pkg::last_read_banks == 1 && readback_cycle > result_issue_cycle &&
+          brx_sram_check_pkg::last_reader >= 0 && brx_sram_check_pkg::last_reader < brx_sram_check_pkg::MAX_BANKS)
+        quiet_after_read[brx_sram_check_pkg::last_reader]++;
+    end
+    brx_sram_check_pkg::idle = quiet;
+  end
+
+  always @(negedge rst_n or negedge presetn)
+    brx_sram_check_pkg::idle = 1'b0;
+
+  task automatic report_quiet_banks();
+    string counts;
+    if (brx_sram_check_pkg::banks != 6)
+      fail($sformatf("%0d SRAM models with port checks, not 6", brx_sram_check_pkg::banks));
+    counts = "";
+    for (int bank = 0; bank < 6; bank++)
+      counts = {counts, bank == 0 ? "" : ", ", $sformatf("%s %0d", brx_sram_check_pkg::bank_name[bank], quiet_after_read[bank])};
+    $display("%0d idle stretches; after a readback of %s", quiet_windows, counts);
+  endtask
+
   // FIGURES AND VERDICT
   task automatic finish_run();
     wait_results();
@@ -610,6 +677,7 @@ module brx_tb;
       $display("FIGURE ack_cycles %0d", ack_cycles_max);
     $display("%0d symbols taken, %0d results, %0d acknowledgments, longest turnaround %0d cycles",
              taken_total, results_seen, acks_seen, result_cycles_max);
+    report_quiet_banks();
     $display("BENCH PASS");
     $finish;
   endtask
@@ -666,6 +734,7 @@ module brx_tb;
     rst_n = 1'b1;
     @(negedge pclk);
     presetn = 1'b1;
+    brx_sram_check_pkg::checking = 1'b1;
     clocks(8);
 
     run_test();

@@ -308,6 +308,46 @@
     send_gap(300);
     settle();
     expect_counter(REG_DETECTED, 1, "bursts detected after arming inside a UW");
+
+    // disarmed by CTRL with each buffer held in turn
+    hold_and_disarm(0, 0);
+    hold_and_disarm(1, 2);
+    hold_and_disarm(3, 3);
+    expect_counter(REG_DETECTED, 5, "bursts detected between the disarmed stretches");
+    for (int bank = 0; bank < 6; bank++)
+      if (quiet_after_read[bank] == 0)
+        fail($sformatf("no idle stretch after a readback from %s", brx_sram_check_pkg::bank_name[bank]));
+  endtask
+
+  // Each kept result moves the held buffer on, and the buffer that arming
+  // takes for capture is not specified, so one of the three armed stretches
+  // sends two bursts. The coverage check above fails if the held buffers
+  // still repeat.
+  task automatic hold_and_disarm(int first, int last);
+    int offset;
+    set_control(1'b1, 1'b0);
+    wait_configured();
+    arm();
+    for (int entry = first; entry <= last; entry++) begin
+      send_gap(100);
+      send_burst(entry, EXPECT_RESULT);
+    end
+    send_gap(64);
+    settle();
+
+    // a readback of an even word, then of an odd one, each leaving its own
+    // bank as the last one read when the idle stretch opens
+    set_control(1'b0, 1'b0);
+    @(negedge clk);
+    lc_window = 1'b0;
+    clocks(QUIET_AFTER_CONTROL + 40);
+    for (int parity = 0; parity < 2; parity++) begin
+      offset = 200;
+      while (((ring_of(last, offset) >> 1) & 1) != parity)
+        offset++;
+      check_word(last, offset);
+      clocks(QUIET_AFTER_READBACK + 40);
+    end
   endtask
 
   // DOPPLER

@@ -8,7 +8,6 @@
 """
 import concurrent.futures
 import json
-import os
 import pathlib
 import re
 import subprocess
@@ -32,10 +31,8 @@ def file_list():
     design = json.loads((ROOT / "design.json").read_text())
     bench = design["bench"]
 
-    # The kit's SRAM model prints every access unless VERBOSE is 0.
-    kit = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_sram_macros/verilog" / f"{SRAM}.v"
-    model = OUT / "sram_model.v"
-    model.write_text(re.sub(r"parameter VERBOSE = 1\b", "parameter VERBOSE = 0", kit.read_text()))
+    # The project's SRAM model, which sign-off also loads, checks how the banks are used.
+    model = ROOT / "tests" / "models" / f"{SRAM}.sv"
 
     # Latch-based stand-in for the kit's gating cell, whose model uses primitives.
     cells = OUT / "cells.v"
