@@ -1,86 +1,114 @@
-=============================
-Mutant survivors and patience
+=======
+Mutants
+=======
+
+Sign-off draws 30 mutants of ``brx`` over all modules and 20 more in control
+logic, and the bars are 26 and 14 caught. The testbench first caught 25 of
+30, one short. Two of the five survivors broke rules that the documents
+state but that no test checked, so we added those checks to the SRAM model,
+and the check now passes with 27 of 30 and 15 of 20.
+
+Port checks in the SRAM model
 =============================
 
-The testbench of ``brx`` has eleven runs, which take 4.6 s of simulation
-together (``rtl_simulation_s`` of run ``final``). Sign-off draws 30 mutants
-over all modules and 20 more in control logic, and the bars are 26 and 14
-caught. Five mutants over all modules survive, one short of the bar. Each of
-them should be replaced by sign-off's own analysis, either as proved to
-change no output or as set aside, but the analysis gives up on all five.
+The meetings table of ``doc/interface.rst`` says that a word is never read
+and written in one cycle, and ``doc/spec.rst`` (Clocks and power) now states
+that every SRAM is deselected on both ports while the receiver is idle. The
+kit's SRAM model only prints a warning on a read and a write of one address,
+and the RTL's own assertion on it in ``rtl/brx.sv`` is not part of a mutant,
+since sign-off simulates mutants without assertions.
 
-We ran ``signoff run signoff/brx.toml -j 4`` four times, every run at commit
-``5980646``. Each run is named below by its output folder under
-``build/signoff``.
+Both rules are now checked by the project's SRAM model
+(``tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv``), which
+``signoff/brx.toml`` names under ``[[macro]]``, so that sign-off loads it for
+all six banks in the RTL, in both netlists and in every mutant.
+
+* The port check fails a run when port 0 writes an address at a rising edge
+  at which port 1 reads the same address.
+* The idle check fails a run when a bank is selected on either port inside
+  an idle window. The testbench declares the window from what it wrote to
+  CTRL, the results it has seen and its own accesses to the buffer window,
+  with the margins given in the specification.
+* The idle run now disarms the receiver three more times, with one, two and
+  one bursts in the armed stretches, so that each of the three buffers is
+  held in an idle window, and reads back an even and then an odd word in
+  each. It fails unless every bank has been the last one read when an idle
+  window opened.
+
+We first bound a checker module to the SRAM module with ``bind``. Sign-off's
+design check refuses that as a bench that reaches inside the design::
+
+  fail bench/inside: 1 places where the bench reaches inside the design:
+  tb/brx_tb_sram_check.sv:108 bind sky130_sram_2kbyte_1rw1r_32x512_8
+
+so the checks stand in the SRAM model instead, and the testbench and the
+model share the idle window through a package. The model keeps the kit
+model's pins and read timing (inputs registered at the rising edge, writes
+and reads at the falling edge, read data 3 ns after it), and sign-off's
+macros check passes on it.
+
+Each check was seen to fail on a copy of the RTL with one bit changed in the
+port 1 steering of ``rtl/brx_readmux.sv`` (line 49). Without a change, all
+eleven runs pass in Verilator and in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - runs that fail
+     - first failure
+   * - bank 4 port 1 select stuck at 1
+     - all eleven (Verilator, with the RTL assertion turned off at run
+       time); ``workload`` and ``readback`` in the four-state simulator
+     - ``BENCH FAIL sram: port 0 writes and port 1 reads address 000 at one
+       edge (u_bank4.u_macro, 1094000 ps)``; ``readback`` fails on the idle
+       check at 1,269 ns
+   * - ``readback_enable`` stuck at 1 for bank 2
+     - ``idle`` only, in both simulators
+     - ``BENCH FAIL sram: selected while the receiver is idle (csb0 1, csb1
+       0, addr1 04b) (u_bank2.u_macro, 226744000 ps)``
+
+Runs
+====
+
+Run ``model1`` is ``signoff run signoff/brx.toml -j 4 --only
+lock,design,bench,mutants,coverage`` on the tree of commit ``1defe27``, and
+run ``model2`` is ``--only gatesim,macros`` on the same tree and the routed
+database of ``6913619``. The earlier runs are those of commit ``5980646``,
+before the port checks.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - checks
-     - patience
      - all modules
      - control logic
      - mutants check
-     - wall time
-   * - ``mutants0``
-     - mutants
-     - none
+   * - ``mutants0``, ``mutants_p4``, ``mutants_p16``, ``final``
+       (``5980646``)
+     - mutants (``final`` also lock, design, bench, coverage)
      - 25 of 30 (83.3%)
      - 15 of 20 (75%)
-     - 655 s
-     - 658 s
-   * - ``mutants_p4``
-     - mutants
-     - 4
-     - 25 of 30 (83.3%)
-     - 15 of 20 (75%)
-     - 590 s
-     - 593 s
-   * - ``mutants_p16``
-     - mutants
-     - 16
-     - 25 of 30 (83.3%)
-     - 15 of 20 (75%)
-     - 604 s
-     - 606 s
-   * - ``final``
+     - 590 to 759 s
+   * - ``model1``
      - lock, design, bench, mutants, coverage
-     - none
-     - 25 of 30 (83.3%)
+     - 27 of 30 (90%)
      - 15 of 20 (75%)
-     - 759 s
-     - 761 s
+     - 635 s
 
-Patience
-========
+In ``model1`` every check passed. The bench passed eleven of eleven runs in
+4.46 s of simulation, with ``bench_ack_cycles`` 154 and 0.500019 symbols per
+cycle as before, and coverage stayed at 99.47% of lines and 99.36% of
+branches. In ``model2`` gatesim passed 22 of 22 items on both netlists
+(401 s) and macros 7 of 7.
 
-The top-level ``patience`` key is meant to lengthen every time-out of the
-command. On this check it changed nothing. The command lines that sign-off
-writes beside each proof (``mutants/proofs/*.log.cmd``) give a CPU limit of
-20 s to the equivalence proof and 15 s to the set-aside proof in all three
-mutant runs, at no patience, 4 and 16 alike. Every verdict in
-``mutants.csv`` was the same in the four runs, and the check took no longer.
-We therefore left ``signoff/brx.toml`` without the key, because it would
-only stretch the time-outs of the other checks.
-
-The proof logs of the five survivors are empty in every run, so the solver
-was stopped before it printed a line. The set-aside logs of ``mutants0``
-read::
-
-  spread4, spread25, spread28   empty
-  spread15                      Output 0 of miter "spread" was asserted in frame 0.  Time =     0.11 sec
-  spread27                      last frame 56 at 12.30 sec, then stopped
-
-Note that mutant 15 is not a time-out. Its set-aside proof fails in the
-first frame, although ``[[inserted]]`` holds ``test_mode`` and ``scan_en``
-at 0. We have not found the cause.
+Mutant 4 is caught by run ``idle`` on the idle check, and mutant 27 by run
+``back_to_back`` on the port check (``BENCH FAIL sram: port 0 writes and
+port 1 reads address 000 at one edge (u_bank4.u_macro, 64019000 ps)``).
 
 Survivors
 =========
-
-The same mutants survived in all four runs, with no verdict other than
-survived, and no draw was replaced.
 
 .. list-table::
    :header-rows: 1
@@ -88,87 +116,49 @@ survived, and no draw was replaced.
    * - mutant
      - place
      - change
-     - verdict (all runs)
-     - why no port shows it
-   * - 4
-     - ``brx_readmux.sv:49``, bank 2 port 1 select
-     - ``readback_enable`` stuck at 1
-     - survived, proof and set-aside stopped
-     - Bank 2 is read again at the last readback address while buffer 1 is
-       not the processing buffer. The readback word is taken two cycles
-       after a request, from the bank of that request, and processing reads
-       both banks of its own buffer, so no register that an output uses
-       ever takes the extra word.
+     - why no port or register shows it
    * - 15
      - ``brx_clock_gate.sv:12``, capture gate
      - test pin stuck at 0
-     - survived, set-aside proof fails in frame 0
-     - ``test_mode`` and ``scan_en`` are 0 in functional mode. With them
-       raised, the capture gate still closes only one cycle after capture
-       stops, when every capture register is already idle.
+     - The testbench holds ``test_mode`` and ``scan_en`` at 0, as
+       functional mode does, and the pin then has no effect. Raised, they
+       only open the gate for scan, and the RTL has no chains, which are
+       stitched in the layout.
    * - 25
      - ``brx_header.sv:201``, header result
      - ``reported`` never set
-     - survived, proof and set-aside stopped
      - The header repeats ``done`` and reloads the same mode and
        acknowledgment in every cycle after the search. Processing takes
-       ``done`` only in its last state, which it leaves at once, and the next
-       start clears the header.
-   * - 27
-     - ``brx_readmux.sv:49``, bank 4 port 1 select
-     - select stuck at 1
-     - survived, set-aside stopped at frame 56
-     - As mutant 4, for bank 4 of buffer 2.
+       ``done`` only in its last state, which it leaves at once, and the
+       next start clears the header.
    * - 28
      - ``brx_freq.sv:201``, lag window
      - ``recent_re`` never reset
-     - survived, proof and set-aside stopped
      - Every start clears the register, and it is read only after a start.
 
-A port 1 read that meets a port 0 write at the same address only prints a
-warning in the SRAM model, so the extra reads of mutants 4 and 27 do not
-disturb the capture either.
+The set-aside analysis should replace mutant 15 as a change that shows only
+when a clock gate's test pin rises. It holds an input at the level that
+``[[inserted]]`` gives only where that input drives a clock gate's test pin
+directly. ``brx_clock_gate`` drives the pin with ``test_mode | scan_en``, so
+the analysis leaves both inputs free, and the mutant shows in the first
+frame (``Output 0 of miter "spread" was asserted in frame 0``). The earlier
+record said that the cause was not found. The clock gate, the layout and
+``[[inserted]]`` stay as they are.
 
-In control logic mutants 95, 98, 100, 109 and 110 survive, and the bar of 14
-passes with 15. They are of the same kinds: a last FHT stage that reloads
-while the flush runs every cycle, an acknowledgment bit that is copied one
-cycle early from a value that does not change, CORDIC results that still
-come out after an abort into units that the next start clears again, and
-two registers without reset whose old value is replaced before processing
-uses it.
+In control logic mutants 95, 98, 100, 109 and 110 still survive, and the
+bar of 14 passes with 15. They are a last FHT stage that reloads while the
+flush runs every cycle, an acknowledgment bit that is copied one cycle early
+from a value that does not change, CORDIC results that still come out after
+an abort into units that the next start clears again, and two registers
+without reset whose old value is replaced before processing uses it.
 
-Tests
-=====
+Patience
+========
 
-We added no test and no run. For each survivor we followed the changed
-signal to the ports and the APB registers and found no path that a run
-could show. The bench stays at eleven runs.
-
-The ``final`` run shows the other figures unchanged:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result (run ``final``)
-   * - lock, design
-     - pass
-   * - bench
-     - pass, 11 of 11 runs, ``bench_ack_cycles`` 154
-   * - coverage
-     - pass, 99.47% of lines (1,119 of 1,125), 99.36% of branches (467 of 470)
-   * - mutants
-     - open, 25 of 30 over all modules, 15 of 20 in control logic
-
-Open items
-==========
-
-* The mutants check over all modules stays at 25 of 30 against 26. It can
-  pass only if sign-off's analysis finishes on the unused reads (4, 27) or
-  the test pin (15), and patience does not reach it.
-* The set-aside proof of mutant 15 fails at once, for a reason we have not
-  found.
-* The ``brx:mutants`` row in ``signoff/pending`` names the survivors 4, 30,
-  15, 27 and 31. In this draw they are 4, 27, 15, 25 and 28, and the row
-  should be brought up to date from run ``final``.
-* Gate-level simulation and every check after it were not run here.
+The top-level ``patience`` key lengthens each tool's wall-clock time-out,
+while the proof and set-aside analysis keep their own CPU limits of 20 s
+and 15 s. The command lines beside each proof were the same at no patience,
+4 and 16, and so were the verdicts (runs ``mutants0``, ``mutants_p4`` and
+``mutants_p16``). The key stays out of ``signoff/brx.toml``. Sign-off's help
+says that this analysis may not finish on a large design and that a survivor
+then needs a better test, which is what the port checks gave.
