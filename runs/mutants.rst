@@ -47,6 +47,20 @@ model's pins and read timing (inputs registered at the rising edge, writes
 and reads at the falling edge, read data 3 ns after it), and sign-off's
 macros check passes on it.
 
+The checks leave some cases unjudged:
+
+* The level of csb0 is judged only once port 0 has had a clock edge since
+  the first reset. In the two-state simulator the capture registers see no
+  reset edge when their synchronized reset starts low, so csb0 keeps a
+  random value until the capture gate first opens, with no clk0 edge to
+  act on it.
+* The idle window opens 80 cycles after the write that clears CTRL.ENABLE
+  and closes at the start of every buffer-window access, so a bank that is
+  selected within those margins is not seen by the idle check. Readback
+  data is compared word by word in the runs.
+* The port check compares the pins at the two ports' rising edges only.
+  Port 0 writes only in this design, so a read on port 0 is not judged.
+
 Each check was seen to fail on a copy of the RTL with one bit changed in the
 port 1 steering of ``rtl/brx_readmux.sv`` (line 49). Without a change, all
 eleven runs pass in Verilator and in the four-state simulator.

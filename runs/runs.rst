@@ -226,7 +226,23 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 4 on 4 edges
      - 0
      - SIGNOFF OPEN, mutants open; every own check passes; 545,343 um^2 of cells
+   * - :doc:`release_1_0_1`, clean clone of ``68a9624``
+     - 38,181 cells
+     - ``make signoff`` from synthesis
+     - +0.892 / 0
+     - +0.177 (ff)
+     - 7 on 7 edges after the last global route (4 after repair)
+     - 0
+     - SIGNOFF PASS; final DEF and netlist equal to release 1.0; every own check passes
+   * - :doc:`release_1_0_1`, ``--release`` on the work build of ``68a9624``
+     - 38,181 cells
+     - sign-off at the release bars
+     - +0.892 / 0
+     - +0.177 (ff)
+     - 7 on 7 edges after the last global route (4 after repair)
+     - 0
+     - SIGNOFF PASS, 30 checks, nothing open
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, and the
-routed layout of :doc:`release_1_0` is ``brx_routed.png`` (``make
+routed layout of :doc:`release_1_0` and :doc:`release_1_0_1` is ``brx_routed.png`` (``make
 picture``).
