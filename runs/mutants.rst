@@ -35,8 +35,10 @@ all six banks in the RTL, in both netlists and in every mutant.
   each. It fails unless every bank has been the last one read when an idle
   window opened.
 
-We first bound a checker module to the SRAM module with ``bind``. Sign-off's
-design check refuses that as a bench that reaches inside the design::
+We first bound a checker module to the SRAM module with ``bind``. Its
+gate-level simulation passed (run ``tbgates``, 22 of 22), but in run
+``tbcheck`` sign-off's design check refused it as a bench that reaches
+inside the design::
 
   fail bench/inside: 1 places where the bench reaches inside the design:
   tb/brx_tb_sram_check.sv:108 bind sky130_sram_2kbyte_1rw1r_32x512_8

@@ -226,6 +226,46 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 4 on 4 edges
      - 0
      - SIGNOFF OPEN, mutants open; every own check passes; 545,343 um^2 of cells
+   * - :doc:`mutants`, ``tbcheck`` (port checks bound to the SRAM module)
+     - RTL
+     - sign-off design, bench, coverage
+     - not run
+     - not run
+     - not run
+     - not run
+     - design FAIL: the bind counts as reaching inside the design; bench and coverage pass
+   * - :doc:`mutants`, ``tbgates`` (same bench)
+     - synthesis and final netlists of ``6913619``
+     - sign-off gatesim
+     - not run
+     - not run
+     - not run
+     - not run
+     - gatesim pass, 22 of 22
+   * - :doc:`mutants`, ``model1`` (checks in the SRAM model, ``1defe27``)
+     - RTL
+     - sign-off lock, design, bench, mutants, coverage
+     - not run
+     - not run
+     - not run
+     - not run
+     - all pass; mutants 27 of 30, control 15 of 20
+   * - :doc:`mutants`, ``model2`` (``1defe27``)
+     - synthesis and final netlists of ``6913619``
+     - sign-off gatesim, macros
+     - not run
+     - not run
+     - not run
+     - not run
+     - both pass, gatesim 22 of 22
+   * - :doc:`release_1_0_1`, ``.ci/run`` on a clean clone of ``68a9624``
+     - 38,181 cells
+     - ``make ci``, to placement and the early sign-off
+     - +0.640 / 0 (placed)
+     - not run
+     - not run
+     - not run
+     - pass in 21 minutes; mutants 27 of 30
    * - :doc:`release_1_0_1`, clean clone of ``68a9624``
      - 38,181 cells
      - ``make signoff`` from synthesis
