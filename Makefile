@@ -343,8 +343,22 @@ picture: $(BLOCK)/final.done
 idle-power: $(BLOCK)/final.done
 	POWER_EXE=$(PNR_EXE) scripts/idle_power.sh $(RESULTS)/6_final.v $(FINAL_DEF) $(RESULTS)/6_final.spef build/checks/idle_power
 
+# Each corner is timed on its own RC extraction of the final database. The
+# extraction log beside each SPEF starts with the rules file, because the
+# extraction itself does not name it, and the script checks that line.
+SKEW_DIR := build/checks/skew
+SKEW_SPEF := $(SKEW_DIR)/spef
 clock-skew: $(BLOCK)/final.done
-	PNR_EXE=$(PNR_EXE) scripts/clock_skew.sh $(FINAL_DEF) $(RESULTS)/6_final.spef build/checks/skew
+	@mkdir -p $(SKEW_SPEF) && rm -f $(SKEW_SPEF)/*
+	for rc in max nom min; do \
+	  rules=$(call RC_RULES,$$rc); log=$(SKEW_SPEF)/$(TOP)_$$rc.log; \
+	  echo "extraction rules $$rules" > $$log; \
+	  DATABASE=$(RESULTS)/6_final.odb LAYER_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl RULES=$$rules \
+	    OUTPUT=$(SKEW_SPEF)/$(TOP)_$$rc.spef $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) scripts/views_spef.tcl \
+	    >> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	PNR_EXE=$(PNR_EXE) scripts/clock_skew.sh $(RESULTS)/6_final.odb $(addprefix $(SKEW_SPEF)/$(TOP)_,max.spef nom.spef min.spef) \
+	  $(SKEW_DIR)
 
 # HAND-OFF VIEWS
 # Views for chip integration from the final database, in build/views.

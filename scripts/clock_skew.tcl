@@ -1,12 +1,9 @@
-# Environment: DEF, SPEF, SDC, LIB_FILES (corner's cells first, then the SRAM),
-# LEF_FILES (technology LEF first), CORNER and REPORT
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-read_def $::env(DEF)
+# Environment: DATABASE, SPEF (the corner's own RC), SDC, LIB_FILES (corner's
+# cells first, then the SRAM), CORNER and REPORT
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
+read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
