@@ -16,6 +16,14 @@ PNR_CHECK_SCRIPT := tools/check_layout.tcl
 PNR_TIME_SCRIPT := tools/time_netlist.tcl
 export OPENROAD_EXE := $(PNR_EXE)
 
+# Options of laypnr's own for the flow's steps. The tree aims at a 0.235 ns
+# slew at the register clock pins (ss), which kept them at 134 to 138 ps
+# at typical on routed trial layouts. Setup repair changes only the cells of
+# failing paths: without -few_cells it resized 7,900 cells on a layout with
+# 54 failing endpoints.
+export CTS_TOOL_ARGS := -max_slew 0.235
+export SETUP_REPAIR_OPTIONS := -few_cells
+
 # EQUIVALENCE
 # The job runs in build/brx/eqcheck, on a copy of the netlist without scan outputs
 EQUIV_EXE := eqcheck
