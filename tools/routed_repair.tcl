@@ -1,4 +1,6 @@
 # Repair on extracted wires, with rerouting, by the router's own command. It
 # also shortens nets that the detailed router led round the crowded channels,
-# and keeps a round only where it gains.
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $hold_target -all_gains
+# and keeps a round only where it gains. Every net is extracted exactly: with
+# the default sample, four SRAM input pins were left over the ECO's slew
+# target on a trial layout.
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES) -exact] -hold_margin $hold_target -all_gains
