@@ -136,10 +136,10 @@ place: $(BLOCK)/place.done
 FLOORPLAN_HOOKS := flow/config.mk flow/macro_views.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/bands.tcl \
   flow/pdn.tcl flow/post_pdn.tcl flow/pins.tcl
 PLACE_HOOKS := flow/pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl \
-  scripts/placed_timing.tcl
-CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl
+  scripts/placed_timing.tcl tools/place_options.tcl
+CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl flow/scan_restitch.tcl
 GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \
-  tools/trunk_layers.tcl
+  flow/power_recovery.tcl tools/trunk_layers.tcl
 FINAL_HOOKS := flow/eco.tcl flow/antenna_reroute.tcl flow/global_route.tcl flow/clock_trunks.tcl tools/routed_repair.tcl
 
 $(BLOCK)/floorplan.sha: FORCE macro-views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(FLOORPLAN_HOOKS) \
@@ -176,7 +176,8 @@ $(BLOCK)/floorplan.done: $(BLOCK)/floorplan.sha
 
 $(BLOCK)/place.done: $(BLOCK)/floorplan.done $(BLOCK)/place.sha
 	rm -f $@ $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
-	$(ORFS) $(RESULTS)/3_place.odb > $(BLOCK)/place.log 2>&1 || { tail -40 $(BLOCK)/place.log; exit 1; }
+	$(ORFS) PLACE_OPTIONS_TCL=$(CURDIR)/tools/place_options.tcl $(RESULTS)/3_place.odb > $(BLOCK)/place.log 2>&1 \
+	  || { tail -40 $(BLOCK)/place.log; exit 1; }
 	tools/check_logs.sh flow $(LOGS) 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 	DATABASE=3_place.odb WRITE_DEF=$(PLACED_DEF) WRITE_VERILOG=$(PLACED_V) $(CHECK_LAYOUT) \
 	  > $(BLOCK)/check_place.log 2>&1 || { grep -v '^  ' $(BLOCK)/check_place.log; exit 1; }
@@ -317,7 +318,7 @@ $(FINAL_GDS): $(BLOCK)/final.done
 # verdict, and the target fails if either leaves a miss that signoff/pending
 # does not list. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS :=
-.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power picture
+.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power picture cell-census power-by-kind hold-margin
 
 signoff: $(FINAL_GDS) check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=$$?; \
@@ -342,6 +343,27 @@ picture: $(BLOCK)/final.done
 
 idle-power: $(BLOCK)/final.done
 	POWER_EXE=$(PNR_EXE) scripts/idle_power.sh $(RESULTS)/6_final.v $(FINAL_DEF) $(RESULTS)/6_final.spef build/checks/idle_power
+
+# Hold at ff on the flow's extraction against sign-off's own slacks, endpoint
+# by endpoint in each mode, after make signoff. The largest loss near the
+# margin, with a 10 ps allowance, must fit in the flow's hold margin.
+HOLD_MARGIN_NS := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+SIGNOFF_TIMING := build/signoff/brx/timing
+hold-margin: $(BLOCK)/final.done
+	PNR_EXE=$(PNR_EXE) scripts/hold_margin.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SIGNOFF_TIMING) \
+	  build/checks/hold_margin $$(python3 -c 'print($(HOLD_MARGIN_NS) - 0.01)')
+
+# Cells that each stage added and resized, by kind and reason, the hold
+# buffers by path and the clock tree by segment
+cell-census: $(BLOCK)/final.done
+	PNR_EXE=$(PNR_EXE) scripts/cell_census.sh $(RESULTS) $(LOGS) build/checks/census $(SYNTH)/$(TOP).v
+
+# Standard-cell power and area by kind, on the activity and parasitics of the
+# idle power run. CELL_KINDS names a CSV with instance and kind columns, such
+# as the census's, and a dash keeps the script's own kinds.
+CELL_KINDS := -
+power-by-kind: idle-power
+	PNR_EXE=$(PNR_EXE) scripts/power_by_kind.sh build/checks/idle_power build/checks/power_by_kind $(CELL_KINDS)
 
 # Each corner is timed on its own RC extraction of the final database. The
 # extraction log beside each SPEF starts with the rules file, because the

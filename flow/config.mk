@@ -82,13 +82,24 @@ export SLEW_MARGIN = 27
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.05
+# Sign-off asks hold of 0 at ff with the SDC's 50 ps uncertainty. The flow
+# keeps 90 ps over that: sign-off read hold at most 74 ps below the flow's
+# extraction, endpoint by endpoint in both modes, on the trial layout of
+# this flow, and 16 ps are kept for another layout (runs/release_1_1.rst).
+# Setup keeps 0.3 ns on the flow's estimates for the specification's 0.25 ns
+# at sign-off.
+export HOLD_SLACK_MARGIN = 0.09
+export SETUP_SLACK_MARGIN = 0.3
 # The tree gets no rule of its own. Only the trunk takes one, assigned
-# ahead of global routing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# ahead of global routing. Leaves of buf_4 drive up to 40 sinks, at a slew
+# that keeps the clock pins under sign-off's 150 ps at typical; the tree
+# aims at the slew with an option of the router's own (CTS_TOOL_ARGS).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_size 40 \
+  -sink_clustering_buffer sky130_fd_sc_hd__buf_4 $(CTS_TOOL_ARGS)
 
 # ROUTING
+# The repair on global routes runs in the hook, not in the flow's step
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_REPORT_METRICS ?= 1

@@ -29,10 +29,10 @@ proc timing_misses {} {
 set_max_transition 0.55 [current_design]
 
 # HOLD MARGIN
-# Sign-off read the worst hold at ff 14 ps below this extraction on the first
-# routed layout of three rows of two. The ECO holds 0.16 ns here, so that
-# sign-off keeps the 0.137 ns of the earlier layouts.
-set hold_target 0.16
+# The flow's HOLD_SLACK_MARGIN, which covers the gap between this extraction
+# and sign-off's min RC (runs/release_1_1.rst). The final step's settings
+# do not carry it.
+set hold_target 0.09
 
 extract_routed $spef
 set misses [timing_misses]

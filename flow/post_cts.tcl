@@ -4,8 +4,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(BRX_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
+# Setup repair changes only the cells of failing paths
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(SETUP_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 
