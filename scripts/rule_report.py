@@ -12,7 +12,7 @@ TRUNK_RULE = "clock_trunk"
 TRUNK_LAYERS = ("met3", "met4")
 DEFAULT_WIDTH = {"met3": 300, "met4": 300}       # nm, from the technology LEF
 DEFAULT_SPACING = {"met3": 300, "met4": 300}
-PIN_ACCESS_LIMIT = 2000                           # nm of other layers for each pin of a trunk net
+PIN_ACCESS_LIMIT = 2000                           # nm of other layers per trunk net
 ALLOWED_BESIDE_PADDING = {"SPACER", "WELLTAP", "ANTENNACELL", "ENDCAP"}
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
@@ -223,20 +223,15 @@ def main(argv):
     if len(gates) != 3 or len(roots) != 1:
         print(f"MISS: found {len(gates)} root gate outputs and {len(roots)} clk port nets, expected 3 and 1")
         misses += 1
-    # Each pin is reached from the trunk's met3 through met2, met1 and li1, so
-    # the wiring off met3 and met4 is allowed in proportion to the pins
     worst = (0, None)
     for name in trunk:
         other = 0
         for layer, taper, points, via in routes(nets[name]):
             if layer not in TRUNK_LAYERS:
                 other += sum(abs(x2 - x1) + abs(y2 - y1) for (x1, y1), (x2, y2) in zip(points, points[1:]))
-        pins = len(re.findall(r"\(\s*[^()\s]+\s+[^()\s]+\s*\)", nets[name].split("+")[0]))
-        if pins < 2:
-            fail(f"trunk net {name} has {pins} pins")
         worst = max(worst, (other, name), key=lambda item: item[0])
-        if other > PIN_ACCESS_LIMIT * pins * scale:
-            print(f"MISS: trunk net {name} has {other / units:.2f} um off met3 and met4 for {pins} pins")
+        if other > PIN_ACCESS_LIMIT * scale:
+            print(f"MISS: trunk net {name} has {other / units:.2f} um off met3 and met4")
             misses += 1
     print(f"{len(trunk)} trunk nets; most wiring off met3 and met4 on one net: {worst[0] / units:.2f} um")
 
