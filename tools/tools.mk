@@ -17,10 +17,11 @@ PNR_TIME_SCRIPT := tools/time_netlist.tcl
 export OPENROAD_EXE := $(PNR_EXE)
 
 # Options of laypnr's own for the flow's steps. The tree aims at a 0.235 ns
-# slew at the register clock pins (ss), which kept them at 134 to 138 ps
-# at typical on routed trial layouts. Setup repair changes only the cells of
-# failing paths: without -few_cells it resized 7,900 cells on a layout with
-# 54 failing endpoints.
+# slew at the register clock pins (ss); sign-off read 137 to 148 ps at
+# typical on the routed layouts of this flow, against its 150 ps, so the aim
+# has no room to grow. Setup repair changes only the cells of failing paths:
+# without -few_cells it resized 7,900 cells on a layout with 54 failing
+# endpoints.
 export CTS_TOOL_ARGS := -max_slew 0.235
 export SETUP_REPAIR_OPTIONS := -few_cells
 
