@@ -8,8 +8,10 @@ cases through it and reported faults that they could show. A second reading
 of the plan added six more cases (S1 to S6). Every case below held for the
 plan as first written. The floorplan was later redrawn as three rows of two
 around a centre column, and the revised section was read in the same way by
-a reader who had no part in it (F1 to F7). Each row names the fix and the test or run that
-covers it.
+a reader who had no part in it (F1 to F7). The plan for release 1.1, which
+recovers power and area on the frozen RTL, was read against the flow, the
+constraints, the run records and a clean-clone sign-off of release 1.0.1
+(P1 to P4). Each row names the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +215,44 @@ covers it.
      - low
      - Their pin range reaches into the die margin above the core.
      - pin placement of the signed-off layout, floorplan check
+   * - P1
+     - The plan let every net but the SRAM pins and clocks go to the
+       library's slew limits. Sign-off holds every pin to the SDC's 0.75 ns
+       and reads long nets about a third slower than the flow.
+     - high
+     - The slew targets stay (0.75 ns in the SDC, 0.55 ns in the ECO, the
+       27% margin of the design repairs). The savings come from when and on
+       what the repairs run.
+     - ``runs/recovery_baseline.rst`` (repair cells by stage and reason),
+       sign-off's slew check on the 1.1 layout (``runs/release_1_1.rst``)
+   * - P2
+     - The skew baseline at ss was read on the flow's single extraction
+       (0.500 ns); on max RC it is 0.579 ns, with SRAM clock pins earliest
+       and latest, so 0.12 ns is left.
+     - high
+     - The skew check extracts the final database with the kit's max,
+       nominal and min RC rules and times each corner on its own.
+     - ``make clock-skew``, seen to fail on a 0.3 ns bound and on a missing
+       or wrong-corner SPEF, on the 1.0.1 and 1.1 layouts
+   * - P3
+     - The hold-buffer baseline was 705, not 663, and the flow's margin
+       over sign-off came from one worst path on an older tree.
+     - high
+     - The 705 are split by stage and by scan and functional paths. Scan
+       chains are ordered by clock leaf after the tree. The margin is 90 ps:
+       the largest gap between the flow's extraction and sign-off's min RC,
+       measured endpoint by endpoint in both modes on the first routed
+       layout of the new flow (74 ps), and an allowance of 16 ps.
+     - ``runs/recovery_baseline.rst``, ``make hold-margin``, sign-off hold at
+       ff in both modes
+   * - P4
+     - Moving ``clk`` to another edge fails the floorplan check and gains
+       little: the nets from ``clk`` to the root gates carry about 2% of the
+       clock wire capacitance.
+     - medium
+     - ``clk`` stays on the west edge, and clock power is sought at the
+       leaves.
+     - floorplan check on the 1.1 layout
 
 SRAM port rules
 ===============

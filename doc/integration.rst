@@ -156,28 +156,30 @@ estimates.
      - pclk spread (ns)
    * - ss_100C_1v60
      - max
-     - 3.257
-     - 0.579
-     - 0.939
-     - 0.019
+     - 2.219
+     - 0.158
+     - 0.851
+     - 0.053
    * - tt_025C_1v80
      - nom
-     - 1.775
-     - 0.247
-     - 0.516
-     - 0.032
+     - 1.209
+     - 0.080
+     - 0.471
+     - 0.022
    * - ff_n40C_1v95
      - min
-     - 1.179
-     - 0.144
-     - 0.346
-     - 0.030
+     - 0.817
+     - 0.064
+     - 0.318
+     - 0.022
 
 The timing models carry the same latency as clock tree arcs, so the chip can
 balance its own tree against them. Without that, an input that changes at
-the edge at the block's clock pin misses hold by up to 2.39 ns at ss
-(``scan_in[2]``, and 2.35 ns on the symbol port, from
-``views/check/flat_ss_100C_1v60.txt``).
+the edge at the block's clock pin misses hold by up to 1.66 ns at ss
+(``scan_in[4]``, and 1.36 ns on the symbol port, from
+``views/check/flat_ss_100C_1v60.txt``). Release 1.1 shortened the tree: at
+ss the ``clk`` latency fell from 3.257 to 2.219 ns and its spread from 0.579
+to 0.158 ns, so a chip balanced to the 1.0.1 models must be balanced again.
 
 Resets
 ======
@@ -281,7 +283,10 @@ Scan
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 6 shift on ``clk`` and hold 1,311 or 1,312 flops each, and chain 7
 shifts on ``pclk`` with 241 flops
-(``build/flow/logs/sky130hd/brx/base/3_1_place_gp_skip_io.log``). In shift,
+(``build/flow/logs/sky130hd/brx/base/3_1_place_gp_skip_io.log``). After the
+clock tree each chain is ordered again by clock leaf with the same flops, so
+the order of the flops along a chain differs from release 1.0.1
+(``4_1_cts.log``, FLW-0954). In shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both resets at 1.
 Either of them opens every clock gate, ``test_mode`` passes the port resets
 through the reset synchronizers, and ``scan_en`` has its own buffer tree.
@@ -300,7 +305,7 @@ SRAM's own delays by 1.10 late and 0.90 early, where every other cell takes
 that the flow reads, and holds the address and mask pins to the SDC's
 0.75 ns slew limit in place of the view's 0.04 ns. Figures that rest on the
 SRAM view are estimates. They are the SRAM read paths, the
-``minimum_period`` of ``clk`` in the models (11.951, 6.063 and 3.823 ns at
+``minimum_period`` of ``clk`` in the models (12.492, 6.524 and 4.269 ns at
 ss, tt and ff, from ``views/check/report.txt``) and the ``clk`` insertion
 delay above. The setup, hold and output arcs of the ports do not pass
 through an SRAM.

@@ -3,10 +3,10 @@ Release 1.0
 ===========
 
 Release 1.0 of ``brx`` is the layout that the flow of commit ``6913619``
-builds from the RTL frozen at ``a28735d``. The tag ``v1.0`` stands on the
-commit that adds this record; the commits between change documents and
-records only, so ``make signoff`` and ``make views`` on a clean checkout of
-the tag rebuild the same layout and views.
+builds from the RTL frozen at ``a28735d``. This record was added at commit
+``48676e4``; the commits between change documents and records only, so
+``make signoff`` and ``make views`` on a clean checkout of ``48676e4``
+rebuild the same layout and views.
 
 The block is not signed off. Every check of the sign-off command passes
 but ``mutants``, which stays at 25 of 30 against a bar of 26, and which

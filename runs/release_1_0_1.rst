@@ -4,11 +4,11 @@ Release 1.0.1
 
 Release 1.0.1 of ``brx`` is signed off. Its layout is that of release 1.0,
 which the flow of commit ``6913619`` builds from the RTL frozen at
-``a28735d``. The tag ``v1.0.1`` stands on the commit that adds this record.
+``a28735d``. This record was added at commit ``b490ff1``.
 The runs below were made on commit ``68a9624``, and the commits after it
 change documents and records only.
 
-Since release 1.0 (tag ``v1.0``, commit ``48676e4``) the testbench and the
+Since release 1.0 (commit ``48676e4``) the testbench and the
 documents have changed, and nothing that the flow reads:
 
 * The project's SRAM model, which ``signoff/brx.toml`` now names under

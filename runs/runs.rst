@@ -282,7 +282,124 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 7 on 7 edges after the last global route (4 after repair)
      - 0
      - SIGNOFF PASS, 30 checks, nothing open
+   * - :doc:`recovery_baseline`, rebuild of the 1.0.1 layout at ``991e433``
+     - 38,181 cells
+     - sign-off's clocks, power, slack and electrical checks
+     - +0.892 / 0
+     - +0.177 (ff)
+     - 7 on 7 edges after the last global route
+     - 0
+     - 545,343 um^2; 141.27 mW (standard cells 66.69, clock 14.60)
+   * - :doc:`release_1_1`, tree trials on the 1.0.1 placement (24 settings)
+     - 38,181 cells
+     - clock tree only, placement estimate
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - clock power on the workload 15.16 mW with the 1.0.1 settings, 13.04
+       with buf_4 leaves of 40 sinks and a 0.235 ns slew aim
+   * - :doc:`release_1_1`, scan order trials on the 1.0.1 placement
+     - 38,181 cells
+     - clock tree and scan order, placement estimate
+     - +0.485 as placed; -0.527 ordered by leaf position, +0.457 nearest
+       first
+     - +0.097 as placed, +0.123 nearest first
+     - not run
+     - not run
+     - leaf changes along the chains 3,057 to 469; flop-to-flop wiring 164 to
+       122 mm
+   * - :doc:`release_1_1`, run E (placement repair kept)
+     - 38,181 cells
+     - routed, sign-off's clocks, power, slack and electrical checks
+     - +0.502 / 0
+     - +0.114 (ff)
+     - 7 on 7 edges
+     - 0
+     - 533,922 um^2; standard cells 63.75 mW, clock 12.73
+   * - :doc:`release_1_1`, run F (no placement repair kept, failing paths
+       only)
+     - 38,181 cells
+     - routed, same checks
+     - +0.433 / 0
+     - +0.128 (ff)
+     - 29 edges by 34 tracks
+     - 0
+     - 525,329 um^2; standard cells 63.89 mW, clock 12.80
+   * - :doc:`release_1_1`, run G1 (placement repair to the SDC's slew)
+     - 38,181 cells
+     - routed
+     - +0.465 / 0 (flow)
+     - +0.142 (ff, flow)
+     - 31 edges by 35 tracks
+     - 0
+     - 4,095 repair buffers against 3,980 in F; not signed off
+   * - :doc:`release_1_1`, run G2 (placement priced for power)
+     - 38,181 cells
+     - routed, sign-off's clocks, power, slack and electrical checks
+     - +0.477 / 0
+     - +0.120 (ff)
+     - 12 on 12 edges
+     - 0
+     - 524,596 um^2; standard cells 63.10 mW, clock 11.74; slew fails on 2
+       pins (0.83 ns) after the antenna reroute
+   * - :doc:`release_1_1`, run G3 (G2 with power recovery on global
+       routes)
+     - 38,181 cells
+     - routed, sign-off's clocks, power, slack and electrical checks
+     - +0.453 / 0
+     - +0.116 (ff)
+     - 12 on 12 edges
+     - 0
+     - standard cells 62.90 mW, clock 11.75; 4 SRAM input pins over the
+       ECO's 0.55 ns on the flow's extraction (sign-off passes them)
+   * - :doc:`release_1_1`, run G4 (G3 with guarded recovery and exact
+       extraction in the ECO)
+     - 38,181 cells
+     - routed, same checks
+     - +0.408 / 0
+     - +0.120 (ff)
+     - 11 edges by 12 tracks
+     - 0
+     - 523,700 um^2; standard cells 62.98 mW, clock 11.75; no pin over the
+       ECO's slew target
+   * - :doc:`release_1_1`, clean clone of ``b94df4a`` (G4 with the 0.09 ns
+       hold margin)
+     - 38,181 cells
+     - ``make signoff`` from synthesis
+     - +0.408 / 0
+     - +0.149 (ff)
+     - 11 edges by 12 tracks
+     - 0
+     - SIGNOFF PASS, 29 checks; 523,777 um^2, standard cells 62.98 mW, clock
+       11.75; own checks: floorplan (one register 3 um into a channel) and
+       rule report (4.76 um of pin access on a trunk net of four pins) missed
+   * - :doc:`release_1_1`, ``.ci/run`` on a clean clone of ``6285643``
+     - 38,181 cells
+     - ``make ci``, to placement and the early sign-off
+     - +0.352 / 0 (placed)
+     - not run
+     - not run
+     - not run
+     - pass in 16 minutes; mutants 27 of 30
+   * - :doc:`release_1_1`, clean clone of ``6285643``
+     - 38,181 cells
+     - ``make signoff`` from synthesis
+     - +0.507 / 0
+     - +0.142 (ff)
+     - 26 edges by 27 tracks after the last global route
+     - 0
+     - SIGNOFF PASS, 29 checks; every own check passes; 523,988 um^2,
+       standard cells 63.02 mW, clock 11.80
+   * - :doc:`release_1_1`, ``--release`` on the work build of ``3c6ec04``
+     - 38,181 cells
+     - sign-off at the release bars
+     - +0.507 / 0
+     - +0.142 (ff)
+     - 26 edges by 27 tracks
+     - 0
+     - SIGNOFF PASS, 30 checks; pending holds two aims of our own
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, and the
-routed layout of :doc:`release_1_0` and :doc:`release_1_0_1` is ``brx_routed.png`` (``make
+routed layout of :doc:`release_1_1` is ``brx_routed.png`` (``make
 picture``).
