@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Recovery baseline: where 1.0.1 spends its power
-==============================================
+===============================================
 
 Release 1.0.1 was rebuilt from the committed flow (``make gds`` at
 ``991e433``, whose code and flow are those of ``b490ff1``). Its final DEF
