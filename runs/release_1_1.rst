@@ -207,15 +207,15 @@ Repair cells
 The design repair inside the first global placement kept 2,943 buffers and
 2,735 inverters (27,878 um^2) that it had placed on the rough placement at
 an overflow of 0.3. The placement now keeps none
-(``-keep_resize_below_overflow 0``). Without them 54 endpoints failed setup
-after the tree by up to 0.221 ns, and the setup repair, which by default
-resizes every cell together, resized 7,928 cells and added 2,420 buffers to
-mend them (+14,700 um^2). Limited to the cells of failing paths, it added
-46 buffers and resized 20 cells (+336 um^2) for the same result. The
-placement is also priced for power, which draws each register to the other
-sinks of its clock; on its own this took the clock tree from 13.49 to
-12.12 mW on our estimate and the placed setup slack from -0.116 to
-+0.362 ns.
+(``-keep_resize_below_overflow 0``). In a trial on such a placement, 54
+endpoints failed setup after the tree by up to 0.221 ns, and the setup
+repair, which by default resizes every cell together, resized 7,928 cells
+and added 2,420 buffers to mend them (+14,700 um^2). Limited to the cells
+of failing paths, it added 46 buffers and resized 20 cells (+336 um^2) for
+the same result. The placement is also priced for power, which draws each
+register to the other sinks of its clock; with the slower slew aim this
+took the clock network from 13.49 to 12.12 mW on our estimate (run F to
+run G2).
 
 The flow's own repair on global routes is off. Its setup repair resized
 3,156 cells with setup met everywhere; in its place the hook repairs slew,
@@ -234,7 +234,7 @@ Clock
 
 The 1.0.1 tree had 454 buffers on ``clk`` in 10 to 11 levels, with
 ``buf_12`` and ``buf_16`` leaves driving 25 to 32 sinks at a 163 ps slew aim
-(ss). Twenty-four trees were built on the 1.0.1 placement and priced on the
+(ss). Twenty-three trees were built on the 1.0.1 placement and priced on the
 workload's activity: the slew aim and the leaf cell moved the buffers'
 internal power, and cluster size and diameter little. ``buf_4`` leaves of
 up to 40 sinks at a 0.235 ns aim took the estimate from 15.16 to 13.04 mW.

@@ -290,7 +290,7 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 7 on 7 edges after the last global route
      - 0
      - 545,343 um^2; 141.27 mW (standard cells 66.69, clock 14.60)
-   * - :doc:`release_1_1`, tree trials on the 1.0.1 placement (24 settings)
+   * - :doc:`release_1_1`, tree trials on the 1.0.1 placement (23 settings)
      - 38,181 cells
      - clock tree only, placement estimate
      - not judged
