@@ -323,7 +323,8 @@ clocks, power, slack and electrical checks:
 * G4: as G3, with the recovery's guards and exact extraction in the ECO.
   62.98 mW, 11.75 mW, no pin over the target.
 
-The 1.1 flow is G4 with the 0.09 ns hold margin.
+The 1.1 flow is G4 with the 0.09 ns hold margin and the column's edges held
+during legalization.
 
 What was not checked
 ====================
