@@ -195,10 +195,11 @@ buffers 5.09 mW of internal power. By net level:
 
 The nets from ``clk`` to the root gates carry 2.2% of the clock wire
 capacitance, so moving the clock pin would gain little; the power is in
-the leaves. The tree had 454 buffers on ``clk`` at 10 to 11 levels, and its
-359 leaf drivers were mostly ``buf_12`` and ``buf_16`` driving 25 to 32
-sinks each, aimed at a 163 ps slew at ss (CTS-0901: latency 3.17 to
-3.29 ns, wire 104,920 um).
+the leaves. The tree had 454 buffers on ``clk`` at 10 to 11 levels, 359 of
+them leaf drivers, most of which drive 17 to 32 sinks, aimed at a 163 ps
+slew at ss (CTS-0901: latency 3.17 to 3.29 ns, wire 104,920 um). Of the 483
+clock buffers of both trees, 244 are ``buf_12``, 137 ``buf_8`` and 46
+``buf_16``.
 
 Insertion delay of the register sinks under the root gates, by segment:
 
