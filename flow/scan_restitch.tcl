@@ -2,8 +2,7 @@
 # The chains were cut and ordered by place before the tree was built, so
 # neighbours in a chain often hang on different leaves, and hold repair in
 # shift then pads the hop. Each chain keeps its flops, and is ordered again
-# leaf by leaf: a leaf's flops follow one another, and the leaves follow in
-# the order that their flops had in the chain.
+# leaf by leaf, so that a leaf's flops follow one another.
 set block [ord::get_db_block]
 set chain_count 8
 
