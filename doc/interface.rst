@@ -197,8 +197,9 @@ Every access to a register of the APB domain completes with one wait state
 core-backed address (the core registers and the readback window) crosses to
 the core and back, and takes 9 to 12 wait states at 80 and 50 MHz. While the
 core is in reset it ends with one wait state, pslverr high and prdata 0.
-A write to a core-backed address has no effect. Unmapped addresses read 0,
-ignore writes and give no error.
+A write to a core-backed address has no effect. A write to a read-only
+register of the APB domain is ignored and gives no error. Unmapped addresses
+read 0, ignore writes and give no error.
 
 Register map
 ------------
@@ -256,6 +257,11 @@ Register map
      - RO
      - 0x0000_0000
      - [6:0] MODE, [8] ACK, [9] KEPT, [31:16] BURST
+   * - 0x024
+     - NO_ACK
+     - RO
+     - 0x0000_0000
+     - [15:0] results that arrived with ACK = 0 since ``presetn``
    * - 0x040
      - CORE_STATUS
      - RO, core
@@ -286,6 +292,10 @@ Fields not listed read 0. The registers of the APB domain are reset by
 ``presetn`` only. The core registers are reset by ``rst_n`` only, and their
 reset values are those read once the core has left reset.
 
+NO_ACK is new in release 1.2, where ECO 1 adds it to ``brx_apb``. The RTL
+in ``rtl/`` is the release 1.1 base, and the change is kept as a patch in
+``eco/`` that the build applies to a copy of the sources.
+
 .. list-table::
    :header-rows: 1
 
@@ -308,6 +318,10 @@ reset values are those read once the core has left reset.
      - 1 if the burst went into the held buffer
    * - RESULT_MODE.BURST
      - number of the burst that the result describes
+   * - NO_ACK
+     - counts every result whose ACK is 0, kept or not, in the ``pclk``
+       cycle in which it arrives, and wraps from 0xFFFF to 0. A burst
+       whose processing is aborted gives no result and is not counted.
    * - CORE_STATUS.ARMED
      - the receiver is armed
    * - CORE_STATUS.LOCKED
@@ -347,10 +361,10 @@ Interrupt
 ---------
 
 Every result sets IRQ_STATUS.RESULT and updates the three result registers
-in the same ``pclk`` cycle, kept or not. This happens 5 to 7 ``pclk``
-cycles after ``dm_valid``. ``apb_irq`` is IRQ_STATUS.RESULT and
-IRQ_ENABLE.RESULT, registered, so it rises one ``pclk`` cycle after the
-status bit.
+in the same ``pclk`` cycle, kept or not, and NO_ACK counts it in that cycle
+when its ACK is 0. This happens 5 to 7 ``pclk`` cycles after ``dm_valid``.
+``apb_irq`` is IRQ_STATUS.RESULT and IRQ_ENABLE.RESULT, registered, so it
+rises one ``pclk`` cycle after the status bit.
 
 Resets
 ======
@@ -365,8 +379,9 @@ Resets
      - Returns to idle: disarmed, every buffer free, no burst, counters and
        burst numbers 0, results port 0, ``sym_ready`` low. A result or reply
        in flight is dropped.
-     - Registers keep their values. STATUS.CORE_RESET is 1. Core-backed
-       accesses, also one already waiting, end with pslverr and prdata 0.
+     - Registers keep their values, NO_ACK included. STATUS.CORE_RESET
+       is 1. Core-backed accesses, also one already waiting, end with
+       pslverr and prdata 0. A result in flight is not counted in NO_ACK.
        The configuration is sent again once the core is out of reset. A
        lock request that is still set is then granted again with no buffer
        held, so no result is kept until CTRL.LOCK is cleared.
@@ -375,9 +390,9 @@ Resets
        in progress (counted in DROPPED), releases the lock. Buffers and
        counters are kept, and a burst already in processing is completed and
        issued. A readback in flight is dropped.
-     - Registers return to their reset values, ``apb_irq`` and
-       ``apb_pready`` go low. A result or reply in flight is dropped. The
-       configuration (now the reset values) is sent again.
+     - Registers return to their reset values (NO_ACK to 0), ``apb_irq``
+       and ``apb_pready`` go low. A result or reply in flight is dropped and
+       not counted. The configuration (now the reset values) is sent again.
    * - first cycle after ``rst_n`` rises
      - ``sym_ready`` rises at the third edge.
      - STATUS.CORE_RESET falls at the fourth or fifth ``pclk`` edge after
@@ -385,12 +400,14 @@ Resets
        third edge ends with an error, one that starts at the fourth edge or
        later completes, and at the third either can happen. A completing
        access waits until the crossing is up, 10 to 11 ``pclk`` edges after
-       the rise.
+       the rise. An access to a register of the APB domain, such as NO_ACK,
+       completes with one wait state at any time.
    * - first cycle after ``presetn`` rises
      - no effect
      - The APB logic leaves reset at the second ``pclk`` edge. An access
        that started before that is taken at its access phase and completes
-       with extra wait states. A core-backed access waits until the
+       with extra wait states, and a read returns the reset value (NO_ACK
+       reads 0). A core-backed access waits until the
        crossing is up, 10 to 11 ``pclk`` edges after the rise, and completes
        without an error.
 
@@ -434,6 +451,11 @@ Where requests meet
      - Order free. All three registers change in one ``pclk`` cycle. Reading
        RESULT_MODE before and after the other two shows whether a new result
        came in between.
+   * - result with ACK = 0 arriving against a read of NO_ACK
+     - A read with one wait state returns NO_ACK as it stands before the
+       rising edge of ``pclk`` that ends the first cycle of its access
+       phase. A result that arrives at that edge is not in the value read
+       and is seen by the next read.
    * - register write against ``presetn``
      - The reset wins. A write to CTRL, LAMBDA or QTHRESH while the core is
        in reset takes effect in the core once it leaves reset.

@@ -634,3 +634,21 @@ The RTL was frozen at commit ``a28735d``, after the second full pass from
 RTL to GDS and sign-off (``runs/second_full_pass.rst``). The outline above
 is derived from that RTL's cell area. From then on an RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
+
+Release 1.2
+===========
+
+Release 1.2 adds one register, NO_ACK at 0x024, made as ECO 1 on the
+signed-off release 1.1. NO_ACK counts the results that reach the APB side
+with ACK = 0 and is cleared only by ``presetn`` (:doc:`interface`). The
+change is confined to ``brx_apb``. Ports, pins, clocks, modes and
+constraints are unchanged.
+
+The RTL in ``rtl/`` stays the release 1.1 base, so that the 1.1 database can
+still be rebuilt from it. The change is the patch ``eco/eco1_rtl.patch``,
+and the testbench's changes are ``eco/eco1_test.patch``: the top-level run
+``no_ack`` with its vectors, the readback run's check of 0x024, which now
+reads NO_ACK instead of an unmapped address, and a unit testbench of
+``brx_apb`` that takes the count through its 16-bit wrap. Both patches are
+applied to a copy of the sources in ``build/eco1/src``, and
+``eco/design.json`` describes that copy.

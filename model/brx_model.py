@@ -7,7 +7,8 @@ The detector and the processing unit are the bit-exact models in detector.py and
 processing.py. This model adds what the sequencer does at the symbol level: the ring
 restarts at each arming and each burst end, the detector is flushed with it, a
 detection starts a burst of 1,216 symbols, and detections during a burst are ignored.
-Cycle timing, the APB side and the buffer roles are left to the testbench.
+Of the APB side it keeps only NO_ACK, the register that ECO 1 adds in release 1.2.
+Cycle timing, the other registers and the buffer roles are left to the testbench.
 """
 import random
 import sys
@@ -19,6 +20,7 @@ BURST_SYMBOLS = processing.BURST_SYMBOLS
 RING_SYMBOLS = processing.RING_SYMBOLS
 LAMBDA_RESET = 0x6000
 QTHRESH_RESET = 0x8000
+NO_ACK_MASK = 0xFFFF
 
 
 class Receiver:
@@ -32,6 +34,19 @@ class Receiver:
         self.burst = None
         self.number = 0
         self.results = []
+        self.no_ack = 0
+
+    # NO_ACK counts results with ACK = 0, kept or not. presetn clears it and
+    # rst_n leaves it.
+    def apb_reset(self):
+        self.no_ack = 0
+        self.lam = LAMBDA_RESET
+        self.qthresh = QTHRESH_RESET
+
+    def core_reset(self):
+        self.burst = None
+        self.number = 0
+        self.arm()
 
     def arm(self):
         self.ring = [(0, 0)] * RING_SYMBOLS
@@ -61,6 +76,8 @@ class Receiver:
                   "freq": result["freq"], "phase": result["phase"], "mode": result["mode"],
                   "ack": result["ack"]}
         self.results.append(result)
+        if not result["ack"]:
+            self.no_ack = (self.no_ack + 1) & NO_ACK_MASK
         self.arm()
         return result
 
@@ -78,6 +95,7 @@ def main(argv):
     for result in receiver.results:
         print(" ".join(f"{key} {value:#x}" if key in ("freq", "phase", "mode") else f"{key} {value}"
                        for key, value in result.items()))
+    print(f"no_ack {receiver.no_ack}")
     return 0 if len(receiver.results) == 3 else 1
 
 

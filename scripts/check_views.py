@@ -521,7 +521,7 @@ def main(argv):
 
     # Supply pins
     print("== supply pins")
-    feed_points = tomllib.load(open(ROOT / "signoff/brx.toml", "rb"))["power"]["sources"]
+    feed_points = tomllib.load(open(ROOT / "signoff/brx_common.toml", "rb"))["power"]["sources"]
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = supply_pins.get(net)
         if pin is None or pin["use"] != use:
@@ -647,7 +647,7 @@ def main(argv):
 
     # Constraints
     print("== constraints")
-    ports_toml = tomllib.load(open(ROOT / "signoff/brx.toml", "rb"))["timing"]["port"]
+    ports_toml = tomllib.load(open(ROOT / "signoff/brx_common.toml", "rb"))["timing"]["port"]
     constraints = {mode: read_constraints(sdc[mode], f"{TOP}_{mode}.sdc") for mode in MODES}
     for mode in MODES:
         label = f"{TOP}_{mode}.sdc"
