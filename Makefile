@@ -361,7 +361,7 @@ $(FINAL_GDS): $(BLOCK)/final.done
 # verdict, and the target fails if either leaves a miss that signoff/pending
 # does not list. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS :=
-.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power picture cell-census power-by-kind hold-margin
+.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power picture picture-eco1 cell-census power-by-kind hold-margin
 
 signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=$$?; \
@@ -376,7 +376,7 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) check-power-sources
 	status=0; OWN_LAYOUT=eco1 scripts/own_checks.sh build/checks/eco1/own || status=$$?; \
 	  echo $$status > build/own_checks_eco1.status
 	$(MAKE) --no-print-directory eco-readings
-	tail -1 build/signoff.log build/signoff_eco1.log
+	tail -q -n 1 build/signoff.log build/signoff_eco1.log
 	cat build/checks/own/summary.txt build/checks/eco1/own/summary.txt
 	test "$$(cat build/signoff.status build/own_checks.status build/signoff_eco1.status build/own_checks_eco1.status)" = "$$(printf '0\n0\n0\n0')"
 
@@ -395,6 +395,19 @@ picture: $(BLOCK)/final.done
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(BLOCK)/brx_routed_full.png LAYOUT_WIDTH=900 \
 	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" openroad -exit -no_splash scripts/layout_picture.tcl > $(BLOCK)/picture.log 2>&1
 	convert $(BLOCK)/brx_routed_full.png -resize 800x -colors 32 PNG8:runs/brx_routed.png
+
+# The ECO database's picture with every new cell drawn in cyan, inside a
+# white frame round them all
+picture-eco1: $(ECO)/layout.done scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(ECO)/eco1_routed_full.png LAYOUT_WIDTH=900 \
+	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" NEW_CELLS=$(ECO_REPORTS)/eco1_new_cells.txt BOXES=$(ECO)/eco1_boxes.txt \
+	  openroad -exit -no_splash scripts/eco_picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+	convert $(ECO)/eco1_routed_full.png -fill none -stroke cyan -strokewidth 2 \
+	  -draw "$$(awk '{ printf "rectangle %d,%d %d,%d ", $$1 - 1, $$2 - 1, $$3 + 1, $$4 + 1 }' $(ECO)/eco1_boxes.txt)" \
+	  -stroke white -draw "$$(awk 'NR == 1 { x0 = $$1; y0 = $$2; x1 = $$3; y1 = $$4 } \
+	    { if ($$1 < x0) x0 = $$1; if ($$2 < y0) y0 = $$2; if ($$3 > x1) x1 = $$3; if ($$4 > y1) y1 = $$4 } \
+	    END { printf "rectangle %d,%d %d,%d", x0 - 8, y0 - 8, x1 + 8, y1 + 8 }' $(ECO)/eco1_boxes.txt)" \
+	  -resize 800x -colors 32 PNG8:runs/eco1_routed.png
 
 idle-power: $(OWN_DONE)
 	POWER_EXE=$(PNR_EXE) scripts/idle_power.sh $(OWN_RESULTS)/6_final.v $(OWN_RESULTS)/6_final.def $(OWN_RESULTS)/6_final.spef \
@@ -439,12 +452,14 @@ clock-skew: $(OWN_DONE)
 	  $(SKEW_DIR)
 
 # HAND-OFF VIEWS
-# Views for chip integration from the final database, in build/views.
+# Views for chip integration from the final database, in build/views: that of
+# ECO 1, release 1.2, unless VIEWS_VARIANT=base names the 1.1 database.
 # VIEWS_FROM names the flow's work folder that holds the database and the
 # run-time SRAM views, so that the views of another routed run can be made
 # without running the flow (make views VIEWS_FROM=/path/to/flow).
 VIEWS_FROM := $(FLOW_WORK)
-VIEWS_RESULTS = $(VIEWS_FROM)/results/sky130hd/$(TOP)/base
+VIEWS_VARIANT := eco1
+VIEWS_RESULTS = $(VIEWS_FROM)/results/sky130hd/$(TOP)/$(VIEWS_VARIANT)
 VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SRAM_LIB = $(VIEWS_FROM)/views/$(SRAM)_TT_1p8V_25C.lib
 VIEWS_SRAM_LEF = $(VIEWS_FROM)/views/$(SRAM).lef
@@ -468,7 +483,7 @@ views: $(HANDOFF_VIEWS)
 # first and builds the final database if needed.
 $(HANDOFF)/inputs.sha: FORCE $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DB) $(VIEWS_RESULTS)/reserved_met4_tracks.txt \
     $(VIEWS_SRAM_LIB) $(SDC_FILES)
-	$(call stamp,$(PNR_VERSION) $(VIEWS_FROM))
+	$(call stamp,$(PNR_VERSION) $(VIEWS_FROM) $(VIEWS_VARIANT))
 
 # The flow's GDS has the SRAM cells merged in already
 $(HANDOFF)/$(TOP).gds: $(HANDOFF)/inputs.sha scripts/views_gds.py

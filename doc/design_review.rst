@@ -11,7 +11,10 @@ around a centre column, and the revised section was read in the same way by
 a reader who had no part in it (F1 to F7). The plan for release 1.1, which
 recovers power and area on the frozen RTL, was read against the flow, the
 constraints, the run records and a clean-clone sign-off of release 1.0.1
-(P1 to P4). Each row names the fix and the test or run that covers it.
+(P1 to P4). The plan of release 1.2, which adds the NO_ACK count as ECO 1
+on the signed-off 1.1 database, was read against the requirements and the
+1.1 design (E1 to E4). Each row names the fix and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +256,54 @@ constraints, the run records and a clean-clone sign-off of release 1.0.1
      - ``clk`` stays on the west edge, and clock power is sought at the
        leaves.
      - floorplan check on the 1.1 layout
+   * - E1
+     - The base synthesis gates enables shared by four or more bits, and the
+       16 count bits share one. A copied D cone on an ungated leaf would
+       then count on every ``pclk`` edge, and a copied gate has no test
+       enable, so the ``pclk`` chain would stop in shift.
+     - high
+     - The ECO's synthesis runs the base script with the count named under
+       ``set_clock_gating -except``. Before the cones are copied, every new
+       register must be clocked straight from a clock port, and the paired
+       comparison of the two netlists covers clock pins as well as D cones.
+       On this RTL the base script without the exception also left the count
+       ungated (the same netlist), so the exception stands as a guard.
+     - ``make eco-compare`` (fails on a count clocked through a gate), sign-off
+       ``equiv`` and ``frozen`` on the ECO database, scan shift through the
+       257 flops of the ``pclk`` chain (``runs/eco1.rst``)
+   * - E2
+     - No 1.1 ``pclk`` leaf can take 16 more sinks: its ``buf_4`` leaves read
+       137 to 148 ps at typical against sign-off's 150 ps.
+     - high
+     - The 16 flops are legalized first, as one cluster, and get two new
+       ``buf_4`` leaves of eight from the branch above the nearest leaf,
+       listed under ``except``. One ``buf_8`` for all 16 read 164 ps. The
+       two leaves read 139.6 ps at typical, under sign-off's 150 ps but over
+       the 135 ps aim, which stays open (``leaf_slew``).
+     - sign-off ``clocks`` and ``frozen`` on the ECO database, ``make
+       eco-readings`` (new leaves, parent net and ``pclk`` spread before and
+       after), the skew check
+   * - E3
+     - Upsizing a locked start cell on the ``presetn`` reset branch or the
+       ``scan_en`` branch, which gain 16 pins each, overlaps its neighbours
+       or its padding, and an unlocked one moves in legalization.
+     - medium
+     - Every start cell is locked and held from resizing during the ECO;
+       repair works on the touched nets alone and adds buffers (two on each
+       branch).
+     - sign-off ``frozen`` (0 cells moved, 0 resized), placement check and
+       rule report on the ECO database
+   * - E4
+     - No planned test reaches the count's wrap or a read at the update
+       edge: 65,536 results take about 2 s of simulated time.
+     - medium
+     - A unit testbench of ``brx_apb`` drives the result handshake 65,537
+       times with ACK = 0 and checks the step from 0xFFFF to 0 and a read
+       at the update edge. It runs as an extra bench of the ECO's sign-off
+       and in CI.
+     - ``tests/unit/apb/brx_apb_tb.sv`` in ``eco/eco1_test.patch`` (fails
+       on a read that shows the updated value, on a count that stops at
+       0xFFFF), sign-off ``mutants`` and ``coverage`` of ``brx-eco1``
 
 SRAM port rules
 ===============

@@ -9,10 +9,12 @@ check-views`` holds to each other, to the final database and to the
 specification. What each port does is in :doc:`interface`, and the
 floorplan and clocking are in :doc:`spec`.
 
-The layout figures here come from the final database of commit ``6913619``
-and the views made from it. Each names its file, where ``results/`` stands
-for ``build/flow/results/sky130hd/brx/base/`` and ``views/`` for
-``build/views/``.
+The layout figures here come from the database of release 1.2, which ECO 1
+(``flow/eco1.tcl``) made from the signed-off 1.1 database, and from the
+views made from it. Each names its file, where ``results/`` stands for
+``build/flow/results/sky130hd/brx/eco1/`` and ``views/`` for
+``build/views/``. ECO 1 changes no port, pin, outline, supply strap or
+reserved track of release 1.1.
 
 Outline and pins
 ================
@@ -72,7 +74,8 @@ to the east edge, 51 for VDD and 51 for VSS, each 1.6 um wide, every
 27.2 um, with VSS 13.6 um above VDD (``views/brx.lef``). The chip feeds them
 at both ends. Sign-off takes its feed points there, 1 um inside the die at
 x = 1.00 and x = 2,048.76 um, 102 for each net
-(``results/power_sources.toml``, the same as in ``signoff/brx.toml``).
+(``build/flow/results/sky130hd/brx/base/power_sources.toml``, the same as
+in ``signoff/brx_common.toml``).
 
 The block's static drop, with 8 mW in each SRAM and the supplies ideal at
 those feed points, is 0.312% (5.61 mV) on VDD and 0.319% (5.75 mV) on VSS
@@ -158,20 +161,20 @@ estimates.
      - max
      - 2.219
      - 0.158
-     - 0.851
-     - 0.053
+     - 0.899
+     - 0.097
    * - tt_025C_1v80
      - nom
-     - 1.209
-     - 0.080
-     - 0.471
-     - 0.022
+     - 1.210
+     - 0.077
+     - 0.497
+     - 0.054
    * - ff_n40C_1v95
      - min
      - 0.817
-     - 0.064
-     - 0.318
-     - 0.022
+     - 0.062
+     - 0.333
+     - 0.039
 
 The timing models carry the same latency as clock tree arcs, so the chip can
 balance its own tree against them. Without that, an input that changes at
@@ -180,6 +183,11 @@ the edge at the block's clock pin misses hold by up to 1.66 ns at ss
 ``views/check/flat_ss_100C_1v60.txt``). Release 1.1 shortened the tree: at
 ss the ``clk`` latency fell from 3.257 to 2.219 ns and its spread from 0.579
 to 0.158 ns, so a chip balanced to the 1.0.1 models must be balanced again.
+Release 1.2 (ECO 1) adds two ``pclk`` leaves for the 16 flops of the NO_ACK
+count and leaves the ``clk`` tree's cells as they were. At ss the ``pclk``
+latency rose from 0.851 to 0.899 ns and its spread from 0.053 to 0.097 ns;
+the ``clk`` figures moved by at most 3 ps, where the router moved wires
+beside the new ones (``runs/eco1.rst``).
 
 Resets
 ======
@@ -226,7 +234,7 @@ Budgets are the external delays of functional mode: for an input the latest
 arrival after the launching edge, for an output the time that the receiver
 needs before the capturing edge. Minimum delays are 0 ns. Every port below
 has a register at the edge of the block (``constraints/brx_func.sdc``,
-``signoff/brx.toml``).
+``signoff/brx_common.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +290,8 @@ Scan
 
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 6 shift on ``clk`` and hold 1,311 or 1,312 flops each, and chain 7
-shifts on ``pclk`` with 241 flops
+shifts on ``pclk`` with 257 flops in release 1.2 (241 before ECO 1, whose
+16 count flops join it between ``u_apb.number[8]`` and ``u_apb.number[9]``)
 (``build/flow/logs/sky130hd/brx/base/3_1_place_gp_skip_io.log``). After the
 clock tree each chain is ordered again by clock leaf with the same flops, so
 the order of the flops along a chain differs from release 1.0.1
@@ -301,7 +310,7 @@ The SRAM (``sky130_sram_2kbyte_1rw1r_32x512_8``) has a typical view only
 (TT, 1.8 V, 25 C), and every corner of the block's timing and of the timing
 models uses it. ``constraints/brx_common.sdc`` covers this by derating the
 SRAM's own delays by 1.10 late and 0.90 early, where every other cell takes
-1.05 and 0.95. ``signoff/brx.toml`` names the run-time copy of the SRAM LEF
+1.05 and 0.95. ``signoff/brx_common.toml`` names the run-time copy of the SRAM LEF
 that the flow reads, and holds the address and mask pins to the SDC's
 0.75 ns slew limit in place of the view's 0.04 ns. Figures that rest on the
 SRAM view are estimates. They are the SRAM read paths, the

@@ -16,3 +16,20 @@ brx,setup_slack_ns,0.507444
 brx,synth_cells,38181
 brx,timed_endpoints,39260
 brx,wire_length_um,1.89549e+06
+brx-eco1,bench_ack_cycles,154
+brx-eco1,bench_idle_end_ns,111388
+brx-eco1,bench_idle_start_ns,3063
+brx-eco1,bench_symbols_per_cycle,0.500019
+brx-eco1,cell_area_um2,525057
+brx-eco1,core_area_um2,2.82383e+06
+brx-eco1,die_area_um2,2.89918e+06
+brx-eco1,excepted_endpoints,832
+brx-eco1,exceptions,13
+brx-eco1,hold_slack_ns,0.142439
+brx-eco1,max_delays_ns,12.5
+brx-eco1,period_ns,12.5
+brx-eco1,power_mw,137.669
+brx-eco1,setup_slack_ns,0.507445
+brx-eco1,synth_cells,37836
+brx-eco1,timed_endpoints,39340
+brx-eco1,wire_length_um,1.9064e+06
