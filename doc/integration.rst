@@ -78,13 +78,14 @@ x = 1.00 and x = 2,048.76 um, 102 for each net
 in ``signoff/brx_common.toml``).
 
 The block's static drop, with 8 mW in each SRAM and the supplies ideal at
-those feed points, is 0.312% (5.61 mV) on VDD and 0.319% (5.75 mV) on VSS
-(``build/signoff/brx/report.json``, sign-off of the same database). The SRAM
+those feed points, is 0.302% (5.43 mV) on VDD and 0.313% (5.64 mV) on VSS
+(``build/signoff/brx-eco1/report.json``, sign-off of the same database; 1.1
+read the same to 0.01 mV). The SRAM
 power is the specification's assumption and not a figure of the SRAM view,
 so the drop is an estimate. The drops of the chip and of the block add, and
 their sum must stay within 3% of 1.8 V on each rail. The chip's own drop
 from its supply to the feed points of each instance must therefore stay
-within 2.68% (48.2 mV) on either rail.
+within 2.68% (48.3 mV) on either rail.
 
 Routing over the block and placement around it
 ==============================================

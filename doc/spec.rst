@@ -652,3 +652,15 @@ reads NO_ACK instead of an unmapped address, and a unit testbench of
 ``brx_apb`` that takes the count through its 16-bit wrap. Both patches are
 applied to a copy of the sources in ``build/eco1/src``, and
 ``eco/design.json`` describes that copy.
+
+The ECO is made on the routed 1.1 database, not by a new layout. The patched
+copy is synthesized with the base script, with the count kept out of clock
+gating so that its enable is a multiplexer on D and the clock tree needs no
+new gate. The netlist is compared with the base's register by register, and
+only the changed cones (the count and bits [15:0] of the read data into the
+``apb_prdata`` registers) are copied into the database by
+``flow/eco1.tcl``. The 16 count flops are scan flops on two new ``pclk``
+leaves of their own and join the ``pclk`` chain beside the APB registers.
+Every start cell keeps its place and its master. ``signoff/brx_eco1.toml``
+signs the result off with the same limits, a frozen table on the 1.1
+database and the ECO's own goals (``runs/eco1.rst``).

@@ -400,6 +400,67 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0
      - SIGNOFF PASS, 30 checks; pending holds two aims of our own
 
-The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, and the
+   * - :doc:`eco1`, first ECO on the 1.1 database
+     - 37,836 cells (patched RTL)
+     - ECO: placement estimate repair, one detailed route
+     - +0.507 / 0 (sign-off)
+     - +0.143 (ff)
+     - incremental
+     - 0
+     - 230 cells added; slew 0.99 ns on new nets, 31 pins over 0.75 ns
+   * - :doc:`eco1`, repair on routed wires at 0.55 ns
+     - 37,836 cells
+     - ECO with three routed repair rounds
+     - +0.403 / 0 (flow)
+     - +0.170 (flow)
+     - incremental
+     - 0
+     - 291 cells added (over 250); 13 pins still over 0.55 ns
+   * - :doc:`eco1`, 0.65 ns, only changed cells rerouted
+     - 37,836 cells
+     - ECO, four rounds
+     - +0.507 / 0 (sign-off)
+     - +0.144 (ff)
+     - incremental
+     - 0
+     - 235 cells added; one ``buf_8`` leaf: 164 ps at tt, over 150
+   * - :doc:`eco1`, flops first, two ``buf_4`` leaves
+     - 37,836 cells
+     - ECO, three rounds
+     - +0.507 / 0 (sign-off)
+     - +0.142 (ff)
+     - incremental
+     - 0
+     - 214 cells added; leaves 139.3 ps at tt
+   * - :doc:`eco1`, clean clone of ``828a320``
+     - 37,836 cells
+     - ``make signoff`` of 1.1 and the ECO
+     - +0.507 / 0
+     - +0.142 (ff)
+     - incremental
+     - 0
+     - SIGNOFF PASS for both; 213 cells added; the target's last line
+       failed on a ``tail`` option
+   * - :doc:`eco1`, clean clone of ``85551f1``
+     - 37,836 cells
+     - ``make signoff`` of 1.1 and the ECO
+     - +0.507 / 0
+     - +0.142 (ff)
+     - incremental
+     - 0
+     - SIGNOFF PASS for both, 525,057 um^2, standard cells 63.09 mW;
+       two own rows open on the ECO database
+   * - :doc:`eco1`, ``--release`` of both on the work build
+     - 37,836 cells
+     - sign-off at the release bars
+     - +0.507 / 0
+     - +0.142 (ff)
+     - incremental
+     - 0
+     - SIGNOFF PASS for both (30 and 31 checks, ``record`` 19 of 19
+       figures each)
+
+The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
 routed layout of :doc:`release_1_1` is ``brx_routed.png`` (``make
-picture``).
+picture``), and that of :doc:`eco1`, with its new cells framed, is
+``eco1_routed.png`` (``make picture-eco1``).
