@@ -130,14 +130,15 @@ RC (the skew check's extraction), without derates:
 
 The timing models give the ``pclk`` latency and spread at each corner
 (``doc/integration.rst``, Clocks): at ss 0.851 ns and 0.053 ns before, 0.899
-and 0.097 ns after. Sign-off's worst clock pin is still on a 1.1 leaf of the APB logic: 148.66 ps
-against 148.03 ps before (``u_apb.freq[8]``), where the router moved that
-leaf's wires. The new leaves miss the 135 ps aim (``leaf_slew`` in
-``signoff/pending``): the padded scan flops find free sites only over 110 by
-79 um of the APB logic, and each ``buf_4`` drives about 150 um of wire. The
-``clk`` tree's cells are unchanged; its spread moved from 0.080 to 0.077 ns
-at tt and from 0.064 to 0.062 ns at ff (skew check), where the router moved
-its wires beside the new ones.
+and 0.097 ns after. Sign-off's worst clock pin is on a 1.1 leaf of the APB
+logic that the ECO did not touch: 148.66 ps (``u_apb.freq[8]``) against
+148.03 ps before, so the change comes from wiring beside it that the router
+moved (not traced further). The new leaves miss the 135 ps aim
+(``leaf_slew`` in ``signoff/pending``): the padded scan flops find free
+sites only over 110 by 79 um of the APB logic, and each ``buf_4`` drives
+about 150 um of wire. The ``clk`` tree's cells are unchanged; its spread
+moved from 0.080 to 0.077 ns at tt and from 0.064 to 0.062 ns at ff (skew
+check), again through wiring that the router moved (not traced further).
 
 Sign-off
 ========
@@ -228,9 +229,10 @@ ECO's own list of removed cells differ (``scripts/check_eco_except.py``,
 seen to fail on a list without ``_33829_``). The ECO destroyed and rerouted
 the wires of 359 nets: those of the new cells, the inputs of the removed
 ones, the two branches, the parent clock net, the scan link and one start
-net that the router had led round the new wiring (``u_apb.write_data[9]``). Sign-off counts 665 nets whose wiring differs,
-so the detailed router moved about 300 more start nets beside them, as
-the ECO section of ``signoff help closing`` warns. The trunk rule and the
+net that the router had led round the new wiring (``u_apb.write_data[9]``).
+Sign-off counts 665 nets whose wiring differs, so the detailed router moved
+about 300 more start nets beside them, as the sign-off command's notes on
+ECOs warn. The trunk rule and the
 reserved tracks still hold (rule report: 13 trunk nets, 1.70 um at most off
 met3 and met4; 0 signal shapes on the 551 reserved tracks).
 
@@ -277,7 +279,8 @@ Sign-off figures of the clean-clone run, 1.1 against ECO 1 (release 1.2):
      - 7.73%
    * - own checks
      - six of six pass
-     - five of six pass; floorplan check and ``leaf_slew`` listed
+     - five of seven pass; the floorplan check and ``leaf_slew`` (the
+       seventh, for the ECO alone) are listed
 
 The worst shift setup path is new: ``u_apb.u_result.hold[39]`` to
 ``no_ack_count[15]``, the ACK bit of the result word into the count, which
