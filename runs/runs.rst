@@ -450,6 +450,14 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0
      - SIGNOFF PASS for both, 525,057 um^2, standard cells 63.09 mW;
        two own rows open on the ECO database
+   * - :doc:`eco1`, ``.ci/run`` on a clean clone of ``9f19628``
+     - 38,181 cells (1.1)
+     - ``make ci``, with the ECO's copy, testbench and unit bench
+     - +0.352 / 0 (placed)
+     - not run
+     - not run
+     - not run
+     - pass in 13 minutes; mutants 27 of 30
    * - :doc:`eco1`, ``--release`` of both on the work build
      - 37,836 cells
      - sign-off at the release bars
