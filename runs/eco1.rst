@@ -288,6 +288,27 @@ in shift is timed across the two clocks at 50 ns. The ECO's synthesized
 netlist has fewer logic cells than the base's because synthesis rebuilt
 logic outside the change; the routed database keeps the base's cells there.
 
+Views
+=====
+
+``make views`` now writes the hand-off views from the ECO database
+(``VIEWS_VARIANT=base`` gives those of 1.1), and ``make check-views`` on the
+work build ended with ``VIEW CHECK PASSED``: the timing models agree with
+flat timing within 8.2 ps at ss, 5.1 ps at tt and 2.6 ps at ff. The models'
+``pclk`` latency and spread moved (above), and ``doc/integration.rst``
+gives them with the 257 flops of the ``pclk`` chain.
+
+A weakness of the base flow
+===========================
+
+``flow/power_recovery.tcl`` (release 1.1) keeps the clock cells out of its
+sizing by their names (``clkbuf_*``, ``clkload*``), because the timer's clock
+test that it also asks returned 0 on the clock buffer that it was tried on.
+A clock cell of another name would be resized there. The ECO does not repeat
+this: ``flow/eco1.tcl`` finds the ``pclk`` tree by tracing it from the
+clock's source port, and holds every start cell, clock cells included, from
+resizing.
+
 What failed on the way
 ======================
 
