@@ -51,7 +51,7 @@ SIGNOFF_COMMON := signoff/brx_common.toml
 ECO := build/eco1
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_test.patch
-ECO_DESIGN := eco/design.json
+ECO_DESIGN := $(ECO)/design.json
 ECO_SYNTH := $(ECO)/synth
 ECO_COMPARE_DIR := $(ECO)/compare
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/eco1
@@ -547,19 +547,27 @@ eco-compare: $(ECO_COMPARE_DIR)/patch.tcl
 eco: $(ECO)/layout.done
 eco-gds: $(ECO_FINAL_GDS)
 
-$(ECO)/src.sha: FORCE $(ECO_PATCHES) $(ECO_DESIGN) $(RTL) $(wildcard tb/*.sv tb/*.svh tests/cases/* tests/models/* model/*.py)
+$(ECO)/src.sha: FORCE $(ECO_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.svh tests/cases/* tests/models/* model/*.py)
 	$(call stamp,src)
 
+# The patched copy's design file is design.json as the test patch leaves it,
+# with the paths of the RTL and the testbench moved into the copy
 $(ECO_SRC)/applied: $(ECO)/src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests model $(ECO_SRC)/
+	cp -r design.json rtl tb tests model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	python3 -c 'import json, sys; src = sys.argv[2]; d = json.load(open(src + "/design.json")); \
+	  d["files"] = [src + "/" + f for f in d["files"]]; \
+	  d["bench"].update({k: [src + "/" + f for f in d["bench"][k]] for k in ("files", "inc", "data")}); \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC)
 	touch $@
+
+$(ECO_DESIGN): $(ECO_SRC)/applied
 
 $(ECO_SRC)/rtl/brx_apb.sv: $(ECO_SRC)/applied
 
-$(ECO_SYNTH)/inputs.sha: FORCE $(ECO_SRC)/applied $(ECO_SYNTH_SCRIPT) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/brx_common.sdc \
+$(ECO_SYNTH)/inputs.sha: FORCE $(ECO)/src.sha $(ECO_SRC)/applied $(ECO_SYNTH_SCRIPT) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/brx_common.sdc \
     tools/tools.mk $(SRAM_LIB)
 	$(call stamp,$(SYNTH_VERSION) $(ECO_UNGATED))
 

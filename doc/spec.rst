@@ -650,8 +650,10 @@ and the testbench's changes are ``eco/eco1_test.patch``: the top-level run
 ``no_ack`` with its vectors, the readback run's check of 0x024, which now
 reads NO_ACK instead of an unmapped address, and a unit testbench of
 ``brx_apb`` that takes the count through its 16-bit wrap. Both patches are
-applied to a copy of the sources in ``build/eco1/src``, and
-``eco/design.json`` describes that copy.
+applied to a copy of the sources in ``build/eco1/src``. The test patch also
+adds the run to the copy of ``design.json``, and make writes from it the
+copy's design file, ``build/eco1/design.json``, with the paths moved into
+the copy.
 
 The ECO is made on the routed 1.1 database, not by a new layout. The patched
 copy is synthesized with the base script, with the count kept out of clock

@@ -41,6 +41,26 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+proc mean_point {points} {
+  set count [expr {double([llength $points])}]
+  return [list \
+    [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count)}] \
+    [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count)}]]
+}
+
+# The first of the instances nearest the point
+proc nearest {insts point} {
+  set best ""
+  foreach inst $insts {
+    set here [distance [centre $inst] $point]
+    if {$best eq "" || $here < $best} {
+      set best $here
+      set found $inst
+    }
+  }
+  return $found
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -135,22 +155,13 @@ foreach gate $eco_gates {
     }
   }
 }
-set cluster_x [expr {round([tcl::mathop::+ {*}[lmap point $anchors {lindex $point 0}]] / double([llength $anchors]))}]
-set cluster_y [expr {round([tcl::mathop::+ {*}[lmap point $anchors {lindex $point 1}]] / double([llength $anchors]))}]
-set cluster [list $cluster_x $cluster_y]
-puts $readings "cluster centre: [expr {$cluster_x / 1000.0}] [expr {$cluster_y / 1000.0}] um from [llength $anchors] routed cells"
+set cluster [mean_point $anchors]
+puts $readings "cluster centre: [expr {[lindex $cluster 0] / 1000.0}] [expr {[lindex $cluster 1] / 1000.0}] um from [llength $anchors] routed cells"
 
 # The leaf's parent is the branch one level above the leaves whose leaf
 # buffers lie nearest the cluster
 set parent_net ""
-set best ""
-foreach leaf [dict get $tree leaves] {
-  set here [distance [centre $leaf] $cluster]
-  if {$best eq "" || $here < $best} {
-    set best $here
-    set nearest_leaf $leaf
-  }
-}
+set nearest_leaf [nearest [dict get $tree leaves] $cluster]
 foreach iterm [$nearest_leaf getITerms] {
   if {[$iterm isInputSignal]} {
     set parent_net [$iterm getNet]
@@ -165,14 +176,7 @@ foreach register $eco_registers {
     lappend reset_like [find_inst $other]
   }
 }
-set best ""
-foreach inst $reset_like {
-  set here [distance [centre $inst] $cluster]
-  if {$best eq "" || $here < $best} {
-    set best $here
-    set reset_source $inst
-  }
-}
+set reset_source [nearest $reset_like $cluster]
 set reset_net [[$reset_source findITerm [lindex [lindex $eco_registers 0] 3]] getNet]
 
 # The pclk chain link whose ends lie nearest the cluster takes the new
@@ -397,14 +401,7 @@ set order {}
 set here [centre $chain_from]
 set left $registers
 while {[llength $left]} {
-  set best ""
-  foreach inst $left {
-    set step [distance [centre $inst] $here]
-    if {$best eq "" || $step < $best} {
-      set best $step
-      set next $inst
-    }
-  }
+  set next [nearest $left $here]
   lappend order $next
   set left [lsearch -all -inline -not -exact $left $next]
   set here [centre $next]
@@ -524,9 +521,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       }
     }
     if {[llength $points]} {
-      place_new $inst [list \
-        [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}] \
-        [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]]
+      place_new $inst [mean_point $points]
     }
   }
 }

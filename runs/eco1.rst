@@ -288,6 +288,15 @@ in shift is timed across the two clocks at 50 ns. The ECO's synthesized
 netlist has fewer logic cells than the base's because synthesis rebuilt
 logic outside the change; the routed database keeps the base's cells there.
 
+After the run, the patched copy's design file is written by make from
+``design.json`` (the test patch adds the ``no_ack`` run to it), in place of
+a committed second copy, and repeated lines of ``flow/eco1.tcl`` (nearest
+instance, mean point) and unused parts of ``scripts/eco_cones.py`` were
+folded or removed. On the work build the ECO then gave the same synthesized
+netlist (``262c44bfbf3ece1d``), the same patch and the same final DEF
+(``4863f681aec9a585``), and ``signoff run signoff/brx_eco1.toml --only
+lock,design,bench`` passed on the written design file.
+
 Views
 =====
 

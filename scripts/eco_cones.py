@@ -45,19 +45,15 @@ def read_liberty(paths):
                     index = closing + 1
             body = text[start:index]
             pins = {}
-            functions = {}
             for pin in re.finditer(r'\bpin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{([^{}]*)', body):
                 direction = re.search(r'direction\s*:\s*"?(\w+)"?', pin.group(2))
                 if direction:
                     pins[pin.group(1)] = direction.group(1)
-                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin.group(2))
-                if function:
-                    functions[pin.group(1)] = function.group(1)
             for bus in re.finditer(r'\bbus\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?(\w+)"?', body):
                 pins[bus.group(1)] = bus.group(2)
             sequential = bool(re.search(r'\b(ff|latch|ff_bank|latch_bank)\s*\(', body))
             gate = "clock_gating_integrated_cell" in body
-            cells[name] = {"pins": pins, "functions": functions, "sequential": sequential and not gate, "gate": gate}
+            cells[name] = {"pins": pins, "sequential": sequential and not gate}
     return cells
 
 
@@ -147,7 +143,6 @@ class Netlist:
                     position += 1
                 position += 1
                 bits = [self.name(word) for word in expression if word not in ("{", "}", ",")]
-                bits = [bit for bit in bits]
                 if len(bits) == 1 and bits[0] in widths and widths[bits[0]] is not None:
                     bits = expand(bits, widths[bits[0]])
                 if len(bits) == 1:
@@ -222,16 +217,9 @@ class Signatures:
         self.memo[net] = number
         return number
 
-    def pins(self, instance):
-        master, connections = self.netlist.instances[instance]
-        return {pin: self.of(net) for pin, net in connections.items()
-                if self.netlist.direction(master, pin) != "output"}
-
-
 
 def base_type(master):
     return re.sub(r"_\d+$", "", master)
-
 
 
 def write_cut(source, target, registers, cut_names):
@@ -242,9 +230,11 @@ def write_cut(source, target, registers, cut_names):
         text, count = re.subn(pattern, "", text, count=1, flags=re.S)
         if count != 1:
             raise SystemExit(f"register {name} not found in {source}")
-    for net, port in cut_names.items():
-        token = ("\\" + net + " ") if not re.fullmatch(r"[A-Za-z_]\w*", net) else net
-        if registers:
+    # Only the netlist that drives the cut nets has them renamed; the other
+    # gets the same ports, unread
+    if registers:
+        for net, port in cut_names.items():
+            token = ("\\" + net + " ") if not re.fullmatch(r"[A-Za-z_]\w*", net) else net
             text = text.replace(f"\n  wire {token};", "")
             text = text.replace(token, port + (" " if token.endswith(" ") else ""))
     ports = ", ".join(cut_names.values())

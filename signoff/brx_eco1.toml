@@ -1,6 +1,6 @@
 include = "signoff/brx_common.toml"
 name = "brx-eco1"
-design = "eco/design.json"
+design = "build/eco1/design.json"
 
 # The patched copy's netlist from synthesis, and the 1.1 routed database
 # after the ECO
