@@ -567,7 +567,7 @@ $(ECO_DESIGN): $(ECO_SRC)/applied
 
 $(ECO_SRC)/rtl/brx_apb.sv: $(ECO_SRC)/applied
 
-$(ECO_SYNTH)/inputs.sha: FORCE $(ECO)/src.sha $(ECO_SRC)/applied $(ECO_SYNTH_SCRIPT) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/brx_common.sdc \
+$(ECO_SYNTH)/inputs.sha: FORCE macro-views $(ECO)/src.sha $(ECO_SRC)/applied $(ECO_SYNTH_SCRIPT) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/brx_common.sdc \
     tools/tools.mk $(SRAM_LIB)
 	$(call stamp,$(SYNTH_VERSION) $(ECO_UNGATED))
 
