@@ -292,10 +292,17 @@ After the run, the patched copy's design file is written by make from
 ``design.json`` (the test patch adds the ``no_ack`` run to it), in place of
 a committed second copy, and repeated lines of ``flow/eco1.tcl`` (nearest
 instance, mean point) and unused parts of ``scripts/eco_cones.py`` were
-folded or removed. On the work build the ECO then gave the same synthesized
-netlist (``262c44bfbf3ece1d``), the same patch and the same final DEF
-(``4863f681aec9a585``), and ``signoff run signoff/brx_eco1.toml --only
-lock,design,bench`` passed on the written design file.
+folded or removed. ``make eco-gds`` alone from a fresh clone stopped with
+no rule for the run-time SRAM Liberty (``make signoff`` builds the base,
+and with it the SRAM views, first), so the ECO's synthesis now makes the
+views first, as the base's does. ``make eco-gds`` from a clean clone of
+``52238f6`` with an empty HOME then rebuilt 1.1 and the ECO (exit 0), with
+the same synthesized netlist (``262c44bfbf3ece1d``), patch
+(``240631ab1f04aa54``), final DEF (``4863f681aec9a585``) and final netlist
+(``1ac1f3267f81a21c``) as the signed-off run. ``signoff run
+signoff/brx_eco1.toml --only lock,design,bench`` passed on the written
+design file, and ``.ci/run`` passed on a clean clone of ``199cc76`` (the
+commit before the views fix, which ``make ci`` does not reach).
 
 Views
 =====

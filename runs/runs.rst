@@ -458,6 +458,24 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - not run
      - not run
      - pass in 13 minutes; mutants 27 of 30
+   * - :doc:`eco1`, ``.ci/run`` on a clean clone of ``199cc76``
+     - 38,181 cells (1.1)
+     - ``make ci``, with the ECO's written design file
+     - +0.352 / 0 (placed)
+     - not run
+     - not run
+     - not run
+     - pass
+   * - :doc:`eco1`, ``make eco-gds`` on a clean clone of ``52238f6``
+     - 37,836 cells
+     - 1.1 and the ECO to GDS, no sign-off
+     - not read
+     - not read
+     - incremental
+     - not run
+     - same ECO netlist, patch and final DEF as the signed-off run;
+       the same target on ``199cc76`` stopped with no rule for the SRAM
+       Liberty copy
    * - :doc:`eco1`, ``--release`` of both on the work build
      - 37,836 cells
      - sign-off at the release bars
