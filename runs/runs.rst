@@ -465,7 +465,7 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - not run
      - not run
      - not run
-     - pass
+     - pass in 12 minutes
    * - :doc:`eco1`, ``make eco-gds`` on a clean clone of ``52238f6``
      - 37,836 cells
      - 1.1 and the ECO to GDS, no sign-off
