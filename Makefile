@@ -87,7 +87,7 @@ else
 $(error OWN_LAYOUT is base or eco1)
 endif
 
-.PHONY: all ci tools macro-views synth floorplan place power-sources check-power-sources check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
+.PHONY: all ci unit-bench tools macro-views synth floorplan place power-sources check-power-sources check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
 all: ci
 
 # A stage is redone when the content of its inputs changes: its stamp holds a
@@ -110,7 +110,7 @@ ci:
 	$(MAKE) check-scan
 	$(MAKE) check-reset
 	$(MAKE) bench
-	$(MAKE) eco-bench
+	$(MAKE) unit-bench
 
 # Every tool that a step runs is installed
 tools:
@@ -292,6 +292,16 @@ check-scan: $(BLOCK)/place.done
 
 check-reset: $(RTL) tests/reset/brx_reset_tb.sv tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(OWN_RTL)
 	tests/reset/run.sh $(OWN_CHECKS)/reset $(OWN_RTL)
+
+# The unit bench of brx_apb through the count's wrap in the four-state
+# simulator (sign-off runs it as an extra bench for coverage and mutants)
+UNIT_APB := build/checks/unit_apb
+unit-bench:
+	mkdir -p $(UNIT_APB)
+	{ for file in $(RTL); do echo $$file; done; echo tests/unit/apb/brx_apb_tb.sv; } > $(UNIT_APB)/files.f
+	tools/simulate.sh $(UNIT_APB)/files.f brx_apb_tb +wrap > $(UNIT_APB)/run.log 2>&1 || { tail -20 $(UNIT_APB)/run.log; exit 1; }
+	tail -2 $(UNIT_APB)/run.log
+	test "$$(tail -1 $(UNIT_APB)/run.log)" = "BENCH PASS"
 
 # Reserved met4 tracks, clock trunks and padding on the routed database
 rule-report: $(OWN_DONE)

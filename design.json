@@ -73,7 +73,8 @@
       "+test=apb_reset",
       "+test=window",
       "+test=registers",
-      "+test=paced"
+      "+test=paced",
+      "+test=no_ack"
     ]
   },
   "spec": "doc/spec.rst",

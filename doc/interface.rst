@@ -292,9 +292,8 @@ Fields not listed read 0. The registers of the APB domain are reset by
 ``presetn`` only. The core registers are reset by ``rst_n`` only, and their
 reset values are those read once the core has left reset.
 
-NO_ACK is new in release 1.2, where ECO 1 adds it to ``brx_apb``. The RTL
-in ``rtl/`` is the release 1.1 base, and the change is kept as a patch in
-``eco/`` that the build applies to a copy of the sources.
+NO_ACK is new in release 1.2, where ECO 1 added it to ``brx_apb``. From
+release 1.3 on it is part of the RTL in ``rtl/``.
 
 .. list-table::
    :header-rows: 1

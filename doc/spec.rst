@@ -638,31 +638,23 @@ reason from a report, a review or a failing test, and is recorded with it.
 Release 1.2
 ===========
 
-Release 1.2 adds one register, NO_ACK at 0x024, made as ECO 1 on the
+Release 1.2 added one register, NO_ACK at 0x024, made as ECO 1 on the
 signed-off release 1.1. NO_ACK counts the results that reach the APB side
 with ACK = 0 and is cleared only by ``presetn`` (:doc:`interface`). The
-change is confined to ``brx_apb``. Ports, pins, clocks, modes and
-constraints are unchanged.
+change was confined to ``brx_apb``. Ports, pins, clocks, modes and
+constraints were unchanged. The ECO was made on the routed 1.1 database,
+with the change kept as a patch on a copy of the sources, and release 1.2
+still builds at the commit that the README names for it (``runs/eco1.rst``).
 
-The RTL in ``rtl/`` stays the release 1.1 base, so that the 1.1 database can
-still be rebuilt from it. The change is the patch ``eco/eco1_rtl.patch``,
-and the testbench's changes are ``eco/eco1_test.patch``: the top-level run
-``no_ack`` with its vectors, the readback run's check of 0x024, which now
-reads NO_ACK instead of an unmapped address, and a unit testbench of
-``brx_apb`` that takes the count through its 16-bit wrap. Both patches are
-applied to a copy of the sources in ``build/eco1/src``. The test patch also
-adds the run to the copy of ``design.json``, and make writes from it the
-copy's design file, ``build/eco1/design.json``, with the paths moved into
-the copy.
+Release 1.3
+===========
 
-The ECO is made on the routed 1.1 database, not by a new layout. The patched
-copy is synthesized with the base script, with the count kept out of clock
-gating so that its enable is a multiplexer on D and the clock tree needs no
-new gate. The netlist is compared with the base's register by register, and
-only the changed cones (the count and bits [15:0] of the read data into the
-``apb_prdata`` registers) are copied into the database by
-``flow/eco1.tcl``. The 16 count flops are scan flops on two new ``pclk``
-leaves of their own and join the ``pclk`` chain beside the APB registers.
-Every start cell keeps its place and its master. ``signoff/brx_eco1.toml``
-signs the result off with the same limits, a frozen table on the 1.1
-database and the ECO's own goals (``runs/eco1.rst``).
+Release 1.3 carries ECO 1 in the RTL. The change to ``rtl/brx_apb.sv`` is
+recorded under the freeze rule above, with the reason ECO 1 of release 1.2:
+the NO_ACK count, bits [15:0] of its read data, and nothing else in
+``rtl/``. The base synthesis script runs unchanged, so the count may take a
+clock gate like any other register with an enable. The testbench carries
+the run ``no_ack`` with its vectors, the readback run's check of 0x024, and
+the unit testbench of ``brx_apb`` in ``tests/unit/apb``, which takes the
+count through its 16-bit wrap.
+

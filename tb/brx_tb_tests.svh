@@ -8,6 +8,7 @@
   localparam logic [12:0] REG_FREQ = 13'h018;
   localparam logic [12:0] REG_PHASE = 13'h01C;
   localparam logic [12:0] REG_RESULT = 13'h020;         // mode [6:0], ack [8], kept [9], burst [31:16]
+  localparam logic [12:0] REG_NO_ACK = 13'h024;
   localparam logic [12:0] REG_CORE_STATUS = 13'h040;    // armed [0], locked [1], held [2], burst [3], held burst [31:16]
   localparam logic [12:0] REG_DETECTED = 13'h044;
   localparam logic [12:0] REG_DROPPED = 13'h048;
@@ -422,8 +423,8 @@
     apb_expect(REG_DROPPED, 32'hFFFF_FFFF, 32'h0, "dropped count at reset");
     apb_expect(REG_NOT_KEPT, 32'hFFFF_FFFF, 32'h0, "not-kept count at reset");
     apb_expect(BUFFER_WINDOW + 13'h10, 32'hFFFF_FFFF, 32'h0, "readback with no buffer held");
-    apb_write(13'h024, 32'hFFFF);
-    apb_expect(13'h024, 32'hFFFF_FFFF, 32'h0, "unmapped 0x024");
+    apb_write(REG_NO_ACK, 32'hFFFF);
+    apb_expect(REG_NO_ACK, 32'hFFFF_FFFF, 32'h0, "NO_ACK at reset after a write");
     apb_expect(13'h03C, 32'hFFFF_FFFF, 32'h0, "unmapped 0x03C");
     apb_expect(13'h050, 32'hFFFF_FFFF, 32'h0, "unmapped 0x050");
     apb_expect(13'h0FFC, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFFC");
@@ -1061,6 +1062,178 @@
     expect_counter(REG_DETECTED, 4, "paced bursts");
   endtask
 
+  // NO ACKNOWLEDGMENT COUNT
+  // Results issued without lc_ack_req since presetn, as the pclk edge count at
+  // their dm_valid. NO_ACK counts each one when it arrives, 5 to 7 pclk edges
+  // later.
+  localparam int ARRIVAL_EDGES = 7;
+
+  longint no_ack_issues [$];
+  int     no_ack_before = 0;               // latest read, for the reads around an arrival
+
+  always @(negedge clk) begin
+    if (rst_n && presetn && dm_valid === 1'b1 && lc_ack_req === 1'b0)
+      no_ack_issues.push_back(pclk_edge_time > $realtime - clk_period / 2.0 ? pcycle - 1 : pcycle);
+  end
+
+  always @(negedge presetn) begin
+    no_ack_issues.delete();
+    no_ack_before = 0;
+  end
+
+  function automatic logic ack_at(int entry, logic [15:0] qthresh);
+    return field(entry, 15) > 0 && longint'(field(entry, 11)) * 65536 >= longint'(qthresh) * longint'(field(entry, 15));
+  endfunction
+
+  // The read must count every result that arrived before it started and none
+  // issued after it ended, and never go back.
+  task automatic expect_no_ack(string what, output int value);
+    longint first;
+    int arrived;
+    int issued;
+    logic [31:0] data;
+    first = pcycle;
+    apb_read(REG_NO_ACK, data);
+    arrived = 0;
+    issued = 0;
+    foreach (no_ack_issues[k]) begin
+      if (no_ack_issues[k] + ARRIVAL_EDGES <= first)
+        arrived++;
+      if (no_ack_issues[k] < pcycle)
+        issued++;
+    end
+    value = int'(data[15:0]);
+    if (data[31:16] != 16'h0 || value < arrived || value > issued || value < no_ack_before)
+      fail($sformatf("%s: NO_ACK %08h, expected %0d to %0d and not below %0d", what, data, arrived, issued,
+                     no_ack_before));
+    no_ack_before = value;
+  endtask
+
+  task automatic check_no_ack(int count, string what);
+    int value;
+    expect_no_ack(what, value);
+    if (value != count || no_ack_issues.size() != count)
+      fail($sformatf("%s: NO_ACK %0d with %0d results without ACK issued, the test sent %0d", what, value,
+                     no_ack_issues.size(), count));
+  endtask
+
+  // Reads NO_ACK from the last part of a burst until its result has been
+  // answered, so that some reads meet the arrival. Each read is followed by
+  // two idle pclk cycles, or the interrupt service would never get the bus.
+  task automatic send_polled(int entry);
+    longint target;
+    int first;
+    int value;
+    send_burst(entry, EXPECT_RESULT);
+    send_gap(64);
+    wait_taken(entry, HEADER_LAST - 40);
+    target = results_seen + 1;
+    expect_no_ack($sformatf("NO_ACK before entry %0d arrives", entry), first);
+    value = first;
+    while (serviced < target) begin
+      pclocks(2);
+      expect_no_ack($sformatf("NO_ACK while entry %0d arrives", entry), value);
+    end
+    if (value != first + (ack_at(entry, qthresh_now) ? 0 : 1))
+      fail($sformatf("entry %0d: NO_ACK went from %0d to %0d over its result", entry, first, value));
+  endtask
+
+  task automatic test_no_ack();
+    int count;
+
+    for (int entry = 0; entry < 4; entry++)
+      if (ack_at(entry, qthresh_now) != (entry == 0 || entry == 3))
+        fail($sformatf("entry %0d: acknowledgment at QTHRESH %04h is not as the test means", entry, qthresh_now));
+
+    // reset value, and writes that are ignored
+    count = 0;
+    check_no_ack(count, "NO_ACK at reset");
+    apb_write(REG_NO_ACK, 32'hFFFF_FFFF);
+    check_no_ack(count, "NO_ACK after writing all ones");
+
+    // results with and without ACK
+    start_receiver();
+    send_gap(200);
+    send_polled(1);
+    count++;
+    send_polled(0);
+    send_polled(2);
+    count++;
+    settle();
+    check_no_ack(count, "NO_ACK after three results");
+    apb_write(REG_NO_ACK, 32'h0);
+    apb_write(REG_NO_ACK, 32'h5555);
+    check_no_ack(count, "NO_ACK after writes");
+
+    // not kept under the lock, counted alike
+    set_control(1'b1, 1'b1);
+    expect_core_bit(CORE_LOCKED, 1'b1, "lock grant");
+    lock_held = 1'b1;
+    send_gap(50);
+    send_polled(2);
+    count++;
+    settle();
+    expect_counter(REG_NOT_KEPT, 1, "result not kept");
+    check_no_ack(count, "NO_ACK after a result not kept");
+    set_control(1'b1, 1'b0);
+    expect_core_bit(CORE_LOCKED, 1'b0, "lock release");
+    lock_held = 1'b0;
+
+    // rst_n alone in mid-burst leaves the count, read in reset and in the
+    // first cycle after the release
+    send_gap(100);
+    send_burst(3, EXPECT_NONE);
+    wait_taken(3, 400);
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    lc_window = 1'b0;
+    pclocks(3);
+    check_no_ack(count, "NO_ACK with the core in reset");
+    rst_n = 1'b1;
+    apb_aligned = 1'b1;
+    check_no_ack(count, "NO_ACK in the first cycle after the core reset");
+    wait_source();
+    wait_configured();
+    arm();
+    send_gap(150);
+    send_polled(1);
+    count++;
+    send_polled(3);
+    settle();
+    check_no_ack(count, "NO_ACK after the core reset");
+
+    // presetn alone in mid-burst clears it; the burst, already detected, is
+    // dropped and keeps its number
+    send_gap(100);
+    send_burst(3, EXPECT_NONE);
+    wait_taken(3, 300);
+    while (apb_busy)
+      @(negedge pclk);
+    @(negedge pclk);
+    #1;
+    presetn = 1'b0;
+    lambda_now = 16'h6000;
+    qthresh_now = 16'h8000;
+    detected_count++;
+    pclocks(3);
+    presetn = 1'b1;
+    apb_aligned = 1'b1;
+    apb_waits_free = 1'b1;
+    count = 0;
+    check_no_ack(count, "NO_ACK in the first cycle after the APB reset");
+    set_control(1'b1, 1'b0);
+    wait_source();
+    wait_configured();
+    arm();
+    send_gap(120);
+    send_polled(2);
+    count++;
+    send_polled(0);
+    settle();
+    check_no_ack(count, "NO_ACK counted again after the APB reset");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1074,6 +1247,7 @@
       "window": test_window();
       "registers": test_registers();
       "paced": test_paced();
+      "no_ack": test_no_ack();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
