@@ -54,6 +54,7 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met1
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
+export BRX_PIN_FOOTPRINT = $(PROJECT_DIR)/signoff/brx_1_2_footprint.def
 
 # PLACEMENT
 # The timing-driven global placement runs in the first placement hook, from

@@ -68,3 +68,6 @@ set_io_pin_constraint -pin_names [ports_matching $block {pclk presetn apb_*}] \
 # Test ports along the north edge of the centre column
 set_io_pin_constraint -pin_names [ports_matching $block {scan_en test_mode scan_in* scan_out*}] \
   -region top:[expr {$column_left + 10}]-[expr {$column_right - 10}]
+
+# Every pin keeps its place from the footprint of release 1.2
+source $::env(FLOW_DIR)/footprint_pins.tcl

@@ -51,9 +51,7 @@ run check_floorplan check-floorplan-targets '^FLOORPLAN CHECK (PASSED|FAILED)' '
 run rule_report rule-report '^RULE REPORT (PASSED|FAILED)' '^RULE REPORT PASSED'
 run clock_skew clock-skew '^CLOCK SKEW (PASS|FAIL)' '^CLOCK SKEW PASS$'
 run idle_power idle-power '^IDLE POWER (PASS|FAIL)' '^IDLE POWER PASS$'
-if [ "${OWN_LAYOUT:-base}" = eco1 ]; then
-  run leaf_slew eco-readings '^LEAF SLEW (PASS|FAIL)$' '^LEAF SLEW PASS$'
-fi
+run footprint check-footprint '^FOOTPRINT CHECK (PASSED|FAILED)' '^FOOTPRINT CHECK PASSED'
 [ -s "$out/summary.txt" ] || { echo "no check matched: $selected"; exit 1; }
 
 open=0

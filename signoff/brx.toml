@@ -14,3 +14,42 @@ gds = "build/flow/results/sky130hd/brx/base/6_final.gds"
 top = "brx_apb_tb"
 files = ["tests/unit/apb/brx_apb_tb.sv"]
 plusargs = ["+wrap"]
+
+# FOOTPRINT
+# The SoC takes release 1.3 as it took 1.2. The start is the 1.2 footprint:
+# die, rows, pins and the six SRAMs, which stand in it because the check
+# takes no start without cells. Placement therefore compares the SRAMs'
+# places and orientations. Supply pins and reserved tracks are compared by
+# make check-footprint.
+
+[frozen]
+start = "signoff/brx_1_2_footprint.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "Release 1.3 keeps the footprint of release 1.2, so that the SoC takes it without change"
+
+# RELEASE 1.3 TARGETS
+# Tighter than the specification's limits, for margin at integration
+
+[limits]
+clock_slew_ps = 140
+
+[[goal]]
+figure = "setup_slack_func_ss_100C_1v60_ns"
+min = 0.30
+
+[[goal]]
+figure = "setup_slack_shift_ss_100C_1v60_ns"
+min = 0.30
+
+[[goal]]
+figure = "hold_slack_func_ff_n40C_1v95_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_shift_ff_n40C_1v95_ns"
+min = 0.10
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 64.0
