@@ -17,6 +17,12 @@ set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late 1.10 -cell_delay $sram
 
+# SPARE CELLS
+# The spare flops' clock, data and scan pins are tied low and they are in no
+# scan chain, because a metal-only change joins a spare to the nearest clock
+# leaf and into a chain. Their tied clocks leave them unclocked, so they need
+# no constraint here.
+
 # RESETS
 # rst_n and presetn are asynchronous. They clear the reset synchronizers and
 # the link reset chains directly, so their paths get a bound instead of a

@@ -455,6 +455,15 @@ after the first global placement. No chain ends on a synchronizer's first
 stage, reset synchronizers are bypassed in test mode, and ``scan_en`` gets
 its own buffer tree. ``scan_out`` is tied low in the RTL until stitching.
 
+The spare flops (see Spare cells) are scan flops outside the chains, with
+their clock, data and scan pins tied low and their reset tied high. A
+metal-only change connects a spare's clock to the nearest leaf of its
+domain and its scan pins into the nearest chain, so a spare in a chain
+today would only lengthen a chain that the change must cut anyway. The flow's
+scan hooks and the scan checks recognize a spare by its tied clock pin and
+count it apart. A tied flop in a chain, or an untied flop outside one, is a
+miss.
+
 Floorplan
 =========
 

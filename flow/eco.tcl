@@ -51,6 +51,8 @@ remove_fillers
 source $::env(FLOW_DIR)/global_route.tcl
 source $::env(ECO_REPAIR_TCL)
 check_placement -verbose
+source $::env(FLOW_DIR)/containment.tcl
+hold_column "repair on routed wires"
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 source $::env(FLOW_DIR)/antenna_reroute.tcl
 filler_placement $::env(BRX_FILL_CELLS)

@@ -77,13 +77,31 @@ proc net_source {net} {
   return [dict get $sources $name]
 }
 
+# A spare flop's clock is tied to a constant: a supply net, or a tie cell's
+# output. Spares come after global placement, so none should be here, and
+# one that is stays out of the chains.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    return 1
+  }
+  set driver [net_driver $net]
+  return [expr {$driver ne "" && [[$driver getMTerm] getName] in {HI LO}}]
+}
+
 set flops {}
 set flop_domain [dict create]
 set sinks [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set clock_pins {}
-  if {[$master findMTerm SCD] ne "NULL"} {
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm CLK] ne "NULL" && [tied_clock $inst]} {
+    incr spare_flops
+  } elseif {[$master findMTerm SCD] ne "NULL"} {
     foreach pin {CLK CLK_N} {
       if {[$master findMTerm $pin] ne "NULL"} {
         lappend clock_pins [$inst findITerm $pin]
@@ -114,6 +132,9 @@ foreach inst [$block getInsts] {
       dict lappend sinks $gate [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+}
+if {$spare_flops > 0} {
+  utl::warn FLW 1020 "$spare_flops spare flops with tied clocks are left out of the chains"
 }
 
 # SYNCHRONIZER STAGES
@@ -233,7 +254,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 # STITCHING
 # scan_in[i] feeds the first SCD of chain i, each Q the next SCD, and the
 # last Q drives scan_out[i] through a buffer. The tie cell that held the
-# output low goes when nothing else uses it.
+# output low, and the buffer behind it, go when nothing else uses them.
 proc output_net {block inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -278,15 +299,41 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     }
     if {$loads == 0} {
       odb::dbNet_destroy $old_net
-      foreach driver $drivers {
+      # Drivers left without a load go, back through the port buffer that
+      # synthesis put there to the tie cell
+      while {[llength $drivers]} {
+        set driver [lindex $drivers 0]
+        set drivers [lrange $drivers 1 end]
         set used 0
         foreach iterm [signal_iterms $driver OUTPUT] {
           if {[$iterm getNet] ne "NULL"} {
             set used 1
           }
         }
-        if {!$used && [string match *conb* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
+        if {$used} {
+          continue
+        }
+        set input_nets {}
+        foreach iterm [signal_iterms $driver INPUT] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend input_nets [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $driver
+        foreach input_net $input_nets {
+          set net_loads 0
+          set net_drivers {}
+          foreach iterm [$input_net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+              lappend net_drivers [$iterm getInst]
+            } else {
+              incr net_loads
+            }
+          }
+          if {$net_loads == 0 && [llength [$input_net getBTerms]] == 0} {
+            odb::dbNet_destroy $input_net
+            lappend drivers {*}$net_drivers
+          }
         }
       }
     }

@@ -43,3 +43,5 @@ set strip [expr {10 * $dbu}]
 odb::dbBlockage_create $block [expr {$west_edge - $strip}] [$core yMin] $west_edge [$core yMax]
 odb::dbBlockage_create $block $east_edge [$core yMin] [expr {$east_edge + $strip}] [$core yMax]
 utl::info FLW 955 "column edges held at x = [expr {$west_edge / double($dbu)}] and [expr {$east_edge / double($dbu)}] um for legalization"
+
+source $::env(FLOW_DIR)/spare_cells.tcl

@@ -11,6 +11,8 @@ estimate_parasitics -placement
 repair_timing_helper {*}$::env(SETUP_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
+source $::env(FLOW_DIR)/containment.tcl
+hold_column "clock tree and setup repair"
 
 # TREE AND TIMING AFTER REPAIR
 estimate_parasitics -placement

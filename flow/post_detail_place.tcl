@@ -1,11 +1,6 @@
-# The blockages along the column's edges end with the placement
-set strip [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set core [[ord::get_db_block] getCoreArea]
-foreach blockage [[ord::get_db_block] getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] - [$box xMin] == $strip && [$box yMin] == [$core yMin] && [$box yMax] == [$core yMax] && ![$blockage isSoft]} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
+# The blockages along the column's edges stay to the end of the flow, so
+# that every later legalization keeps the logic inside the column
+source $::env(FLOW_DIR)/containment.tcl
+hold_column "detailed placement"
 
 write_def $::env(RESULTS_DIR)/3_place.def

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/containment.tcl
+
 # REPAIR ON GLOBAL ROUTES
 # The flow's own repair at this step is off (SKIP_INCREMENTAL_REPAIR), since
 # its setup repair resized about 3,000 cells on paths that met. Design rules
@@ -6,6 +8,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
+hold_column "design repair"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -16,6 +19,7 @@ repair_timing_helper -hold
 source $::env(FLOW_DIR)/power_recovery.tcl
 global_route -start_incremental
 detailed_placement
+hold_column "timing repair and power recovery"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # ANTENNAS

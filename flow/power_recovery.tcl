@@ -4,7 +4,12 @@
 # below the floor runs through, or whose output slew passes 0.4 ns on these
 # estimates, go back to their size. Routed wires read slower than the
 # estimate, and the ECO works to 0.55 ns. Clock cells, registers and the
-# drivers of SRAM pins and of long nets keep their size.
+# drivers of SRAM pins and of long nets keep their size. The clock cells are
+# traced from the clock ports, since the timer's clock test missed a clock
+# buffer and the tree's buf_4 leaves pass the master filter.
+source $::env(FLOW_DIR)/clock_tree.tcl
+set clock_cells [clock_tree_cells]
+utl::info FLW 985 "[dict size $clock_cells] clock tree cells keep their size"
 set block [ord::get_db_block]
 set floor_ns $::env(SETUP_SLACK_MARGIN)
 set slew_target_ns 0.4
@@ -68,15 +73,6 @@ proc worst_output_slack {inst} {
   return $worst
 }
 
-proc on_clock_network {inst} {
-  foreach pin [output_pins $inst] {
-    if {[get_property $pin is_clock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set resized_total 0
 foreach slack_ns {2.0 1.2 0.8} {
   estimate_parasitics -global_routing
@@ -94,8 +90,7 @@ foreach slack_ns {2.0 1.2 0.8} {
       continue
     }
     set name [$inst getName]
-    if {[string match clkbuf_* $name] || [string match clkload* $name] || [on_clock_network $name] ||
-        [drives_macro_or_long_net $inst $longest_net]} {
+    if {[dict exists $clock_cells $name] || [drives_macro_or_long_net $inst $longest_net]} {
       continue
     }
     set slack [worst_output_slack $name]

@@ -1,4 +1,5 @@
-# Environment, all optional: PLACED_DEF (the legalized placement), LEF_FILES
+# Environment, all optional: PLACED_DEF (the legalized placement), FINAL_DEF
+# (the routed layout, whose cells are held to the column too), LEF_FILES
 # (technology LEF first), FLOORPLAN_DEF, RESERVED_TRACKS and FLOW_CONFIG.
 set script_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $script_dir]
@@ -12,6 +13,7 @@ set work_dir $project_dir/build/flow
 set placed_def [setting PLACED_DEF $work_dir/results/sky130hd/brx/base/3_place.def]
 set results_dir [file dirname $placed_def]
 set floorplan_def [setting FLOORPLAN_DEF $results_dir/2_floorplan.def]
+set final_def [setting FINAL_DEF ""]
 set reserved_file [setting RESERVED_TRACKS $results_dir/reserved_met4_tracks.txt]
 set flow_config [setting FLOW_CONFIG $project_dir/flow/config.mk]
 set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd]
@@ -241,6 +243,163 @@ proc any_cell {inst} {
   return 1
 }
 
+# CELL KINDS
+# A repeater has one signal input and one output, a tie cell outputs only.
+# Taps and fill are physical cells, not logic.
+proc signal_pin_counts {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } else {
+      incr outputs
+    }
+  }
+  return [list $inputs $outputs]
+}
+
+set cell_kinds [dict create]
+proc cell_kind {master} {
+  set name [$master getName]
+  if {[dict exists $::cell_kinds $name]} {
+    return [dict get $::cell_kinds $name]
+  }
+  lassign [signal_pin_counts $master] inputs outputs
+  if {[$master getType] eq "BLOCK"} {
+    set kind sram
+  } elseif {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    set kind physical
+  } elseif {[$master findMTerm Q] ne "NULL" && ([$master findMTerm CLK] ne "NULL" || [$master findMTerm CLK_N] ne "NULL")} {
+    set kind register
+  } elseif {$inputs == 0} {
+    set kind tie
+  } elseif {$inputs == 1 && $outputs == 1} {
+    set kind repeater
+  } else {
+    set kind logic
+  }
+  dict set ::cell_kinds $name $kind
+  return $kind
+}
+proc unit_of {inst} {
+  if {[regexp {^(u_[a-z]+)} [$inst getName] -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+# SPARE CELLS
+# A spare flop is a flop whose clock pin is tied, to a supply net or to a
+# net that a tie cell drives. Other spare cells have every input tied and
+# every output open, and tie cells that drive only spares belong to them.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_pin {inst} {
+  foreach pin {CLK CLK_N} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[cell_kind $master] eq "register" || [$master findMTerm SCD] ne "NULL"}]
+}
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    return 1
+  }
+  set driver [net_driver $net]
+  return [expr {$driver ne "" && [llength [$net getBTerms]] == 0 && [cell_kind [[$driver getInst] getMaster]] eq "tie"}]
+}
+
+proc find_spares {block} {
+  set spares [dict create]
+  set ties {}
+  foreach inst [$block getInsts] {
+    set kind [cell_kind [$inst getMaster]]
+    if {$kind in {sram physical}} {
+      continue
+    } elseif {$kind eq "tie"} {
+      lappend ties $inst
+    } elseif {[is_flop $inst]} {
+      set clock [clock_pin $inst]
+      if {$clock ne "" && [tied $clock]} {
+        dict set spares [$inst getName] flop
+      }
+    } else {
+      set spare 1
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+          set spare [tied $iterm]
+        } else {
+          set spare [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}]
+        }
+        if {!$spare} {
+          break
+        }
+      }
+      if {$spare} {
+        dict set spares [$inst getName] $kind
+      }
+    }
+  }
+  foreach inst $ties {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        set loads -1
+        break
+      }
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          if {![dict exists $spares [[$load getInst] getName]]} {
+            set loads -1
+            break
+          }
+          incr loads
+        }
+      }
+      if {$loads < 0} {
+        break
+      }
+    }
+    if {$loads > 0} {
+      dict set spares [$inst getName] tie
+    }
+  }
+  return $spares
+}
+set spares [find_spares $block]
+proc spare_cell {inst} {
+  return [dict exists $::spares [$inst getName]]
+}
+
 # UTILIZATION
 # The target counts standard cells, taps and scan flops over the core less
 # the SRAMs, on the floorplan after scan replacement. Sign-off's figure
@@ -305,6 +464,14 @@ run_check "utilization" {
   set placed_cells [cell_area $block any_cell]
   lassign [utilization $placed_cells] plan signoff
   puts [format "placed: %.1f%% of the core less the SRAMs, %.1f%% with the SRAMs, cells %.0f um2" $plan $signoff $placed_cells]
+  set spare_area [cell_area $block spare_cell]
+  set spare_kinds [dict create flop 0 tie 0 repeater 0 logic 0]
+  foreach kind [dict values $spares] {
+    dict incr spare_kinds $kind
+  }
+  lassign [utilization [expr {$placed_cells - $spare_area}]] plan signoff
+  puts [format "spare cells: %d (flops %d, tie cells %d, repeaters %d, other %d), %.0f um2, placed %.1f%% without them" \
+    [dict size $spares] {*}[dict values $spare_kinds] $spare_area $plan]
   set ratio [expr {double([$core dx]) / [$core dy]}]
   puts [format "core %.2f x %.2f um, aspect %.2f" [um [$core dx]] [um [$core dy]] $ratio]
   if {$ratio < 1.4 || $ratio > 1.6} {
@@ -312,118 +479,7 @@ run_check "utilization" {
   }
 }
 
-# CELL KINDS
-# A repeater has one signal input and one output, a tie cell outputs only.
-# Taps and fill are physical cells, not logic.
-proc signal_pin_counts {master} {
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-      incr inputs
-    } else {
-      incr outputs
-    }
-  }
-  return [list $inputs $outputs]
-}
-
-set cell_kinds [dict create]
-proc cell_kind {master} {
-  set name [$master getName]
-  if {[dict exists $::cell_kinds $name]} {
-    return [dict get $::cell_kinds $name]
-  }
-  lassign [signal_pin_counts $master] inputs outputs
-  if {[$master getType] eq "BLOCK"} {
-    set kind sram
-  } elseif {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-    set kind physical
-  } elseif {[$master findMTerm Q] ne "NULL" && ([$master findMTerm CLK] ne "NULL" || [$master findMTerm CLK_N] ne "NULL")} {
-    set kind register
-  } elseif {$inputs == 0} {
-    set kind tie
-  } elseif {$inputs == 1 && $outputs == 1} {
-    set kind repeater
-  } else {
-    set kind logic
-  }
-  dict set ::cell_kinds $name $kind
-  return $kind
-}
-proc unit_of {inst} {
-  if {[regexp {^(u_[a-z]+)} [$inst getName] -> unit]} {
-    return $unit
-  }
-  return top
-}
-
-run_check "centre column density" {
-  if {$column_east <= $column_west} {
-    error "no centre column between the SRAM columns"
-  }
-  set column_area [expr {[um [expr {$column_east - $column_west}]] * [um [$core dy]]}]
-  set inside_area 0.0
-  set logic_area 0.0
-  set outside [dict create repeater 0.0 tie 0.0 register 0.0 logic 0.0]
-  set registers [dict create]
-  set units {}
-  set strays [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set kind [cell_kind $master]
-    if {$kind eq "sram" || [string match *SPACER* [$master getType]] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set inside [in_column [expr {([$box xMin] + [$box xMax]) / 2}]]
-    if {$inside} {
-      set inside_area [expr {$inside_area + $area}]
-    }
-    if {$kind ne "physical"} {
-      set logic_area [expr {$logic_area + $area}]
-      if {!$inside} {
-        dict set outside $kind [expr {[dict get $outside $kind] + $area}]
-      }
-    }
-    if {$kind eq "register"} {
-      set unit [unit_of $inst]
-      lappend units $unit
-      dict incr registers "$unit $inside"
-      if {!$inside} {
-        dict lappend strays $unit [$inst getName]
-      }
-    }
-  }
-  set outside_area [tcl::mathop::+ {*}[dict values $outside]]
-  puts [format "centre column %.2f x %.2f um: cells %.0f um2, density %.1f%%" [um [expr {$column_east - $column_west}]] [um [$core dy]] \
-    $inside_area [expr {100.0 * $inside_area / $column_area}]]
-  puts [format "logic outside the column: %.0f um2, %.2f%% of the logic (repeaters %.0f, tie cells %.0f, registers %.0f, other %.0f um2)" \
-    $outside_area [expr {100.0 * $outside_area / max($logic_area, 1)}] \
-    [dict get $outside repeater] [dict get $outside tie] [dict get $outside register] [dict get $outside logic]]
-
-  puts "registers of each unit"
-  puts [format "%-14s %8s %8s" unit inside outside]
-  foreach unit [lsort -unique $units] {
-    set counts {}
-    foreach inside {1 0} {
-      lappend counts [expr {[dict exists $registers "$unit $inside"] ? [dict get $registers "$unit $inside"] : 0}]
-    }
-    puts [format "%-14s %8d %8d" $unit {*}$counts]
-  }
-  if {[llength $units] == 0} {
-    miss "no registers found"
-  }
-  dict for {unit names} $strays {
-    miss "[llength $names] registers of $unit lie outside the centre column, such as [lrange $names 0 2]"
-  }
-}
-
-# NETS LEAVING THE CENTRE COLUMN
+# CELLS AND NETS OUTSIDE THE CENTRE COLUMN
 # Outside the column a terminal lies on the west or east side, at a level
 # counted from the south: channel k below row k (even levels 2k) or beside
 # row r in the margin (odd levels 2r+1). An SRAM pin counts at the channel or
@@ -471,163 +527,260 @@ proc terminal_place {iterm} {
   return [place_of [expr {[$box xMax] + 1}] $y]
 }
 
-# Logic outside the column is a miss, and so is a connection between units
-# that crosses an SRAM row outside the column. Repairs put repeaters in the
-# channels on the SRAM and port nets, so repeaters outside the column join
-# their nets into one connection, which is judged by its ends.
-run_check "nets leaving the centre column" {
-  set terminals [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
+# FINAL LAYOUT
+# Legalization after placement can still move a cell out of the column, so
+# the column checks read the final layout's cells as well.
+set layouts [list "" $block]
+if {$final_def ne ""} {
+  run_check "final layout" {
+    if {![file readable $final_def]} {
+      error "$final_def does not exist"
     }
-    set entries {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    set final_db [odb::dbDatabase_create]
+    foreach lef $lef_files {
+      odb::read_lef $final_db $lef
+    }
+    set final_block [[odb::read_def [$final_db getTech] $final_def] getBlock]
+    lappend layouts " in the final layout" $final_block
+    puts "[llength [$final_block getInsts]] cells in $final_def"
+  }
+}
+
+# Logic and spare cells outside the column are misses, and so is a
+# connection between units that crosses an SRAM row outside the column.
+# Repairs put repeaters in the channels on the SRAM and port nets, so
+# repeaters outside the column join their nets into one connection, which is
+# judged by its ends.
+foreach {layout layout_block} $layouts {
+  set layout_spares [find_spares $layout_block]
+  run_check "centre column density$layout" {
+    if {$column_east <= $column_west} {
+      error "no centre column between the SRAM columns"
+    }
+    set column_area [expr {[um [expr {$column_east - $column_west}]] * [um [$core dy]]}]
+    set inside_area 0.0
+    set logic_area 0.0
+    set outside [dict create repeater 0.0 tie 0.0 register 0.0 logic 0.0]
+    set registers [dict create]
+    set units {}
+    set strays [dict create]
+    set spare_area 0.0
+    set stray_spares {}
+    foreach inst [$layout_block getInsts] {
+      set master [$inst getMaster]
+      set kind [cell_kind $master]
+      if {$kind eq "sram" || [string match *SPACER* [$master getType]] || ![$inst isPlaced]} {
         continue
       }
-      set inst [$iterm getInst]
-      lappend entries [list [cell_kind [$inst getMaster]] [terminal_place $iterm] [$inst getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      if {[llength [$bterm getBPins]] == 0} {
-        continue
+      set box [$inst getBBox]
+      set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+      set inside [in_column [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {$inside} {
+        set inside_area [expr {$inside_area + $area}]
       }
-      set box [$bterm getBBox]
-      lappend entries [list port [place_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] [$bterm getName]]
+      set spare [dict exists $layout_spares [$inst getName]]
+      if {$kind ne "physical"} {
+        set logic_area [expr {$logic_area + $area}]
+        if {$spare} {
+          set spare_area [expr {$spare_area + $area}]
+          if {!$inside} {
+            lappend stray_spares [$inst getName]
+          }
+        } elseif {!$inside} {
+          dict set outside $kind [expr {[dict get $outside $kind] + $area}]
+        }
+      }
+      if {$kind eq "register"} {
+        set unit [expr {$spare ? "spares" : [unit_of $inst]}]
+        lappend units $unit
+        dict incr registers "$unit $inside"
+        if {!$inside && !$spare} {
+          dict lappend strays $unit [$inst getName]
+        }
+      }
     }
-    dict set terminals [$net getName] $entries
+    set outside_area [tcl::mathop::+ {*}[dict values $outside]]
+    puts [format "centre column %.2f x %.2f um: cells %.0f um2, density %.1f%%" [um [expr {$column_east - $column_west}]] [um [$core dy]] \
+      $inside_area [expr {100.0 * $inside_area / $column_area}]]
+    puts [format "logic outside the column: %.0f um2, %.2f%% of the logic (repeaters %.0f, tie cells %.0f, registers %.0f, other %.0f um2)" \
+      $outside_area [expr {100.0 * $outside_area / max($logic_area, 1)}] \
+      [dict get $outside repeater] [dict get $outside tie] [dict get $outside register] [dict get $outside logic]]
+    puts [format "spare cells: %d, %.0f um2, %d of them outside the column" [dict size $layout_spares] $spare_area [llength $stray_spares]]
+    if {[llength $stray_spares]} {
+      miss "[llength $stray_spares] spare cells lie outside the centre column, such as [lrange $stray_spares 0 2]"
+    }
+
+    puts "registers of each unit"
+    puts [format "%-14s %8s %8s" unit inside outside]
+    foreach unit [lsort -unique $units] {
+      set counts {}
+      foreach inside {1 0} {
+        lappend counts [expr {[dict exists $registers "$unit $inside"] ? [dict get $registers "$unit $inside"] : 0}]
+      }
+      puts [format "%-14s %8d %8d" $unit {*}$counts]
+    }
+    if {[llength $units] == 0} {
+      miss "no registers found"
+    }
+    dict for {unit names} $strays {
+      miss "[llength $names] registers of $unit lie outside the centre column, such as [lrange $names 0 2]"
+    }
   }
 
-  # Join the nets through repeaters outside the column
-  set links [dict create]
-  foreach inst [$block getInsts] {
-    if {[cell_kind [$inst getMaster]] ne "repeater"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[in_column [expr {([$box xMin] + [$box xMax]) / 2}]]} {
-      continue
-    }
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-        lappend nets [[$iterm getNet] getName]
-      }
-    }
-    if {[llength $nets] == 2} {
-      lassign $nets a b
-      dict lappend links $a $b
-      dict lappend links $b $a
-    }
-  }
-  set end_groups {sram sram port port tie logic register logic logic logic}
-  set counts [dict create]
-  set visited [dict create]
-  set stray_logic [dict create]
-  set between_units 0
-  set crossings 0
-  dict for {start entries} $terminals {
-    if {[dict exists $visited $start]} {
-      continue
-    }
-    set queue [list $start]
-    set members {}
-    dict set visited $start 1
-    while {[llength $queue]} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      lappend members $net
-      if {[dict exists $links $net]} {
-        foreach next [dict get $links $net] {
-          if {![dict exists $visited $next]} {
-            dict set visited $next 1
-            lappend queue $next
-          }
-        }
-      }
-    }
-
-    set ends {}
-    set from_column 0
-    set reached [dict create]
-    set levels [dict create west {} east {}]
-    foreach net $members {
-      foreach entry [dict get $terminals $net] {
-        lassign $entry kind place name
-        if {$place ne "column"} {
-          dict lappend levels [lindex $place 0] [lindex $place 1]
-          dict set reached "$place all" 1
-          if {$kind in {register logic}} {
-            dict set stray_logic $name $place
-          }
-          if {[dict exists $end_groups $kind]} {
-            dict set reached "$place [dict get $end_groups $kind]" 1
-          }
-        }
-        if {$place eq "column"} {
-          set from_column 1
-        } elseif {$kind ne "repeater"} {
-          lappend ends $kind
-        }
-      }
-    }
-    if {[dict size $reached] == 0} {
-      continue
-    }
-    if {$from_column} {
-      foreach key [dict keys $reached] {
-        dict incr counts $key
-      }
-      foreach key [dict keys $reached "* all"] {
-        set place [lrange $key 0 1]
-        if {![dict exists $reached "$place sram"] && ![dict exists $reached "$place port"] && ![dict exists $reached "$place logic"]} {
-          dict incr counts "$place repeaters"
-        }
-      }
-    }
-    if {"sram" in $ends || "port" in $ends} {
-      continue
-    }
-    incr between_units
-    dict for {side list} $levels {
-      if {[llength $list] < 2} {
+  run_check "nets leaving the centre column$layout" {
+    set terminals [dict create]
+    foreach net [$layout_block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
         continue
       }
-      set low [tcl::mathfunc::min {*}$list]
-      set high [tcl::mathfunc::max {*}$list]
-      for {set level [expr {$low + 1}]} {$level < $high} {incr level} {
-        if {$level % 2} {
-          incr crossings
-          miss "net $start between units crosses row [expr {$level / 2}] on the $side side, from [level_name $low] to [level_name $high]"
+      set entries {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set inst [$iterm getInst]
+        lappend entries [list [cell_kind [$inst getMaster]] [terminal_place $iterm] [$inst getName]]
+      }
+      foreach bterm [$net getBTerms] {
+        if {[llength [$bterm getBPins]] == 0} {
+          continue
+        }
+        set box [$bterm getBBox]
+        lappend entries [list port [place_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] [$bterm getName]]
+      }
+      dict set terminals [$net getName] $entries
+    }
+
+    # Join the nets through repeaters outside the column
+    set links [dict create]
+    foreach inst [$layout_block getInsts] {
+      if {[cell_kind [$inst getMaster]] ne "repeater"} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[in_column [expr {([$box xMin] + [$box xMax]) / 2}]]} {
+        continue
+      }
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+      if {[llength $nets] == 2} {
+        lassign $nets a b
+        dict lappend links $a $b
+        dict lappend links $b $a
+      }
+    }
+    set end_groups {sram sram port port tie logic register logic logic logic}
+    set counts [dict create]
+    set visited [dict create]
+    set stray_logic [dict create]
+    set between_units 0
+    set crossings 0
+    dict for {start entries} $terminals {
+      if {[dict exists $visited $start]} {
+        continue
+      }
+      set queue [list $start]
+      set members {}
+      dict set visited $start 1
+      while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend members $net
+        if {[dict exists $links $net]} {
+          foreach next [dict get $links $net] {
+            if {![dict exists $visited $next]} {
+              dict set visited $next 1
+              lappend queue $next
+            }
+          }
+        }
+      }
+
+      set ends {}
+      set from_column 0
+      set reached [dict create]
+      set levels [dict create west {} east {}]
+      foreach net $members {
+        foreach entry [dict get $terminals $net] {
+          lassign $entry kind place name
+          if {$place ne "column"} {
+            dict lappend levels [lindex $place 0] [lindex $place 1]
+            dict set reached "$place all" 1
+            if {$kind in {register logic} && ![dict exists $layout_spares $name]} {
+              dict set stray_logic $name $place
+            }
+            if {[dict exists $end_groups $kind]} {
+              dict set reached "$place [dict get $end_groups $kind]" 1
+            }
+          }
+          if {$place eq "column"} {
+            set from_column 1
+          } elseif {$kind ne "repeater"} {
+            lappend ends $kind
+          }
+        }
+      }
+      if {[dict size $reached] == 0} {
+        continue
+      }
+      if {$from_column} {
+        foreach key [dict keys $reached] {
+          dict incr counts $key
+        }
+        foreach key [dict keys $reached "* all"] {
+          set place [lrange $key 0 1]
+          if {![dict exists $reached "$place sram"] && ![dict exists $reached "$place port"] && ![dict exists $reached "$place logic"]} {
+            dict incr counts "$place repeaters"
+          }
+        }
+      }
+      if {"sram" in $ends || "port" in $ends} {
+        continue
+      }
+      incr between_units
+      dict for {side list} $levels {
+        if {[llength $list] < 2} {
+          continue
+        }
+        set low [tcl::mathfunc::min {*}$list]
+        set high [tcl::mathfunc::max {*}$list]
+        for {set level [expr {$low + 1}]} {$level < $high} {incr level} {
+          if {$level % 2} {
+            incr crossings
+            miss "net $start between units crosses row [expr {$level / 2}] on the $side side, from [level_name $low] to [level_name $high]"
+            break
+          }
+        }
+      }
+    }
+    puts "nets leaving the centre column, joined through repeaters outside it, by what they reach"
+    puts [format "%-5s %-14s %5s %5s %5s %5s %14s" side place nets SRAMs ports logic "repeaters only"]
+    foreach side {west east} {
+      for {set level 0} {$level <= 2 * [llength $row_spans]} {incr level} {
+        set numbers {}
+        foreach group {all sram port logic repeaters} {
+          set key "$side $level $group"
+          lappend numbers [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
+        }
+        puts [format "%-5s %-14s %5d %5d %5d %5d %14d" $side [level_name $level] {*}$numbers]
+      }
+    }
+    if {[dict size $stray_logic]} {
+      set examples {}
+      dict for {name place} $stray_logic {
+        lappend examples "$name ([lindex $place 0] [level_name [lindex $place 1]])"
+        if {[llength $examples] == 3} {
           break
         }
       }
+      miss "[dict size $stray_logic] logic cells outside the centre column, such as [join $examples {, }]"
     }
+    puts "$between_units nets between units leave the column, $crossings of them cross an SRAM row"
   }
-  puts "nets leaving the centre column, joined through repeaters outside it, by what they reach"
-  puts [format "%-5s %-14s %5s %5s %5s %5s %14s" side place nets SRAMs ports logic "repeaters only"]
-  foreach side {west east} {
-    for {set level 0} {$level <= 2 * [llength $row_spans]} {incr level} {
-      set numbers {}
-      foreach group {all sram port logic repeaters} {
-        set key "$side $level $group"
-        lappend numbers [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
-      }
-      puts [format "%-5s %-14s %5d %5d %5d %5d %14d" $side [level_name $level] {*}$numbers]
-    }
-  }
-  if {[dict size $stray_logic]} {
-    set examples {}
-    dict for {name place} $stray_logic {
-      lappend examples "$name ([lindex $place 0] [level_name [lindex $place 1]])"
-      if {[llength $examples] == 3} {
-        break
-      }
-    }
-    miss "[dict size $stray_logic] logic cells outside the centre column, such as [join $examples {, }]"
-  }
-  puts "$between_units nets between units leave the column, $crossings of them cross an SRAM row"
 }
 
 # KEEP-OUTS
@@ -858,14 +1011,6 @@ run_check "reserved met4 tracks" {
 }
 
 # SCAN CHAINS
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return ""
-}
 proc clock_port {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -944,15 +1089,22 @@ proc scan_successor {net scan_out} {
   return [list none ""]
 }
 
+# A spare flop has its clock tied and stays out of the chains, so that a
+# metal-only change can clock it and stitch it in.
 run_check "scan chains" {
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[dict exists $spares [$inst getName]] && [dict get $spares [$inst getName]] eq "flop"} {
+      incr spare_flops
+    } elseif {[is_flop $inst]} {
       incr scan_flops
     }
   }
   set lengths {}
   set stitched 0
+  set tied_chained {}
+  set chained_flops [dict create]
   for {set index 0} {$index < $chain_count} {incr index} {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -965,7 +1117,7 @@ run_check "scan chains" {
     set domains {}
     set last ""
     set ended 0
-    while {$length <= $scan_flops} {
+    while {$length <= $scan_flops + $spare_flops} {
       lassign [scan_successor $net $scan_out] kind next
       if {$kind eq "out"} {
         set ended 1
@@ -974,6 +1126,10 @@ run_check "scan chains" {
         break
       }
       incr length
+      dict set chained_flops [$next getName] 1
+      if {[dict exists $spares [$next getName]]} {
+        lappend tied_chained [$next getName]
+      }
       lappend domains [flop_domain $next]
       set last $next
       set net [[$next findITerm Q] getNet]
@@ -1001,8 +1157,19 @@ run_check "scan chains" {
     incr stitched $length
     puts "chain $index on $domains: $length flops"
   }
-  if {$stitched != $scan_flops} {
-    miss "$stitched of $scan_flops scan flops are in the chains"
+  set chained [expr {$stitched - [llength $tied_chained]}]
+  puts "spare flops: [expr {$spare_flops - [llength $tied_chained]}] (clock tied), outside the chains"
+  if {[llength $tied_chained]} {
+    miss "[llength $tied_chained] flops with a tied clock are in the chains, such as [lrange $tied_chained 0 2]"
+  }
+  if {$chained != $scan_flops} {
+    set outside {}
+    foreach inst [$block getInsts] {
+      if {[is_flop $inst] && ![dict exists $spares [$inst getName]] && ![dict exists $chained_flops [$inst getName]]} {
+        lappend outside [$inst getName]
+      }
+    }
+    miss "$chained of $scan_flops flops are in the chains, and [llength $outside] with untied clocks are in none, such as [lrange $outside 0 2]"
   }
   set clock_lengths [lrange $lengths 0 [expr {$clock_chain_count - 1}]]
   if {[llength $clock_lengths] == $clock_chain_count} {
@@ -1061,6 +1228,7 @@ run_check "padding" {
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
   set checked 0
+  set spares_checked 0
   set crowded {}
   dict for {y cells} $rows {
     set cells [lsort -integer -index 0 $cells]
@@ -1070,6 +1238,9 @@ run_check "padding" {
         continue
       }
       incr checked
+      if {[dict exists $spares $name]} {
+        incr spares_checked
+      }
       if {$index > 0 && $x0 - [lindex $cells [expr {$index - 1}] 1] < $site_width} {
         lappend crowded $name
       } elseif {$index < [llength $cells] - 1 && [lindex $cells [expr {$index + 1}] 0] - $x1 < $site_width} {
@@ -1080,7 +1251,7 @@ run_check "padding" {
   if {[llength $crowded]} {
     miss "[llength $crowded] of $checked padded cells have a neighbour within one site, such as [lrange $crowded 0 2]"
   }
-  puts "[llength $qualifying] masters padded, $checked cells checked"
+  puts "[llength $qualifying] masters padded, $checked cells checked, $spares_checked of them spares"
 }
 
 puts ""

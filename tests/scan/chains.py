@@ -6,6 +6,9 @@ from collections import defaultdict
 
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf")
+FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df")
+TIE = re.compile(r"^sky130_fd_sc_hd__conb")
+CONSTANT = re.compile(r"^1'b[01]$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf_|clkbuf_|bufbuf_|dlygate|clkdlybuf|dlymetal)")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv)")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(sd)?lclkp")
@@ -40,7 +43,7 @@ def read_netlist(path):
         for pin, net in pins.items():
             if pin in ("A", "SCD"):
                 sinks[net].append((instance, pin))
-            if pin in ("X", "Y", "GCLK"):
+            if pin in ("X", "Y", "GCLK", "HI", "LO"):
                 drivers[net] = instance
     return cells, sinks, drivers
 
@@ -56,6 +59,15 @@ def clock_root(net, cells, drivers):
         else:
             return f"{net} from {cell}"
     return net
+
+
+def tied_clock(instance, cells, drivers):
+    """Clock pin on a constant or a tie cell output, as a spare flop's is."""
+    pins = cells[instance][1]
+    net = pins.get("CLK", pins.get("CLK_N", ""))
+    if CONSTANT.match(net):
+        return True
+    return net in drivers and TIE.match(cells[drivers[net]][0]) is not None
 
 
 def scan_sinks(net, cells, sinks):
@@ -109,7 +121,8 @@ def main():
     arguments = parser.parse_args()
 
     cells, sinks, drivers = read_netlist(arguments.netlist)
-    flops = {instance for instance, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
+    flops = {instance for instance, (cell, _) in cells.items() if FLOP.match(cell)}
+    spares = {flop for flop in flops if tied_clock(flop, cells, drivers)}
     errors = []
     chains = []
 
@@ -122,6 +135,9 @@ def main():
         strays = [flop for flop in chain if clock_root(cells[flop][1].get("CLK", ""), cells, drivers) != clock]
         if strays:
             errors.append(f"chain {index}: {len(strays)} flops not on {clock}, first {strays[0]}")
+        tied = [flop for flop in chain if flop in spares]
+        if tied:
+            errors.append(f"chain {index}: {len(tied)} flops with a tied clock, first {tied[0]}")
         if chain and SYNC_FIRST_STAGE.search(chain[-1]):
             errors.append(f"chain {index}: ends on the synchronizer stage {chain[-1]}")
         ending = chain[-1] if chain else "-"
@@ -130,10 +146,11 @@ def main():
     chained = [flop for chain in chains for flop in chain]
     if len(set(chained)) != len(chained):
         errors.append("a flop sits in more than one chain")
-    unchained = flops - set(chained)
+    unchained = flops - spares - set(chained)
     if unchained:
-        errors.append(f"{len(unchained)} scan flops are in no chain, first {sorted(unchained)[0]}")
-    print(f"scan flops: {len(flops)}, chained: {len(chained)}")
+        errors.append(f"{len(unchained)} flops are in no chain and their clock is not tied, first {sorted(unchained)[0]}")
+    print(f"scan flops: {len(flops - spares)}, chained: {len(chained)}")
+    print(f"spare flops: {len(spares - set(chained))} (clock tied), outside the chains")
 
     # Where the zeros pass the reset synchronizer outputs
     for index, chain in enumerate(chains):
