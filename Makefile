@@ -47,45 +47,13 @@ NUM_CORES := 4
 SIGNOFF_CONFIG := signoff/brx.toml
 SIGNOFF_COMMON := signoff/brx_common.toml
 
-# ECO 1 FOLDERS
-ECO := build/eco1
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_test.patch
-ECO_DESIGN := $(ECO)/design.json
-ECO_SYNTH := $(ECO)/synth
-ECO_COMPARE_DIR := $(ECO)/compare
-ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/eco1
-ECO_LOGS := $(FLOW_WORK)/logs/sky130hd/$(TOP)/eco1
-ECO_REPORTS := $(FLOW_WORK)/reports/sky130hd/$(TOP)/eco1
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_UNGATED := u_apb.no_ack_count
-ECO_SIGNOFF_CONFIG := signoff/brx_eco1.toml
-ECO_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
-ECO_COMPARE_LIBS = $(SLOW_LIB) $(realpath $(SRAM_LIB))
-
-# OWN CHECKS ON EITHER LAYOUT
-# The own checks read the 1.1 layout, or the ECO's with OWN_LAYOUT=eco1,
-# which scripts/own_checks.sh passes on to each check.
-OWN_LAYOUT ?= base
-ifeq ($(OWN_LAYOUT),eco1)
-OWN_RESULTS = $(ECO_RESULTS)
-OWN_DONE = $(ECO)/layout.done
-OWN_PLACED_DEF = $(ECO)/placed_view.def
-OWN_PLACED_DONE = $(ECO)/placed_view.def
-OWN_RTL = $(ECO_SRC)/rtl/brx_apb.sv
-OWN_CHECKS = build/checks/eco1
-OWN_RULE_REPORT = $(ECO)/rule_report.txt
-else ifeq ($(OWN_LAYOUT),base)
+# OWN CHECKS ON THE LAYOUT
 OWN_RESULTS = $(RESULTS)
 OWN_DONE = $(BLOCK)/final.done
 OWN_PLACED_DEF = $(PLACED_DEF)
 OWN_PLACED_DONE = $(BLOCK)/place.done
-OWN_RTL =
 OWN_CHECKS = build/checks
 OWN_RULE_REPORT = $(BLOCK)/rule_report.txt
-else
-$(error OWN_LAYOUT is base or eco1)
-endif
 
 .PHONY: all ci unit-bench tools macro-views synth floorplan place power-sources check-power-sources check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
 all: ci
@@ -176,13 +144,13 @@ place: $(BLOCK)/place.done
 # the stage runs, so that a changed hook reruns only its own stage and those
 # after it. The flow's settings come in at the floorplan.
 FLOORPLAN_HOOKS := flow/config.mk flow/macro_views.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/bands.tcl \
-  flow/pdn.tcl flow/post_pdn.tcl flow/pins.tcl
-PLACE_HOOKS := flow/pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl \
-  scripts/placed_timing.tcl tools/place_options.tcl
-CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl flow/scan_restitch.tcl
+  flow/pdn.tcl flow/post_pdn.tcl flow/pins.tcl flow/footprint_pins.tcl signoff/brx_1_2_footprint.def
+PLACE_HOOKS := flow/pins.tcl flow/footprint_pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl \
+  flow/spare_cells.tcl flow/containment.tcl scripts/placed_timing.tcl tools/place_options.tcl
+CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/containment.tcl
 GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \
-  flow/power_recovery.tcl tools/trunk_layers.tcl
-FINAL_HOOKS := flow/eco.tcl flow/antenna_reroute.tcl flow/global_route.tcl flow/clock_trunks.tcl tools/routed_repair.tcl
+  flow/power_recovery.tcl flow/clock_tree.tcl tools/trunk_layers.tcl
+FINAL_HOOKS := flow/eco.tcl flow/containment.tcl flow/antenna_reroute.tcl flow/global_route.tcl flow/clock_trunks.tcl tools/routed_repair.tcl
 
 $(BLOCK)/floorplan.sha: FORCE macro-views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(FLOORPLAN_HOOKS) \
     tools/tools.mk tools/check_logs.sh $(PNR_CHECK_SCRIPT) $(SRAM_LEF) $(SRAM_LIB)
@@ -237,16 +205,17 @@ power-sources: $(BLOCK)/floorplan.done
 check-power-sources: $(BLOCK)/floorplan.done
 	python3 scripts/power_sources.py --check $(RESULTS)/power_sources.toml $(SIGNOFF_COMMON)
 
+# The column checks read the final layout too, except in CI, which has none
 check-floorplan-targets: $(OWN_PLACED_DONE)
 	PLACED_DEF=$(OWN_PLACED_DEF) FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def RESERVED_TRACKS=$(RESULTS)/reserved_met4_tracks.txt \
-	  LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
+	  $(if $(FLOORPLAN_PLACED_ONLY),,FINAL_DEF=$(OWN_RESULTS)/6_final.def) LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The placed design and the flow's settings against the floorplan and scan
 # targets. A miss passes only while signoff/pending lists its check, under the
 # key check_floorplan/CHECK with hyphens for spaces.
 check-floorplan: $(BLOCK)/place.done
-	scripts/own_checks.sh $(BLOCK)/checks check_floorplan
+	FLOORPLAN_PLACED_ONLY=1 scripts/own_checks.sh $(BLOCK)/checks check_floorplan
 
 # EQUIVALENCE
 # The last netlist of the flow, or the synthesized one before the flow has
@@ -284,14 +253,32 @@ early: $(BLOCK)/place.done check-power-sources
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
+# FOOTPRINT OF RELEASE 1.2
+# Release 1.3 keeps the footprint of 1.2. Sign-off's frozen check compares the
+# final layout with the footprint written here from the 1.2 final database
+# (the ECO database that make eco-gds builds at commit 85551f1), and
+# check-footprint compares the supply pins and reserved tracks, which that
+# check leaves out.
+FOOTPRINT := signoff/brx_1_2_footprint.def
+FOOTPRINT_FROM := $(FLOW_WORK)/results/sky130hd/$(TOP)/eco1
+FOOTPRINT_DEF_SHA := 4863f681aec9a585
+.PHONY: footprint check-footprint
+footprint:
+	test "$$(sha256sum < $(FOOTPRINT_FROM)/6_final.def | cut -c1-16)" = $(FOOTPRINT_DEF_SHA)
+	python3 scripts/footprint_def.py $(FOOTPRINT_FROM)/6_final.def $(FOOTPRINT_FROM)/reserved_met4_tracks.txt $(SRAM) \
+	  $(FOOTPRINT) "Footprint of release 1.2 (final DEF $(FOOTPRINT_DEF_SHA)), generated by scripts/footprint_def.py (make footprint)"
+
+check-footprint: $(OWN_DONE)
+	python3 scripts/check_footprint.py $(FOOTPRINT) $(OWN_RESULTS)/6_final.def $(OWN_RESULTS)/reserved_met4_tracks.txt
+
 # OWN CHECKS
 # Shift through every chain of the placed netlist, and no unknown control
 # output after reset in a four-state simulation of the RTL
 check-scan: $(BLOCK)/place.done
 	tests/scan/run.sh $(PLACED_V) build/checks/scan
 
-check-reset: $(RTL) tests/reset/brx_reset_tb.sv tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(OWN_RTL)
-	tests/reset/run.sh $(OWN_CHECKS)/reset $(OWN_RTL)
+check-reset: $(RTL) tests/reset/brx_reset_tb.sv tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+	tests/reset/run.sh $(OWN_CHECKS)/reset
 
 # The unit bench of brx_apb through the count's wrap in the four-state
 # simulator (sign-off runs it as an extra bench for coverage and mutants)
@@ -371,53 +358,33 @@ $(FINAL_GDS): $(BLOCK)/final.done
 # verdict, and the target fails if either leaves a miss that signoff/pending
 # does not list. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS :=
-.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power picture picture-eco1 cell-census power-by-kind hold-margin
+.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power picture cell-census power-by-kind hold-margin
 
-signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) check-power-sources
+signoff: $(FINAL_GDS) check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=$$?; \
 	  echo $$status > build/signoff.status
 	grep -E '^ *(PASS|FAIL|OPEN|ERROR) ' build/signoff.log || true
-	tail -1 build/signoff.log
 	status=0; scripts/own_checks.sh build/checks/own || status=$$?; echo $$status > build/own_checks.status
-	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_ARGS) > build/signoff_eco1.log 2>&1 || status=$$?; \
-	  echo $$status > build/signoff_eco1.status
-	grep -E '^ *(PASS|FAIL|OPEN|ERROR) ' build/signoff_eco1.log || true
-	tail -1 build/signoff_eco1.log
-	status=0; OWN_LAYOUT=eco1 scripts/own_checks.sh build/checks/eco1/own || status=$$?; \
-	  echo $$status > build/own_checks_eco1.status
-	$(MAKE) --no-print-directory eco-readings
-	tail -q -n 1 build/signoff.log build/signoff_eco1.log
-	cat build/checks/own/summary.txt build/checks/eco1/own/summary.txt
-	test "$$(cat build/signoff.status build/own_checks.status build/signoff_eco1.status build/own_checks_eco1.status)" = "$$(printf '0\n0\n0\n0')"
+	tail -1 build/signoff.log
+	cat build/checks/own/summary.txt
+	test "$$(cat build/signoff.status build/own_checks.status)" = "$$(printf '0\n0')"
 
 own-checks: $(FINAL_GDS)
 	scripts/own_checks.sh build/checks/own
-
-own-checks-eco1: $(ECO_FINAL_GDS)
-	OWN_LAYOUT=eco1 scripts/own_checks.sh build/checks/eco1/own
 
 check-scan-final: $(OWN_DONE)
 	tests/scan/run.sh $(OWN_RESULTS)/6_final.v $(OWN_CHECKS)/scan_final
 
 
-# Routed layout picture for the README, 800 pixels wide in 32 colours
-picture: $(BLOCK)/final.done
+# Routed layout picture for the README, 800 pixels wide in 32 colours, with
+# each spare group framed in cyan
+picture: $(BLOCK)/final.done scripts/marked_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(BLOCK)/brx_routed_full.png LAYOUT_WIDTH=900 \
-	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" openroad -exit -no_splash scripts/layout_picture.tcl > $(BLOCK)/picture.log 2>&1
-	convert $(BLOCK)/brx_routed_full.png -resize 800x -colors 32 PNG8:runs/brx_routed.png
-
-# The ECO database's picture with every new cell drawn in cyan, inside a
-# white frame round them all
-picture-eco1: $(ECO)/layout.done scripts/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(ECO)/eco1_routed_full.png LAYOUT_WIDTH=900 \
-	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" NEW_CELLS=$(ECO_REPORTS)/eco1_new_cells.txt BOXES=$(ECO)/eco1_boxes.txt \
-	  openroad -exit -no_splash scripts/eco_picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
-	convert $(ECO)/eco1_routed_full.png -fill none -stroke cyan -strokewidth 2 \
-	  -draw "$$(awk '{ printf "rectangle %d,%d %d,%d ", $$1 - 1, $$2 - 1, $$3 + 1, $$4 + 1 }' $(ECO)/eco1_boxes.txt)" \
-	  -stroke white -draw "$$(awk 'NR == 1 { x0 = $$1; y0 = $$2; x1 = $$3; y1 = $$4 } \
-	    { if ($$1 < x0) x0 = $$1; if ($$2 < y0) y0 = $$2; if ($$3 > x1) x1 = $$3; if ($$4 > y1) y1 = $$4 } \
-	    END { printf "rectangle %d,%d %d,%d", x0 - 8, y0 - 8, x1 + 8, y1 + 8 }' $(ECO)/eco1_boxes.txt)" \
-	  -resize 800x -colors 32 PNG8:runs/eco1_routed.png
+	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" MARK_PATTERN='^(spare_[0-9]+_[0-9]+)_' BOXES=$(BLOCK)/spare_boxes.txt \
+	  openroad -exit -no_splash scripts/marked_picture.tcl > $(BLOCK)/picture.log 2>&1 || { tail -20 $(BLOCK)/picture.log; exit 1; }
+	convert $(BLOCK)/brx_routed_full.png -fill none -stroke cyan -strokewidth 2 \
+	  -draw "$$(awk '{ printf "rectangle %d,%d %d,%d ", $$1 - 2, $$2 - 2, $$3 + 2, $$4 + 2 }' $(BLOCK)/spare_boxes.txt)" \
+	  -resize 800x -colors 32 PNG8:runs/brx_routed.png
 
 idle-power: $(OWN_DONE)
 	POWER_EXE=$(PNR_EXE) scripts/idle_power.sh $(OWN_RESULTS)/6_final.v $(OWN_RESULTS)/6_final.def $(OWN_RESULTS)/6_final.spef \
@@ -462,13 +429,12 @@ clock-skew: $(OWN_DONE)
 	  $(SKEW_DIR)
 
 # HAND-OFF VIEWS
-# Views for chip integration from the final database, in build/views: that of
-# ECO 1, release 1.2, unless VIEWS_VARIANT=base names the 1.1 database.
+# Views for chip integration from the final database, in build/views.
 # VIEWS_FROM names the flow's work folder that holds the database and the
 # run-time SRAM views, so that the views of another routed run can be made
 # without running the flow (make views VIEWS_FROM=/path/to/flow).
 VIEWS_FROM := $(FLOW_WORK)
-VIEWS_VARIANT := eco1
+VIEWS_VARIANT := base
 VIEWS_RESULTS = $(VIEWS_FROM)/results/sky130hd/$(TOP)/$(VIEWS_VARIANT)
 VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SRAM_LIB = $(VIEWS_FROM)/views/$(SRAM)_TT_1p8V_25C.lib
@@ -543,130 +509,20 @@ $(HANDOFF)/check/flat_%.txt: $(HANDOFF_VIEWS) scripts/port_timing.tcl
 	  SPEF=$(HANDOFF)/$(TOP)_$(RC_$*).spef ASYNC_INPUTS="$(ASYNC_INPUTS)" REPORT=$@ $(PNR_EXE) -exit -no_splash scripts/port_timing.tcl > $(@D)/flat_$*.log 2>&1 \
 	  || { tail -20 $(@D)/flat_$*.log; exit 1; }
 
-# ECO 1: THE NO_ACK COUNT
-# The 1.1 sources and scripts stay as they are. The patches in eco/ are
-# applied to a copy, which is synthesized and compared with the base netlist
-# register by register; the changed cones then go into a copy of the 1.1
-# routed database by flow/eco1.tcl, as the flow variant eco1.
-
-.PHONY: eco-copy eco-synth eco-compare eco eco-gds eco-bench eco-readings own-checks-eco1
-
-eco-copy: $(ECO_SRC)/applied
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-eco-compare: $(ECO_COMPARE_DIR)/patch.tcl
-eco: $(ECO)/layout.done
-eco-gds: $(ECO_FINAL_GDS)
-
-$(ECO)/src.sha: FORCE $(ECO_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.svh tests/cases/* tests/models/* model/*.py)
-	$(call stamp,src)
-
-# The patched copy's design file is design.json as the test patch leaves it,
-# with the paths of the RTL and the testbench moved into the copy
-$(ECO_SRC)/applied: $(ECO)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r design.json rtl tb tests model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	python3 -c 'import json, sys; src = sys.argv[2]; d = json.load(open(src + "/design.json")); \
-	  d["files"] = [src + "/" + f for f in d["files"]]; \
-	  d["bench"].update({k: [src + "/" + f for f in d["bench"][k]] for k in ("files", "inc", "data")}); \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC)
-	touch $@
-
-$(ECO_DESIGN): $(ECO_SRC)/applied
-
-$(ECO_SRC)/rtl/brx_apb.sv: $(ECO_SRC)/applied
-
-$(ECO_SYNTH)/inputs.sha: FORCE macro-views $(ECO)/src.sha $(ECO_SRC)/applied $(ECO_SYNTH_SCRIPT) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/brx_common.sdc \
-    tools/tools.mk $(SRAM_LIB)
-	$(call stamp,$(SYNTH_VERSION) $(ECO_UNGATED))
-
-$(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha
-	rm -rf $(ECO_SYNTH)/stages
-	$(SYNTH_EXE) $(ECO_SYNTH_SCRIPT) $(ECO_SYNTH) $(FUNC_SDC) $(SRAM_LIB) $(TOP) $(ECO_UNGATED) $(ECO_RTL) \
-	  > $(ECO_SYNTH)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH)/synth.log; exit 1; }
-	tools/check_logs.sh synth $(ECO_SYNTH)/synth.log
-	grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
-	touch $@
-
-# The checker refuses paths through a link, so it runs in the real folder
-$(ECO_COMPARE_DIR)/patch.tcl: $(ECO_SYNTH)/$(TOP).v $(SYNTH)/$(TOP).v $(BLOCK)/final.done scripts/eco_cones.py
-	rm -rf $(ECO_COMPARE_DIR)
-	python3 scripts/eco_cones.py cut $(SYNTH)/$(TOP).v $(ECO_SYNTH)/$(TOP).v $(ECO_COMPARE_DIR) $(SLOW_LIB) $(SRAM_LIB)
-	cd $$(realpath $(ECO_COMPARE_DIR)) && { status=0; $(ECO_COMPARE) > compare.log 2>&1 || status=$$?; \
+# REGISTER COMPARISON FOR AN ECO
+# The synthesized netlist of changed RTL (NEW_NETLIST) against the base's,
+# register by register, with the registers that only the new one has cut
+# out. Exit 1 of the checker, not equivalent, is the expected answer; its
+# report lists the registers that differ, and the plan step copies their
+# cones onto the routed database's nets (scripts/eco_cones.py).
+COMPARE_DIR := build/compare
+ECO_COMPARE_LIBS = $(SLOW_LIB) $(realpath $(SRAM_LIB))
+.PHONY: register-compare
+register-compare: $(SYNTH)/$(TOP).v $(BLOCK)/final.done
+	test -s "$(NEW_NETLIST)"
+	rm -rf $(COMPARE_DIR)
+	python3 scripts/eco_cones.py cut $(SYNTH)/$(TOP).v $(NEW_NETLIST) $(COMPARE_DIR) $(SLOW_LIB) $(SRAM_LIB)
+	cd $$(realpath $(COMPARE_DIR)) && { status=0; $(ECO_COMPARE) > compare.log 2>&1 || status=$$?; \
 	  test $$status -le 1 || { tail -20 compare.log; echo "register comparison: exit $$status"; exit 1; }; }
-	sed -n '/^[A-Z-]* (mode/,/^  [0-9.]* s,/p' $(ECO_COMPARE_DIR)/compare.log
-	python3 scripts/eco_cones.py plan $(SYNTH)/$(TOP).v $(ECO_SYNTH)/$(TOP).v $(RESULTS)/6_final.v $(ECO_COMPARE_DIR) \
+	python3 scripts/eco_cones.py plan $(SYNTH)/$(TOP).v $(NEW_NETLIST) $(RESULTS)/6_final.v $(COMPARE_DIR) \
 	  $(SLOW_LIB) $(SRAM_LIB)
-
-# The ECO reads a copy of the 1.1 routed database and writes the flow's
-# fill result of the variant; the flow's final report and GDS steps follow.
-# Its repair works to 0.65 ns of slew on its own extraction, inside the
-# SDC's 0.75 ns: on the ECO's nets, of at most a few hundred microns,
-# sign-off read 6% above this extraction (0.780 ns for 0.733 ns).
-ECO_SLEW_NS := 0.65
-ECO_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=eco1 ECO_SLEW_NS=$(ECO_SLEW_NS)
-$(ECO)/layout.sha: FORCE $(ECO_COMPARE_DIR)/patch.tcl $(BLOCK)/final.sha flow/eco1.tcl flow/padding.tcl \
-    flow/antenna_reroute.tcl tools/trunk_layers.tcl
-	$(call stamp,eco1 ECO_SLEW_NS=$(ECO_SLEW_NS))
-
-$(ECO)/layout.done: $(ECO)/layout.sha $(BLOCK)/final.done
-	rm -rf $@ $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(FLOW_WORK)/objects/sky130hd/$(TOP)/eco1
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_start.sdc
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/reserved_met4_tracks.txt $(ECO_RESULTS)/
-	$(ECO_FLOW) ECO_PATCH=$(CURDIR)/$(ECO_COMPARE_DIR)/patch.tcl RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco1 run > $(ECO)/layout.log 2>&1 || { tail -40 $(ECO)/layout.log; exit 1; }
-	tools/check_logs.sh flow $(ECO_LOGS) 6_0_eco1
-	$(ECO_FLOW) do-6_report > $(ECO)/final.log 2>&1 || { tail -40 $(ECO)/final.log; exit 1; }
-	tools/check_logs.sh flow $(ECO_LOGS) 6_report
-	cat $(ECO_REPORTS)/eco1_readings.txt
-	python3 scripts/check_eco_except.py $(ECO_SIGNOFF_CONFIG) $(ECO_REPORTS)/eco1_removed.txt $(ECO_REPORTS)/eco1_new_cells.txt
-	touch $@
-
-# The floorplan check reads a placed design: the ECO's is its final
-# placement without fill, with the placement-stage obstructions of the 1.1
-# layout, which the ECO does not change
-$(ECO)/placed_view.def: $(ECO)/layout.done scripts/placed_view.tcl
-	DATABASE=$(ECO_RESULTS)/6_final.odb OUTPUT=$@.cells $(PNR_EXE) -exit -no_splash scripts/placed_view.tcl \
-	  > $(ECO)/placed_view.log 2>&1 || { tail -20 $(ECO)/placed_view.log; exit 1; }
-	awk 'FNR == NR { if (/^BLOCKAGES /) keep = 1; if (keep) blockages = blockages $$0 "\n"; if (/^END BLOCKAGES/) keep = 0; next } \
-	  /^BLOCKAGES / { skip = 1; printf "%s", blockages } !skip { print } /^END BLOCKAGES/ { skip = 0 }' $(PLACED_DEF) $@.cells > $@
-	grep -c '^END BLOCKAGES' $@
-
-# The patched copy's design and top-level testbench, and the unit bench of
-# brx_apb through the count's wrap in the four-state simulator (sign-off runs
-# it as an extra bench for coverage and mutants)
-eco-bench: eco-copy
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) --only design,bench --out build/signoff/ci_eco1
-	mkdir -p $(ECO)/unit
-	{ for file in $(ECO_RTL); do echo $$file; done; echo $(ECO_SRC)/tests/unit/apb/brx_apb_tb.sv; } > $(ECO)/unit/files.f
-	tools/simulate.sh $(ECO)/unit/files.f brx_apb_tb > $(ECO)/unit/run.log 2>&1 || { tail -20 $(ECO)/unit/run.log; exit 1; }
-	tail -2 $(ECO)/unit/run.log
-	test "$$(tail -1 $(ECO)/unit/run.log)" = "BENCH PASS"
-
-$(ECO_FINAL_GDS): $(ECO)/layout.done
-	$(ECO_FLOW) do-gds > $(ECO)/gds.log 2>&1 || { tail -40 $(ECO)/gds.log; exit 1; }
-	test -s $@
-
-
-# READINGS BEFORE AND AFTER THE ECO
-# The pclk spread and clock pin slews, and the branches that the ECO joined,
-# at typical on the kit's nominal RC of each layout (the skew check's SPEF,
-# so the base's own checks run first). The branch nets are those that
-# flow/eco1.tcl reports. The new leaves' clock pins are held to 135 ps.
-ECO_LEAF_NETS := clknet_eco1_pclk_0 clknet_eco1_pclk_1
-ECO_READING_NETS = $(shell sed -n 's/^\(clock parent\|reset branch\|scan enable branch\): \([^,]*\),.*/\2/p' $(ECO_REPORTS)/eco1_readings.txt)
-eco-readings:
-	@test -s build/checks/skew/spef/$(TOP)_nom.spef && test -s build/checks/eco1/skew/spef/$(TOP)_nom.spef
-	LIB_FILES="$(call CELL_LIB,tt_025C_1v80) $(SRAM_LIB)" DATABASE=$(RESULTS)/6_final.odb SDC=$(FUNC_SDC) CORNER=tt_025C_1v80 \
-	  SPEF=build/checks/skew/spef/$(TOP)_nom.spef NETS="$(ECO_READING_NETS)" REPORT=$(ECO)/readings_base.txt \
-	  $(PNR_EXE) -exit -no_splash scripts/eco1_readings.tcl > $(ECO)/readings_base.log 2>&1 || { tail -20 $(ECO)/readings_base.log; exit 1; }
-	LIB_FILES="$(call CELL_LIB,tt_025C_1v80) $(SRAM_LIB)" DATABASE=$(ECO_RESULTS)/6_final.odb SDC=$(FUNC_SDC) CORNER=tt_025C_1v80 \
-	  SPEF=build/checks/eco1/skew/spef/$(TOP)_nom.spef NETS="$(ECO_READING_NETS) $(ECO_LEAF_NETS)" REPORT=$(ECO)/readings_eco1.txt \
-	  LEAF_NETS="$(ECO_LEAF_NETS)" LEAF_LIMIT_NS=0.135 \
-	  $(PNR_EXE) -exit -no_splash scripts/eco1_readings.tcl > $(ECO)/readings_eco1.log 2>&1 || { tail -20 $(ECO)/readings_eco1.log; exit 1; }
-	cat $(ECO)/readings_base.txt $(ECO)/readings_eco1.txt
-	grep -E '^(MISS|LEAF SLEW)' $(ECO)/readings_eco1.log

@@ -354,9 +354,9 @@ def plan(arguments):
         if new.kind(instance) == "macro":
             raise SystemExit(f"macro output {instance}/{pin} has no routed counterpart")
         number = len(new_cells) + 1
-        output = f"eco1_net_{number}"
+        output = f"eco_net_{number}"
         mapped[net] = ("new", output)
-        entry = [f"eco1_cell_{number}", master, {}, instance]
+        entry = [f"eco_cell_{number}", master, {}, instance]
         new_cells.append(entry)
         for other_pin, other in sorted(connections.items()):
             if new.direction(master, other_pin) == "output":
