@@ -24,6 +24,43 @@ if {[info exists ::env(WRITE_VERILOG)]} {
   write_verilog $::env(WRITE_VERILOG)
 }
 
+# SPARE FLOPS
+# A spare flop's clock pin is tied, to a supply net or to a net that a tie
+# cell drives, so the timer finds it unclocked. Its pins are excused from the
+# timing setup below and counted. Names are kept as the timer prints them.
+proc tie_cell {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+      return 0
+    }
+  }
+  return 1
+}
+set spare_flops [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    set clock [$inst findITerm CLK_N]
+  }
+  if {$clock eq "NULL" || ([$master findMTerm Q] eq "NULL" && [$master findMTerm SCD] eq "NULL")} {
+    continue
+  }
+  set net [$clock getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set tied [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [tie_cell [[$iterm getInst] getMaster]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    dict set spare_flops [string map {\\ ""} [$inst getName]] 1
+  }
+}
+
 # CONSTRAINTS
 # Every name in the SDC matches, and every endpoint has a clock and a bound.
 with_output_to_variable text { read_sdc $::env(SDC) }
@@ -41,6 +78,7 @@ puts -nonewline $text
 # Before the chains are stitched the scan data pins are open, so they are
 # the only unconstrained endpoints allowed then.
 set excused 0
+set spare_pins 0
 set warning ""
 foreach line [split $text \n] {
   if {[regexp {^Warning} $line]} {
@@ -49,6 +87,9 @@ foreach line [split $text \n] {
   } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
     if {[info exists ::env(UNSTITCHED)] && [string match "*unconstrained endpoint*" $warning] && [string match */SCD $pin]} {
       incr excused
+    } elseif {[regexp {unconstrained endpoint|unclocked register} $warning] && [regexp {^(.*)/[^/]+$} $pin -> inst_name] &&
+        [dict exists $spare_flops $inst_name]} {
+      incr spare_pins
     } else {
       incr listed
       if {$listed <= 10} {
@@ -60,6 +101,7 @@ foreach line [split $text \n] {
 if {$excused} {
   puts "$excused open scan data pins are not yet stitched"
 }
+puts "[dict size $spare_flops] spare flops with a tied clock, $spare_pins of their pins excused"
 
 # MACROS
 # Each is fixed, inside the core, on the manufacturing grid, in an upright

@@ -37,10 +37,8 @@ EQUIV_REF := gatesyn ref --threads 4
 TOOL_EXES := gatesyn laypnr eqcheck
 
 # ECO
-# The ECO's synthesis is the base script with the named registers kept out
-# of clock gating. The two synthesized netlists are compared register by
-# register with the new registers cut out; exit 1 (not equivalent) is the
-# expected answer, and report.json lists the points that differ.
-ECO_SYNTH_SCRIPT := tools/eco_synth.tcl
+# Two synthesized netlists are compared register by register with the new
+# registers cut out; exit 1 (not equivalent) is the expected answer, and
+# report.json lists the points that differ.
 ECO_COMPARE = $(EQUIV_EXE) in/base.v in/new.v --top $(TOP) $(addprefix --lib ,$(ECO_COMPARE_LIBS)) --paired \
   --clock clk --clock pclk --report report.json --log run.log --threads 4 --wall 900
