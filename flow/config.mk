@@ -92,9 +92,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.09
 export SETUP_SLACK_MARGIN = 0.3
 # The tree gets no rule of its own. Only the trunk takes one, assigned
-# ahead of global routing. Leaves of buf_4 drive up to 40 sinks, at a slew
-# that keeps the clock pins under sign-off's 150 ps at typical; the tree
-# aims at the slew with an option of the router's own (CTS_TOOL_ARGS).
+# ahead of global routing. Leaves of buf_4 drive up to 40 sinks. The tree
+# aims at a slew with an option of the router's own (CTS_TOOL_ARGS), and
+# after the tree a leaf that reads slow takes a stronger buffer, so that the
+# clock pins stay under 140 ps at typical.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_size 40 \
   -sink_clustering_buffer sky130_fd_sc_hd__buf_4 $(CTS_TOOL_ARGS)
 

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BRX_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/scan_restitch.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 
 # Setup repair changes only the cells of failing paths
 estimate_parasitics -placement
