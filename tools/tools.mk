@@ -16,13 +16,14 @@ PNR_CHECK_SCRIPT := tools/check_layout.tcl
 PNR_TIME_SCRIPT := tools/time_netlist.tcl
 export OPENROAD_EXE := $(PNR_EXE)
 
-# Options of laypnr's own for the flow's steps. The tree aims at a 0.235 ns
-# slew at the register clock pins (ss); sign-off read 137 to 148 ps at
-# typical on the routed layouts of this flow, against its 150 ps, so the aim
-# has no room to grow. Setup repair changes only the cells of failing paths:
+# Options of laypnr's own for the flow's steps. The tree aims at a 0.22 ns
+# slew at the register clock pins (ss). At 0.235 ns it filled the buf_4
+# leaves to 0.222 ns, which sign-off read as 145 ps at typical; at 0.22 ns
+# all but 24 of 679 register leaves stay under the 0.2 ns that the flow
+# then holds them to. Setup repair changes only the cells of failing paths:
 # without -few_cells it resized 7,900 cells on a layout with 54 failing
 # endpoints.
-export CTS_TOOL_ARGS := -max_slew 0.235
+export CTS_TOOL_ARGS := -max_slew 0.22
 export SETUP_REPAIR_OPTIONS := -few_cells
 
 # EQUIVALENCE
