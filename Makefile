@@ -147,7 +147,7 @@ FLOORPLAN_HOOKS := flow/config.mk flow/macro_views.tcl flow/scan_replace.tcl flo
   flow/pdn.tcl flow/post_pdn.tcl flow/pins.tcl flow/footprint_pins.tcl signoff/brx_1_2_footprint.def
 PLACE_HOOKS := flow/pins.tcl flow/footprint_pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl \
   flow/spare_cells.tcl flow/containment.tcl scripts/placed_timing.tcl tools/place_options.tcl
-CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/containment.tcl
+CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_leaves.tcl flow/containment.tcl
 GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \
   flow/power_recovery.tcl flow/clock_tree.tcl tools/trunk_layers.tcl
 FINAL_HOOKS := flow/eco.tcl flow/containment.tcl flow/antenna_reroute.tcl flow/global_route.tcl flow/clock_trunks.tcl tools/routed_repair.tcl
@@ -410,6 +410,36 @@ cell-census: $(BLOCK)/final.done
 CELL_KINDS := -
 power-by-kind: idle-power
 	PNR_EXE=$(PNR_EXE) scripts/power_by_kind.sh build/checks/idle_power build/checks/power_by_kind $(CELL_KINDS)
+
+# READINGS FOR THE RUN RECORD
+# Spare cells by kind, their reach and the spares near the APB registers;
+# the global route's congestion by area of the floorplan with the spares in;
+# routed wire by net class; the clock tree traced from the clock ports
+# against the tree builder's cells.
+RECORD_DIR := build/checks/record
+.PHONY: spare-report wire-by-class clock-tree-census
+spare-report: $(BLOCK)/final.done
+	@mkdir -p $(RECORD_DIR)
+	LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEF)" DEF=$(FINAL_DEF) openroad -exit -no_splash -threads $(NUM_CORES) \
+	  scripts/spare_report.tcl > $(RECORD_DIR)/spares.txt 2>&1 || { tail -20 $(RECORD_DIR)/spares.txt; exit 1; }
+	python3 scripts/congestion_map.py $(FLOW_WORK)/reports/sky130hd/$(TOP)/base/congestion_post_repair_timing.rpt \
+	  $(FINAL_DEF) $(PLATFORM_LEFS) $(SRAM_LEF) > $(RECORD_DIR)/congestion.txt
+	grep -v '^\[' $(RECORD_DIR)/spares.txt
+	cat $(RECORD_DIR)/congestion.txt
+
+wire-by-class: $(BLOCK)/final.done
+	@mkdir -p $(RECORD_DIR)
+	DATABASE=$(RESULTS)/6_final.odb LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) \
+	  scripts/wire_by_class.tcl > $(RECORD_DIR)/wire_by_class.txt 2>&1 || { tail -20 $(RECORD_DIR)/wire_by_class.txt; exit 1; }
+	grep -v '^\[\|^read' $(RECORD_DIR)/wire_by_class.txt
+
+clock-tree-census: $(BLOCK)/final.done
+	@mkdir -p $(RECORD_DIR)
+	for stage in 4_cts 5_1_grt 6_final; do \
+	  DATABASE=$(RESULTS)/$$stage.odb LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) \
+	    scripts/clock_tree_census.tcl > $(RECORD_DIR)/clock_tree_$$stage.txt 2>&1 || { tail -20 $(RECORD_DIR)/clock_tree_$$stage.txt; exit 1; }; \
+	  grep -v '^\[\|^read' $(RECORD_DIR)/clock_tree_$$stage.txt | tail -8; \
+	done
 
 # Each corner is timed on its own RC extraction of the final database. The
 # extraction log beside each SPEF starts with the rules file, because the

@@ -13,8 +13,11 @@ recovers power and area on the frozen RTL, was read against the flow, the
 constraints, the run records and a clean-clone sign-off of release 1.0.1
 (P1 to P4). The plan of release 1.2, which adds the NO_ACK count as ECO 1
 on the signed-off 1.1 database, was read against the requirements and the
-1.1 design (E1 to E4). Each row names the fix and the test or run that
-covers it.
+1.1 design (E1 to E4). The plan of release 1.3, a respin with ECO 1 in the
+RTL and spare cells for metal-only changes, was read against the
+requirements, the flow's hooks, the scan checks and the run records; its
+four cases have a table of their own below (S1 to S4 of that table). Each
+row names the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -268,9 +271,10 @@ covers it.
        comparison of the two netlists covers clock pins as well as D cones.
        On this RTL the base script without the exception also left the count
        ungated (the same netlist), so the exception stands as a guard.
-     - ``make eco-compare`` (fails on a count clocked through a gate), sign-off
-       ``equiv`` and ``frozen`` on the ECO database, scan shift through the
-       257 flops of the ``pclk`` chain (``runs/eco1.rst``)
+     - the ECO's register comparison (fails on a count clocked through a
+       gate), sign-off ``equiv`` and ``frozen`` on the ECO database, scan
+       shift through the 257 flops of the ``pclk`` chain, all at release 1.2
+       (``runs/eco1.rst``)
    * - E2
      - No 1.1 ``pclk`` leaf can take 16 more sinks: its ``buf_4`` leaves read
        137 to 148 ps at typical against sign-off's 150 ps.
@@ -301,9 +305,78 @@ covers it.
        times with ACK = 0 and checks the step from 0xFFFF to 0 and a read
        at the update edge. It runs as an extra bench of the ECO's sign-off
        and in CI.
-     - ``tests/unit/apb/brx_apb_tb.sv`` in ``eco/eco1_test.patch`` (fails
-       on a read that shows the updated value, on a count that stops at
-       0xFFFF), sign-off ``mutants`` and ``coverage`` of ``brx-eco1``
+     - ``tests/unit/apb/brx_apb_tb.sv`` (fails on a read that shows the
+       updated value, on a count that stops at 0xFFFF), sign-off ``mutants``
+       and ``coverage`` of ``brx`` since release 1.3 (of ``brx-eco1`` at 1.2),
+       ``make unit-bench`` in CI
+
+Release 1.3 plan
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops inserted before global placement stop the first
+       placement, whose hook traces every flop with a scan pin to a clock
+       port, and would otherwise be stitched into chains. The scan shift
+       and floorplan checks count every scan flop, so 96 spares in no chain
+       miss in both. A dont_touch spare flop stops the tree builder, and the
+       flow sets FIRM cells back to PLACED after global placement.
+     - high
+     - The spares are inserted after global placement
+       (``flow/spare_cells.tcl``) and LOCKED. The gates are dont_touch, the
+       flops are not. The first placement's hook, the scan restitch, the
+       floorplan check, the scan shift check and the CI layout check find a
+       spare by query, as a flop whose clock pin is tied to a constant, and
+       count it apart. A tied flop in a chain, or an untied one outside, is
+       a miss.
+     - CI flow through global placement with the spares, the scan shift and
+       floorplan checks on the 1.3 database, a tied flop put into a chain
+       as the failing input of both checks
+   * - S2
+     - Folding the ECO 1 test patch whole keeps its hunk in
+       ``tb/brx_tb.sv``, which points the vectors at ``build/eco1/src``;
+       that folder goes with the ECO targets, so every run would read empty
+       vectors.
+     - medium
+     - The testbench is folded without that hunk, and the unit testbench
+       runs from ``tests/unit/apb``.
+     - ``signoff run --only lock,design,bench`` on the folded tree with the
+       ECO 1 RTL (all twelve runs pass), and every CI run since
+   * - S3
+     - The timer's clock test cannot replace the name guard of the power
+       recovery: it returned 0 on a clock buffer, and the tree's ``buf_4``
+       leaves pass the master filter, so a lightly loaded leaf steps down
+       to ``buf_2`` and reads about 220 to 245 ps at typical.
+     - medium
+     - Clock cells are found by tracing the tree from the clock source
+       ports (``flow/clock_tree.tcl``). On the 1.1 database the traced set
+       holds all 752 tree builder cells, at CTS, global route and final,
+       and the 11 clock gates besides. With no guard at all the recovery
+       would have resized 540 tree cells there; with the trace it resizes
+       none, the same 50 cells as the name guard.
+     - ``scripts/clock_tree_census.tcl`` on the 1.1 database (fails on a
+       tree cell cut off the trace), sign-off's clock slew check at the
+       tightened 140 ps
+   * - S4
+     - A uniform grid cannot carry a change of ECO 1's size where such
+       changes land: about four grid groups lie within 150 um of the APB
+       registers, with 8 spare flops and 4 XOR gates.
+     - medium
+     - Eight extra groups, each with twice a grid group's logic and three
+       XOR functions, sit round the APB and sequencer registers. The
+       insertion stops if the spares within 200 um of the APB registers'
+       mean place hold fewer than 16 flops, 16 XOR or XNOR gates, 100 other
+       gates or two clock buffers.
+     - count of spare kinds within 200 um of the APB registers on the 1.3
+       database (``runs/release_1_3.rst``)
 
 SRAM port rules
 ===============
