@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 if {[sta::worst_slack_cmd max] < $::env(SETUP_SLACK_MARGIN) * 1e-9} {
   repair_timing_helper -setup {*}$::env(SETUP_REPAIR_OPTIONS)
 }
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_OPTIONS)
 source $::env(FLOW_DIR)/power_recovery.tcl
 global_route -start_incremental
 detailed_placement
