@@ -22,9 +22,11 @@ export OPENROAD_EXE := $(PNR_EXE)
 # all but 24 of 679 register leaves stay under the 0.2 ns that the flow
 # then holds them to. Setup repair changes only the cells of failing paths:
 # without -few_cells it resized 7,900 cells on a layout with 54 failing
-# endpoints.
+# endpoints. No repair moves cells: its moves off sagging rails ignore the
+# column's edges and took a repair buffer into a channel after the tree.
 export CTS_TOOL_ARGS := -max_slew 0.22
-export SETUP_REPAIR_OPTIONS := -few_cells
+export SETUP_REPAIR_OPTIONS := -few_cells -skip_cell_moves
+export HOLD_REPAIR_OPTIONS := -skip_cell_moves
 
 # EQUIVALENCE
 # The job runs in build/brx/eqcheck, on a copy of the netlist without scan outputs
