@@ -22,7 +22,7 @@ STAGE_LOGS = {
 }
 KINDS = [
     "logic", "register", "clock gate", "clock tree", "port buffer", "repair buffer", "repair inverter",
-    "hold buffer", "repair logic", "antenna diode", "tie", "tap/fill/decap", "macro", "other",
+    "hold buffer", "repair logic", "antenna diode", "tie", "spare", "tap/fill/decap", "macro", "other",
 ]
 # Kinds left out of the cell area figure
 OUT_OF_AREA = {"tap/fill/decap", "macro"}
@@ -251,6 +251,9 @@ def history(base, lists):
 def kind_of(name, master, master_type, synth, clock_drivers):
     if master_type == "BLOCK":
         return "macro"
+    # Spare groups, by the names that the flow gives them
+    if re.match(r"^spare_\d+_\d+_", name):
+        return "spare"
     if master_type in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP") or re.search(r"__(fill|decap|tap)", master):
         return "tap/fill/decap"
     if master_type == "CORE_ANTENNACELL" or "__diode" in master:
