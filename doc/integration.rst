@@ -9,12 +9,17 @@ check-views`` holds to each other, to the final database and to the
 specification. What each port does is in :doc:`interface`, and the
 floorplan and clocking are in :doc:`spec`.
 
-The layout figures here come from the database of release 1.2, which ECO 1
-(``flow/eco1.tcl``) made from the signed-off 1.1 database, and from the
+The layout figures here come from the database of release 1.3 and from the
 views made from it. Each names its file, where ``results/`` stands for
-``build/flow/results/sky130hd/brx/eco1/`` and ``views/`` for
-``build/views/``. ECO 1 changes no port, pin, outline, supply strap or
-reserved track of release 1.1.
+``build/flow/results/sky130hd/brx/base/`` and ``views/`` for
+``build/views/``. Release 1.3 is a new layout with the footprint of
+releases 1.1 and 1.2: the die, every pin's layer, shape and place, the pin
+order, the met5 supply pins, the reserved met4 tracks and the SRAM places
+are unchanged. Sign-off's frozen check holds the final layout to the 1.2
+footprint (``signoff/brx_1_2_footprint.def``), and ``make check-footprint``
+compares the supply pins and reserved tracks. What changed for the chip is
+the timing at the ports (Port timing of release 1.3) and the spare cells
+inside the block.
 
 Outline and pins
 ================
@@ -78,9 +83,9 @@ x = 1.00 and x = 2,048.76 um, 102 for each net
 in ``signoff/brx_common.toml``).
 
 The block's static drop, with 8 mW in each SRAM and the supplies ideal at
-those feed points, is 0.302% (5.43 mV) on VDD and 0.313% (5.64 mV) on VSS
-(``build/signoff/brx-eco1/report.json``, sign-off of the same database; 1.1
-read the same to 0.01 mV). The SRAM
+those feed points, is 0.307% (5.52 mV) on VDD and 0.316% (5.69 mV) on VSS
+(``build/signoff/brx/report.json``, sign-off of the same database; 1.2
+read 0.302% and 0.313%). The SRAM
 power is the specification's assumption and not a figure of the SRAM view,
 so the drop is an estimate. The drops of the chip and of the block add, and
 their sum must stay within 3% of 1.8 V on each rail. The chip's own drop
@@ -160,35 +165,32 @@ estimates.
      - pclk spread (ns)
    * - ss_100C_1v60
      - max
-     - 2.219
-     - 0.158
-     - 0.899
-     - 0.097
+     - 2.358
+     - 0.191
+     - 0.764
+     - 0.087
    * - tt_025C_1v80
      - nom
-     - 1.210
-     - 0.077
-     - 0.497
-     - 0.054
+     - 1.278
+     - 0.103
+     - 0.418
+     - 0.029
    * - ff_n40C_1v95
      - min
-     - 0.817
-     - 0.062
-     - 0.333
-     - 0.039
+     - 0.853
+     - 0.075
+     - 0.282
+     - 0.015
 
 The timing models carry the same latency as clock tree arcs, so the chip can
 balance its own tree against them. Without that, an input that changes at
-the edge at the block's clock pin misses hold by up to 1.66 ns at ss
-(``scan_in[4]``, and 1.36 ns on the symbol port, from
-``views/check/flat_ss_100C_1v60.txt``). Release 1.1 shortened the tree: at
-ss the ``clk`` latency fell from 3.257 to 2.219 ns and its spread from 0.579
-to 0.158 ns, so a chip balanced to the 1.0.1 models must be balanced again.
-Release 1.2 (ECO 1) adds two ``pclk`` leaves for the 16 flops of the NO_ACK
-count and leaves the ``clk`` tree's cells as they were. At ss the ``pclk``
-latency rose from 0.851 to 0.899 ns and its spread from 0.053 to 0.097 ns;
-the ``clk`` figures moved by at most 3 ps, where the router moved wires
-beside the new ones (``runs/eco1.rst``).
+the edge at the block's clock pin misses hold by up to 1.85 ns at ss
+(``scan_in[6]``, and 1.64 ns on the symbol port, from
+``views/check/flat_ss_100C_1v60.txt``). Release 1.3 builds the tree anew, with larger leaves for a clock pin slew
+of at most 140 ps at typical. At ss the ``clk`` latency rose from 2.219 ns
+(1.2) to 2.358 ns and its spread from 0.158 to 0.191 ns, and the ``pclk``
+latency fell from 0.899 to 0.764 ns, so a chip balanced to the 1.2 models
+must be balanced again.
 
 Resets
 ======
@@ -286,14 +288,39 @@ at the block's clock pin instead, so the models' arcs include the block's
 own insertion delay. In shift every data port takes a fifth of the 50 ns
 period at each end.
 
+Port timing of release 1.3
+==========================
+
+The budgets are those of release 1.2, but the ports' paths are new, so
+each port's slack moved (``scripts/compare_port_timing.py`` on
+``views/check/flat_<corner>.txt`` of the 1.2 and 1.3 views, slacks at the
+block's clock pin as above). At ss the worst setup slack of a port went
+from -0.787 to -0.306 ns and the worst hold slack from -1.664 to -1.847 ns
+(``scan_in[6]``). Single ports moved by up to 1.5 ns: ``dm_freq[3]`` setup
++1.479 ns, ``dm_mode[5]`` setup -1.052 ns (to -0.055 ns at the clock pin),
+``apb_psel`` setup -0.998 ns and hold +0.943 ns. The chip must take the
+1.3 timing models, not those of 1.2.
+
+Spare cells
+===========
+
+The block holds 880 spare cells in 56 groups (``doc/spec.rst``, Spare
+cells), for a change after the chip's tape-out that leaves the base layers
+alone. They are in the netlists (``views/brx.v``), named
+``spare_<row>_<column>_<kind><n>``, with every input tied to a constant and
+every output open, so they draw leakage only and load no clock. The chip's
+timing and power views need nothing for them. A metal-only change of the
+block changes its GDS, netlists, SPEF and timing models, and not its LEF
+outline, pins or supply pins.
+
 Scan
 ====
 
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 6 shift on ``clk`` and hold 1,311 or 1,312 flops each, and chain 7
-shifts on ``pclk`` with 257 flops in release 1.2 (241 before ECO 1, whose
-16 count flops join it between ``u_apb.number[8]`` and ``u_apb.number[9]``)
-(``build/flow/logs/sky130hd/brx/base/3_1_place_gp_skip_io.log``). After the
+shifts on ``pclk`` with 257 flops, the 16 NO_ACK count flops among them
+(``build/flow/logs/sky130hd/brx/base/3_1_place_gp_skip_io.log``). The 112
+spare flops are in no chain (Spare cells). After the
 clock tree each chain is ordered again by clock leaf with the same flops, so
 the order of the flops along a chain differs from release 1.0.1
 (``4_1_cts.log``, FLW-0954). In shift,
@@ -315,7 +342,7 @@ SRAM's own delays by 1.10 late and 0.90 early, where every other cell takes
 that the flow reads, and holds the address and mask pins to the SDC's
 0.75 ns slew limit in place of the view's 0.04 ns. Figures that rest on the
 SRAM view are estimates. They are the SRAM read paths, the
-``minimum_period`` of ``clk`` in the models (12.492, 6.524 and 4.269 ns at
+``minimum_period`` of ``clk`` in the models (12.409, 6.374 and 4.094 ns at
 ss, tt and ff, from ``views/check/report.txt``) and the ``clk`` insertion
 delay above. The setup, hold and output arcs of the ports do not pass
 through an SRAM.

@@ -455,7 +455,7 @@ after the first global placement. No chain ends on a synchronizer's first
 stage, reset synchronizers are bypassed in test mode, and ``scan_en`` gets
 its own buffer tree. ``scan_out`` is tied low in the RTL until stitching.
 
-The spare flops (see Spare cells) are scan flops outside the chains, with
+The spare flops (see Spare cells under Floorplan) are scan flops outside the chains, with
 their clock, data and scan pins tied low and their reset tied high. A
 metal-only change connects a spare's clock to the nearest leaf of its
 domain and its scan pins into the nearest chain, so a spare in a chain
@@ -625,6 +625,31 @@ lies under the reserved tracks that cross them, so chip routes can use a
 reserved track from the south edge to the north edge only outside the SRAM
 columns, in the centre column and the margins, and the block's LEF
 obstructs the reserved tracks across each SRAM.
+
+Spare cells
+-----------
+
+From release 1.3 the layout holds spare cells, so that a change after the
+SoC tapes out can be made in metal alone. Forty-eight groups stand on a
+grid of 4 columns by 12 rows over the centre column, at the centres of
+cells of 156.4 by 116.1 um, so that no point of the column is more than
+about 140 um from a group. Each holds two ``inv_2``, two ``nand2_2``, two
+``nor2_2``, one ``a21oi_2``, ``o21ai_2``, ``mux2_2`` and ``xor2_1``, two
+``sdfrtp_1``, a ``clkbuf_4`` for a new clock leaf, and a ``conb_1``. Eight
+more groups, with twice the logic and three XOR functions, stand round the
+APB and sequencer registers, where register and control changes land. The
+spares within 200 um of the APB registers' mean place must take a change
+of ECO 1's size (16 flops, 16 XOR functions, 100 other gates and two clock
+buffers), and the flow stops where they cannot.
+
+Every spare input is tied, ``RESET_B`` high and every other input low, and
+every output is open, so the spares draw leakage alone and load no clock.
+They are inserted after global placement and LOCKED on legal sites with two
+empty sites on each side. The gates are dont_touch and the flops are not,
+since a dont_touch flop stops the tree builder. A spare is named
+``spare_<row>_<column>_<kind><n>`` after the grid cell that it lies in.
+The spares are 880 cells and 8,718 um^2, 1.6% of the cell area
+(``runs/release_1_3.rst``).
 
 Power
 -----

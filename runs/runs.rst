@@ -485,8 +485,52 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0
      - SIGNOFF PASS for both (30 and 31 checks, ``record`` 19 of 19
        figures each)
+   * - :doc:`release_1_3`, first build with spares (work build)
+     - 37,836 cells, 880 spares
+     - sign-off and own checks
+     - +0.516 / 0
+     - +0.141 (ff)
+     - 0 (33 edges over adjusted capacity, all with free tracks)
+     - 0
+     - SIGNOFF FAIL: ``clocks`` at 140 ps (153.2 ps), ``record``; rule
+       report: a trunk net 3.39 um off met3 and met4
+   * - :doc:`release_1_3`, trial layouts of the clock leaves (no spares)
+     - 37,836 cells
+     - routed, sign-off's clocks, slack and power
+     - +0.352 to +0.487 / 0
+     - +0.116 to +0.126 (ff)
+     - not read
+     - 0
+     - clock pins 144.6 (stock), 135.7, 147.6 and 130.9 ps (chosen)
+   * - :doc:`release_1_3`, build with the leaf stage (work build)
+     - 37,836 cells, 880 spares
+     - clock tree
+     - not read
+     - not read
+     - not run
+     - not run
+     - stopped by the containment check: a repair buffer moved into east
+       channel 1 by the setup repair's cell moves
+   * - :doc:`release_1_3`, clean clone of ``3480a2b``
+     - 37,836 cells, 880 spares
+     - ``make signoff``
+     - +0.425 / 0
+     - +0.142 (ff)
+     - 0 (33 edges over adjusted capacity, all with free tracks)
+     - 0
+     - SIGNOFF PASS, 534,692 um^2, standard cells 63.55 mW, clock pins
+       131.3 ps; seven own checks pass
+   * - :doc:`release_1_3`, ``.ci/run`` on a clean clone of ``3480a2b``
+     - 37,836 cells, 880 spares
+     - ``make ci``
+     - +0.429 / 0 (placed)
+     - not run
+     - not run
+     - not run
+     - pass in 13 minutes; mutants 27 of 30
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
-routed layout of :doc:`release_1_1` is ``brx_routed.png`` (``make
-picture``), and that of :doc:`eco1`, with its new cells framed, is
-``eco1_routed.png`` (``make picture-eco1``).
+routed layout of :doc:`release_1_3`, with its spare cells framed, is
+``brx_routed.png`` (``make picture``), and that of :doc:`eco1`, with its new
+cells framed, is ``eco1_routed.png`` (made by ``make picture-eco1`` at
+``85551f1``).

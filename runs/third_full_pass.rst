@@ -5,7 +5,7 @@ Third full pass
 The third pass redrew the floorplan to reach the specification's aspect
 ratio, and then worked through the sign-off and the project's own checks
 class by class on the kept outline. The frozen RTL (``a28735d``) and its
-netlist were not changed. The layout is ``brx_routed.png``.
+netlist were not changed. The layout was ``brx_routed.png`` at that commit.
 
 Outline
 -------
