@@ -1,6 +1,6 @@
-=========================
+==========================
 Fernbird-BRX specification
-=========================
+==========================
 
 Fernbird-BRX is the burst acquisition and handshake receiver of a Ka-band
 crosslink terminal. It takes one timing-corrected complex symbol every other
@@ -247,7 +247,7 @@ bins (B, 4 to 16, set at the top). Bin b has the frequency
 so the bins span plus and minus 500 kHz. Bin b rotates segment m by
 exp(-j 2 pi f_b 8 m T), with T = 25 ns the symbol period, and sums the
 eight results into C_b. With E the window energy (the sum of I^2 + Q^2 over
-the 64 symbols), a UW is declared when
+the 64 symbols), a UW is declared when::
 
    max_b |C_b|^2 > (lambda / 2^16) x 128 x E,
 
