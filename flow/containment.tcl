@@ -4,23 +4,7 @@
 # outside the centre column. A logic cell or register there, or a repeater whose nets all stay
 # among the column's cells, could not be legalized inside, and the flow
 # stops rather than leave it in a channel.
-proc column_edges {block} {
-  set core [$block getCoreArea]
-  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-  set west [$core xMin]
-  set east [$core xMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set box [$inst getBBox]
-      if {[$box xMax] <= $middle} {
-        set west [expr {max($west, [$box xMax])}]
-      } else {
-        set east [expr {min($east, [$box xMin])}]
-      }
-    }
-  }
-  return [list $west $east]
-}
+source $::env(FLOW_DIR)/layout_queries.tcl
 
 proc signal_nets {inst} {
   set nets {}

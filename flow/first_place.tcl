@@ -77,20 +77,9 @@ proc net_source {net} {
   return [dict get $sources $name]
 }
 
-# A spare flop's clock is tied to a constant: a supply net, or a tie cell's
-# output. Spares come after global placement, so none should be here, and
-# one that is stays out of the chains.
-proc tied_clock {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  if {[$net getSigType] in {POWER GROUND}} {
-    return 1
-  }
-  set driver [net_driver $net]
-  return [expr {$driver ne "" && [[$driver getMTerm] getName] in {HI LO}}]
-}
+# Spares come after global placement, so none should be here, and one that
+# is (a flop with a tied clock) stays out of the chains
+source $::env(FLOW_DIR)/layout_queries.tcl
 
 set flops {}
 set flop_domain [dict create]

@@ -21,23 +21,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # COLUMN EDGES
 # Legalization may push a cell at the column's edge a few microns into a
 # channel between SRAM rows, where only repeaters belong. A hard blockage
-# 10 um wide along each edge of the column keeps it inside until the
-# detailed placement is done (flow/post_detail_place.tcl removes them).
+# 10 um wide along each edge of the column keeps it inside, through every
+# legalization to the end of the flow.
+source $::env(FLOW_DIR)/layout_queries.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set west_edge [$core xMin]
-set east_edge [$core xMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    if {[$box xMax] <= $middle} {
-      set west_edge [expr {max($west_edge, [$box xMax])}]
-    } else {
-      set east_edge [expr {min($east_edge, [$box xMin])}]
-    }
-  }
-}
+lassign [column_edges $block] west_edge east_edge
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set strip [expr {10 * $dbu}]
 odb::dbBlockage_create $block [expr {$west_edge - $strip}] [$core yMin] $west_edge [$core yMax]

@@ -144,22 +144,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
 # SPARE FLOPS
 # Scan flops outside the chains must be spares, whose clock is tied to a
-# constant (a supply net or a tie cell's output)
+# constant
+source $::env(FLOW_DIR)/layout_queries.tcl
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [dict exists $domains [$inst getName]]} {
     continue
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  set tied [expr {$clock_net ne "NULL" && [$clock_net getSigType] in {POWER GROUND}}]
-  if {$clock_net ne "NULL"} {
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] in {HI LO}} {
-        set tied 1
-      }
-    }
-  }
-  if {!$tied} {
+  if {![tied_clock $inst]} {
     utl::error FLW 1021 "scan flop [$inst getName] is in no chain and its clock is not tied"
   }
   incr spare_flops

@@ -10,8 +10,9 @@
 # the tree and the scan chains.
 # The script runs in a namespace of its own, since the flow sources hooks
 # inside a procedure.
+source $::env(FLOW_DIR)/layout_queries.tcl
 namespace eval spare_cells {
-  foreach name {block db dbu site_width grid_columns grid_rows grid_group extra_group apb_groups sequencer_groups ring_radius_um loads_per_tie tied_high apb_reach_um reference core middle column_left column_right rows row_height occupied kind_of counters spares tie_master column_pitch row_pitch apb_centre area kinds reach} {
+  foreach name {block db dbu site_width grid_columns grid_rows grid_group extra_group apb_groups sequencer_groups ring_radius_um loads_per_tie tied_high apb_reach_um reference core column_left column_right rows row_height occupied kind_of counters spares tie_master column_pitch row_pitch apb_centre area kinds reach} {
     variable $name
   }
 
@@ -41,19 +42,7 @@ namespace eval spare_cells {
 
   # CENTRE COLUMN
   set core [$block getCoreArea]
-  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-  set column_left [$core xMin]
-  set column_right [$core xMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set box [$inst getBBox]
-      if {[$box xMax] <= $middle} {
-        set column_left [expr {max($column_left, [$box xMax])}]
-      } else {
-        set column_right [expr {min($column_right, [$box xMin])}]
-      }
-    }
-  }
+  lassign [column_edges $block] column_left column_right
 
   # OCCUPIED SITES
   # Taps, held cells and every blockage are kept clear. Logic cells are not
