@@ -485,6 +485,24 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0
      - SIGNOFF PASS for both (30 and 31 checks, ``record`` 19 of 19
        figures each)
+   * - :doc:`release_1_3`, first insertion of the spares (work build)
+     - 37,836 cells, 880 spares
+     - detailed placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - stopped: padding check failed on ten spare tie cells one site from a
+       padded neighbour; spares now keep two empty sites each side
+   * - :doc:`release_1_3`, first containment check (work build)
+     - 37,836 cells, 880 spares
+     - detailed placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - stopped by the containment check on the six SRAM tie cells beside
+       the SRAMs; ties on SRAM and port nets are now allowed
    * - :doc:`release_1_3`, first build with spares (work build)
      - 37,836 cells, 880 spares
      - sign-off and own checks
@@ -494,14 +512,38 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0
      - SIGNOFF FAIL: ``clocks`` at 140 ps (153.2 ps), ``record``; rule
        report: a trunk net 3.39 um off met3 and met4
-   * - :doc:`release_1_3`, trial layouts of the clock leaves (no spares)
+   * - :doc:`release_1_3`, clock leaf trial, stock tree, slew aim 0.235 ns (no spares)
      - 37,836 cells
      - routed, sign-off's clocks, slack and power
-     - +0.352 to +0.487 / 0
-     - +0.116 to +0.126 (ff)
+     - +0.487 / 0
+     - +0.117 (ff)
      - not read
      - 0
-     - clock pins 144.6 (stock), 135.7, 147.6 and 130.9 ps (chosen)
+     - clock pins 144.6 ps, clock power 11.60 mW
+   * - :doc:`release_1_3`, clock leaf trial, aim 0.235 ns, leaves over 0.205 ns upsized (no spares)
+     - 37,836 cells
+     - routed, sign-off's clocks, slack and power
+     - +0.439 / 0
+     - +0.126 (ff)
+     - not read
+     - 0
+     - 135.7 ps, 12.20 mW
+   * - :doc:`release_1_3`, clock leaf trial, aim 0.22 ns, leaves held to 0.200 ns (D1) (no spares)
+     - 37,836 cells
+     - routed, sign-off's clocks, slack and power
+     - +0.352 / 0
+     - +0.121 (ff)
+     - not read
+     - 0
+     - 147.6 ps (one leaf routed 1.63 times its span), 11.88 mW
+   * - :doc:`release_1_3`, clock leaf trial, D1 with wire-heavy leaves held to 0.150 ns (F) (no spares)
+     - 37,836 cells
+     - routed, sign-off's clocks, slack and power
+     - +0.426 / 0
+     - +0.116 (ff)
+     - not read
+     - 0
+     - 130.9 ps, 11.93 mW; chosen
    * - :doc:`release_1_3`, build with the leaf stage (work build)
      - 37,836 cells, 880 spares
      - clock tree
