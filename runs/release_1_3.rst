@@ -23,7 +23,9 @@ the four-state reset check, the floorplan check (on the placed and the
 final layout), the rule report, clock skew on each corner's own RC, idle
 power and the footprint check. ``runs/signoff.csv`` holds the figures of
 this run. The work build of the same commit gave the same final DEF
-(SHA-256 ``824c661ce25a5920``).
+(SHA-256 ``824c661ce25a5920``), and so did the work build of ``019f994``,
+which moved the column-edge and tied-clock queries of the flow into one
+file.
 
 --release on the same layout
 ----------------------------
