@@ -586,6 +586,14 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - not run
      - not run
      - pass in 13 minutes
+   * - :doc:`release_1_3`, ``.ci/run`` on a clean clone of ``e5d49d9``
+     - 37,836 cells, 880 spares
+     - ``make ci``
+     - +0.429 / 0 (placed)
+     - not run
+     - not run
+     - not run
+     - pass in 15 minutes, after the flow tidy-up
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
 routed layout of :doc:`release_1_3`, with its spare cells framed, is
