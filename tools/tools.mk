@@ -40,8 +40,12 @@ EQUIV_REF := gatesyn ref --threads 4
 TOOL_EXES := gatesyn laypnr eqcheck
 
 # ECO
-# Two synthesized netlists are compared register by register with the new
-# registers cut out; exit 1 (not equivalent) is the expected answer, and
-# report.json lists the points that differ.
-ECO_COMPARE = $(EQUIV_EXE) in/base.v in/new.v --top $(TOP) $(addprefix --lib ,$(ECO_COMPARE_LIBS)) --paired \
-  --clock clk --clock pclk --report report.json --log run.log --threads 4 --wall 900
+# The ECO's synthesis is the base script with the named registers kept out
+# of clock gating. Two synthesized netlists are compared register by
+# register, with the new registers cut out, by the job in eco_compare.yaml;
+# exit 1 (not equivalent) is the expected answer, and report.json lists every
+# point that differs.
+ECO_SYNTH_SCRIPT := tools/eco_synth.tcl
+ECO_COMPARE_JOB := tools/eco_compare.yaml
+ECO_COMPARE = sed -e 's|@SLOW_LIB@|$(word 1,$(ECO_COMPARE_LIBS))|' -e 's|@SRAM_LIB@|$(word 2,$(ECO_COMPARE_LIBS))|' \
+  -e 's|@TOP@|$(TOP)|g' $(CURDIR)/$(ECO_COMPARE_JOB) > job.yaml && $(EQUIV_EXE) --config job.yaml

@@ -1,0 +1,23 @@
+# Usage: gatesyn tools/eco_map.tcl PATCH.v TOP OUT.v KIND..
+# The patch logic on the spare cells' kinds alone, built for area
+lassign $argv patch top out
+set kinds [lrange $argv 3 end]
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set_thread_count 1
+read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+set others {}
+foreach cell [get_lib_cells sky130_fd_sc_hd__*] {
+  set name [get_name $cell]
+  if {[lsearch -exact $kinds $name] < 0 && $name ne "sky130_fd_sc_hd__conb_1"} {
+    lappend others $name
+  }
+}
+set_dont_use $others
+set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -shared
+
+read_rtl -top $top $patch
+link_design $top
+synthesize -goal area
+report_cell_usage
+write_netlist -flat -noattr $out
