@@ -1,5 +1,6 @@
 # Usage: gatesyn tools/eco_map.tcl PATCH.v TOP OUT.v KIND..
-# The patch logic on the spare cells' kinds alone, built for area
+# The patch logic on the spare cells' kinds alone, built for area. A fanout
+# of six at most keeps the slew of a spare gate's long nets within limits.
 lassign $argv patch top out
 set kinds [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -17,7 +18,9 @@ set_dont_use $others
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -shared
 
 read_rtl -top $top $patch
+set_keep_hierarchy -ports eco2_tap
 link_design $top
+set_max_fanout 6 [current_design]
 synthesize -goal area
 report_cell_usage
 write_netlist -flat -noattr $out
