@@ -254,11 +254,11 @@ def cut(arguments):
     base_registers = {name for name in base.instances if base.kind(name) == "register"}
     added = sorted(name for name in new.instances if new.kind(name) == "register" and name not in base_registers)
     removed = sorted(name for name in base_registers if name not in new.instances)
+    lines = []
     if removed:
         raise SystemExit(f"registers removed by the change: {' '.join(removed)}")
 
     # The new registers are clocked from a clock port, never through a gate
-    lines = []
     for name in added:
         master, connections = new.instances[name]
         clock = connections.get("CLK")
@@ -267,6 +267,37 @@ def cut(arguments):
             lines.append(f"MISS {name}: clock pin on {clock}, driven by {driver[0]} ({new.instances.get(driver[0], ('?',))[0]})")
         else:
             lines.append(f"new register {name}: {master}, clock {clock}")
+    # CLOCKING
+    # Every register keeps the clocking that it has in the base: its clock
+    # port and the clock gates in front of it, by instance where the RTL
+    # names the gate. The enables of the gates are compared as functions by
+    # the paired check. A difference is reported in clocks.txt; the ECO goes
+    # on only where no changed or new register has one.
+    def clocking(netlist, name):
+        net = netlist.instances[name][1].get("CLK")
+        gates = []
+        while net not in netlist.inputs:
+            driver = netlist.driver.get(net)
+            if driver is None:
+                return ("undriven", net, tuple(gates))
+            instance, pin = driver
+            master, connections = netlist.instances[instance]
+            if "dlclkp" not in master:
+                return ("logic", master, tuple(gates))
+            gates.append(instance if not re.fullmatch(r"clockgate\$_\d+", instance) else "inferred gate")
+            net = connections.get("CLK")
+        return ("port", net, tuple(gates))
+
+    changed_clocks = []
+    for name in sorted(base_registers & set(new.instances)):
+        before, after = clocking(base, name), clocking(new, name)
+        if before != after:
+            changed_clocks.append(f"{name}: {before[1]} through {list(before[2])} in the base, "
+                                  f"{after[1]} through {list(after[2])} in the new netlist")
+    (out / "clocks.txt").write_text("".join(f"MISS {line}\n" for line in changed_clocks)
+                                    + f"registers whose clocking changed: {len(changed_clocks)}\n")
+    lines.append(f"registers whose clocking changed: {len(changed_clocks)} (clocks.txt)")
+
     cut_names = {}
     for index, name in enumerate(added):
         master, connections = new.instances[name]
@@ -295,18 +326,32 @@ def plan(arguments):
     # CHANGED REGISTERS
     # The paired check compares every register pin and output of the cut
     # netlists; each point that differs is a data pin of a register.
+    # Where the check stops at its first difference, because a clock gate
+    # of one netlist has no partner in the other, its diagnosis lists the
+    # points that differ; each is then proved by sign-off's equivalence check
+    # of the patched layout against the new netlist.
     report = json.loads((out / "report.json").read_text())
     comparison = report["comparison"]
+    points = [difference["candidate"] for difference in comparison["differences"]]
+    source = "the paired check"
     if comparison["differences_truncated"] or comparison["compare_points_compared"] != comparison["compare_points_comparable"]:
-        raise SystemExit("the paired check did not compare every point")
+        diagnosis = report.get("diagnosis") or {}
+        if not diagnosis.get("failing") or diagnosis.get("undecided"):
+            raise SystemExit("the paired check did not compare every point, and its diagnosis lists none")
+        points = [entry["candidate"] for entry in diagnosis["failing"]]
+        source = "the paired check's diagnosis (unchecked)"
     added = (out / "new_registers.txt").read_text().split()
+    clock_misses = [line.split()[1].rstrip(":") for line in (out / "clocks.txt").read_text().splitlines()
+                    if line.startswith("MISS")]
     changed = {}
-    for difference in comparison["differences"]:
-        point = difference["candidate"]
+    for point in points:
         register, kind = point.rsplit(":", 1)
         if kind != "data" or register not in new.instances:
             raise SystemExit(f"a point the ECO does not handle differs: {point}")
         changed.setdefault(register, []).append("D")
+    for register in list(changed) + added:
+        if register in clock_misses:
+            raise SystemExit(f"register {register} of the change has other clocking in the new netlist")
     base_registers = {name for name in base.instances if base.kind(name) == "register"}
     resized = sorted(name for name in base_registers & set(new.instances)
                      if base.instances[name][0] != new.instances[name][0])
@@ -396,7 +441,8 @@ def plan(arguments):
     lines = [f"base {base_path}", f"new {new_path}", f"routed {routed_path}", ""]
     lines.append(f"registers: base {len(base_registers)}, new {len(base_registers) + len(added)}")
     lines.append(f"points compared by the paired check: {comparison['compare_points_compared']}, "
-                 f"differing: {comparison['differences_found']}")
+                 f"differing: {len(points)}, from {source}")
+    lines.append(f"registers with other clocking in the new netlist, none of them changed: {len(clock_misses)}")
     lines.append(f"new registers ({len(added)}): " + " ".join(added))
     lines.append(f"changed registers ({len(changed)}): " + " ".join(f"{name}/{'/'.join(pins)}" for name, pins in sorted(changed.items())))
     lines.append(f"registers of another size in the new netlist, kept at their routed size: {len(resized)}")
