@@ -378,6 +378,73 @@ Release 1.3 plan
      - count of spare kinds within 200 um of the APB registers on the 1.3
        database (``runs/release_1_3.rst``)
 
+Release 1.4 plan
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The bench already has the twelve runs that sign-off allows, so a
+       thirteenth run fails the design check. The ``no_ack`` run and the
+       unit testbench write to NO_ACK and expect the count to stay, so both
+       fail once a write clears it, and the mutant check with them.
+     - high
+     - No run is added. The interrupt and the clear go into the ``no_ack``
+       run, whose writes to NO_ACK now expect the clear, as does the end of
+       the unit testbench's wrap case (``eco/eco2_test.patch``).
+     - ``signoff run --only design,bench`` on the patched copy (twelve
+       runs pass; on the 1.3 RTL ``registers`` and ``no_ack`` fail),
+       ``make eco-bench`` in CI, the ECO's whole sign-off
+   * - M2
+     - A reference netlist with the count behind a new clock gate cannot be
+       built from spares: mapping only the D cone onto the 1.3 flops makes
+       the count advance on every ``pclk`` edge.
+     - high
+     - The reference keeps the count out of clock gating
+       (``set_clock_gating -except``, the one difference from the base
+       script), and the register comparison stops the ECO where a changed
+       or new register has other clocking. The 1.3 count is ungated.
+     - the register comparison (``clocks.txt``), sign-off ``equiv`` of the
+       ECO layout against the reference, the ``no_ack`` run
+   * - M3
+     - Rerouting whole rejoined nets on met1 to met3 removes their met4 and
+       via3 shapes. A branch tapped on a piece that reaches the driver only
+       through met4 leaves the new gate on a floating piece at met3 etch.
+     - high
+     - Every net near the change that it does not touch is held as special
+       wiring in the router's session, via3 is closed near the change, and
+       the router's wiring of the changed nets alone is spliced into the
+       start (``flow/eco2_route.tcl``, ``scripts/eco_wiring.py``). A net
+       with met4 wiring meets the patch at one spare ``clkbuf_4`` beside its
+       driver, and the binder rejects a spare whose nearest wiring of a net
+       is not on the piece that reaches the driver through met1 to met3.
+     - sign-off ``frozen`` (layers via3, met4, via4, met5) and
+       ``antenna``, ``make eco-wiring`` (every new pin reaches its driver
+       through met1 to met3), hold at ff in both modes
+   * - M4
+     - Software that writes ones to unlisted IRQ_ENABLE bits (the 1.3
+       testbench writes 0xFFFF) now enables the NO_ACK interrupt.
+     - low
+     - The integration notes state the case and what such software must
+       write.
+     - ``doc/integration.rst`` (Release 1.4), the ``registers`` and
+       ``no_ack`` runs with each enable setting
+   * - M5
+     - Extra benches count for coverage and mutants but not at a release,
+       and the 1.3 draws stand one above their bars.
+     - low
+     - Both draws must meet their bars with the top-level runs alone. The
+       unit testbench adds the two meetings at one ``pclk`` edge on top.
+     - ``--release`` on ``signoff/brx_eco2.toml``, and the draws repeated
+       with the extra benches left out (same figures)
+
 SRAM port rules
 ===============
 

@@ -19,7 +19,8 @@ are unchanged. Sign-off's frozen check holds the final layout to the 1.2
 footprint (``signoff/brx_1_2_footprint.def``), and ``make check-footprint``
 compares the supply pins and reserved tracks. What changed for the chip is
 the timing at the ports (Port timing of release 1.3) and the spare cells
-inside the block.
+inside the block. Release 1.4 is a metal-only change of the 1.3 layout
+(`Release 1.4`_).
 
 Outline and pins
 ================
@@ -393,3 +394,32 @@ Views
        chip applies its own cell derate to them. The reset releases are
        setup checks against ``clk`` and ``pclk``, with no removal arc and
        without the block's 12.5 ns bound on the reset ports.
+
+Release 1.4
+===========
+
+Release 1.4 is ECO 2, made on the 1.3 database with spare cells and new
+wiring on met1 to met3 alone. It adds the NO_ACK interrupt and lets a write
+clear the NO_ACK count (:doc:`interface`, Register map). The base layers,
+via3, met4, via4 and met5 are those of release 1.3, and so are the outline,
+the pins, the supply pins and the reserved met4 tracks. The run record of
+ECO 2 lists the layers whose shapes changed, which are the masks that the
+SoC must re-cut (``runs/eco2.rst``).
+
+The hand-off views of 1.4 are made from the ECO database, and the LEF is
+the same as that of 1.3. The chip takes the 1.4 views in place of those of
+1.3. The figures in the sections above are those of release 1.3, and the
+run record of ECO 2 gives the figures of 1.4. The two new flops join
+chain 7 (``pclk``) next to the APB registers, and the spare flops outside
+the chains are two fewer.
+
+Two changes can affect software written for release 1.3:
+
+* IRQ_ENABLE.NO_ACK resets to 0, so software that writes 0 to the fields
+  that 1.3 does not list keeps the 1.3 interrupt. Software that writes ones
+  there (the 1.3 testbench writes 0xFFFF to IRQ_ENABLE) now enables the
+  NO_ACK interrupt. A service routine that then clears only bit 0 of
+  IRQ_STATUS sees ``apb_irq`` stay high after a result with ACK = 0,
+  because IRQ_STATUS.NO_ACK stays set. Such software must write 0x1 to
+  IRQ_ENABLE, or clear bit 1 of IRQ_STATUS as well.
+* A write to NO_ACK, which 1.3 ignores, now clears the count.

@@ -193,13 +193,17 @@ The completer follows APB4 without strobes. paddr[1:0] are ignored and
 every register is 32 bits wide. Writes use only pwdata[15:0].
 
 Every access to a register of the APB domain completes with one wait state
-(pready is high in the second cycle of the access phase). An access to a
-core-backed address (the core registers and the readback window) crosses to
-the core and back, and takes 9 to 12 wait states at 80 and 50 MHz. While the
-core is in reset it ends with one wait state, pslverr high and prdata 0.
-A write to a core-backed address has no effect. A write to a read-only
-register of the APB domain is ignored and gives no error. Unmapped addresses
-read 0, ignore writes and give no error.
+(pready is high in the second cycle of the access phase). A write to such a
+register takes effect at the rising edge of ``pclk`` that ends the first
+cycle of the access phase, and a read returns the value that the register
+holds before that edge. An access to a core-backed address (the core
+registers and the readback window) crosses to the core and back, and takes
+9 to 12 wait states at 80 and 50 MHz. While the core is in reset it ends
+with one wait state, pslverr high and prdata 0. A write to a core-backed
+address has no effect. A write to a read-only register of the APB domain
+is ignored and gives no error, except that in release 1.4 a write to
+NO_ACK clears it. Unmapped addresses read 0, ignore writes and give no
+error.
 
 Register map
 ------------
@@ -236,12 +240,12 @@ Register map
      - IRQ_STATUS
      - W1C
      - 0x0000_0000
-     - [0] RESULT
+     - [0] RESULT, [1] NO_ACK (1.4)
    * - 0x014
      - IRQ_ENABLE
      - RW
      - 0x0000_0001
-     - [0] RESULT
+     - [0] RESULT, [1] NO_ACK (1.4, reset 0)
    * - 0x018
      - RESULT_FREQ
      - RO
@@ -259,9 +263,10 @@ Register map
      - [6:0] MODE, [8] ACK, [9] KEPT, [31:16] BURST
    * - 0x024
      - NO_ACK
-     - RO
+     - RO (1.4: a write clears)
      - 0x0000_0000
-     - [15:0] results that arrived with ACK = 0 since ``presetn``
+     - [15:0] results that arrived with ACK = 0 since ``presetn`` (1.4: or
+       the last write)
    * - 0x040
      - CORE_STATUS
      - RO, core
@@ -293,7 +298,11 @@ Fields not listed read 0. The registers of the APB domain are reset by
 reset values are those read once the core has left reset.
 
 NO_ACK is new in release 1.2, where ECO 1 added it to ``brx_apb``. From
-release 1.3 on it is part of the RTL in ``rtl/``.
+release 1.3 on it is part of the RTL in ``rtl/``. Release 1.4, made as
+ECO 2 on the 1.3 layout, adds the NO_ACK interrupt and lets a write clear
+the count. These are the entries marked 1.4 above. In releases 1.2 and 1.3
+bit 1 of IRQ_STATUS and of IRQ_ENABLE is not a field, so it reads 0 and
+ignores writes, and a write to NO_ACK is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +319,16 @@ release 1.3 on it is part of the RTL in ``rtl/``.
      - the configuration (CTRL, LAMBDA, QTHRESH) has not yet reached the
        core, after a write or after either reset
    * - IRQ_STATUS.RESULT
-     - set when a result arrives; a write of 1 clears it
+     - set when a result arrives; a write of 1 to bit 0 clears it
+   * - IRQ_STATUS.NO_ACK (1.4)
+     - set when a result with ACK = 0 arrives, at the ``pclk`` edge at
+       which NO_ACK counts it; a write of 1 to bit 1 clears it. Each bit
+       clears alone, so a write of 0x1 leaves NO_ACK set and a write of
+       0x2 leaves RESULT set.
+   * - IRQ_ENABLE.RESULT
+     - lets IRQ_STATUS.RESULT raise ``apb_irq``
+   * - IRQ_ENABLE.NO_ACK (1.4)
+     - lets IRQ_STATUS.NO_ACK raise ``apb_irq``
    * - RESULT_MODE.ACK
      - ``lc_ack_req`` of that result
    * - RESULT_MODE.KEPT
@@ -320,7 +338,9 @@ release 1.3 on it is part of the RTL in ``rtl/``.
    * - NO_ACK
      - counts every result whose ACK is 0, kept or not, in the ``pclk``
        cycle in which it arrives, and wraps from 0xFFFF to 0. A burst
-       whose processing is aborted gives no result and is not counted.
+       whose processing is aborted gives no result and is not counted. In
+       release 1.4 a write of any data sets the count to 0, with one wait
+       state and no error.
    * - CORE_STATUS.ARMED
      - the receiver is armed
    * - CORE_STATUS.LOCKED
@@ -361,9 +381,27 @@ Interrupt
 
 Every result sets IRQ_STATUS.RESULT and updates the three result registers
 in the same ``pclk`` cycle, kept or not, and NO_ACK counts it in that cycle
-when its ACK is 0. This happens 5 to 7 ``pclk`` cycles after ``dm_valid``.
-``apb_irq`` is IRQ_STATUS.RESULT and IRQ_ENABLE.RESULT, registered, so it
-rises one ``pclk`` cycle after the status bit.
+when its ACK is 0. In release 1.4 a result with ACK = 0 also sets
+IRQ_STATUS.NO_ACK in that cycle. This happens 5 to 7 ``pclk`` cycles after
+``dm_valid``.
+
+``apb_irq`` is a register and follows the status and enable bits one
+``pclk`` cycle later. It rises one cycle after a status bit and its enable
+are both set, and falls one cycle after no such pair is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - registered into ``apb_irq``
+   * - 1.2, 1.3
+     - IRQ_STATUS.RESULT and IRQ_ENABLE.RESULT
+   * - 1.4
+     - (IRQ_STATUS.RESULT and IRQ_ENABLE.RESULT) or (IRQ_STATUS.NO_ACK and
+       IRQ_ENABLE.NO_ACK)
+
+A service routine clears the interrupt by writing 1 to every status bit
+that it has served.
 
 Resets
 ======
@@ -445,16 +483,20 @@ Where requests meet
    * - CTRL.ENABLE cleared in the cycle of a burst end
      - The burst is dropped.
    * - result arriving against a write of 1 to IRQ_STATUS
-     - The bit stays set.
+     - Of the bits written with 1, those that the result sets stay set
+       (RESULT, and in release 1.4 NO_ACK when the result has ACK = 0),
+       and the others are cleared.
    * - result arriving against a read of the result registers
      - Order free. All three registers change in one ``pclk`` cycle. Reading
        RESULT_MODE before and after the other two shows whether a new result
        came in between.
-   * - result with ACK = 0 arriving against a read of NO_ACK
-     - A read with one wait state returns NO_ACK as it stands before the
-       rising edge of ``pclk`` that ends the first cycle of its access
-       phase. A result that arrives at that edge is not in the value read
-       and is seen by the next read.
+   * - result arriving against a read of IRQ_STATUS or NO_ACK
+     - A result that arrives at the edge at which the read samples the
+       register (see `APB`_) is not in the value read and is seen by the
+       next read.
+   * - result with ACK = 0 arriving against a write to NO_ACK (1.4)
+     - The write clears the count and the result is counted at the same
+       edge, so NO_ACK then reads 1.
    * - register write against ``presetn``
      - The reset wins. A write to CTRL, LAMBDA or QTHRESH while the core is
        in reset takes effect in the core once it leaves reset.

@@ -294,8 +294,9 @@ magnitudes of the 64 soft values: 1 for a clean codeword. ``lc_ack_req``
 is high when it is at least qthresh / 2^16 (register, reset
 ``16'h8000``). ``dm_valid`` is high for one cycle. The results are also
 written to APB registers, with the burst number and a kept flag, and raise
-``apb_irq``. The held buffer contains the burst that the results describe
-only when the kept flag is 1.
+``apb_irq``. From release 1.4 a result with ACK = 0 also sets a status bit
+of its own, with its own enable (see `Release 1.4`_). The held buffer
+contains the burst that the results describe only when the kept flag is 1.
 
 Accuracy that the testbench holds on bursts without noise, amplitude 24 to
 100, at any frequency within plus and minus 500 kHz:
@@ -674,11 +675,12 @@ Release 1.2
 
 Release 1.2 added one register, NO_ACK at 0x024, made as ECO 1 on the
 signed-off release 1.1. NO_ACK counts the results that reach the APB side
-with ACK = 0 and is cleared only by ``presetn`` (:doc:`interface`). The
-change was confined to ``brx_apb``. Ports, pins, clocks, modes and
-constraints were unchanged. The ECO was made on the routed 1.1 database,
-with the change kept as a patch on a copy of the sources, and release 1.2
-still builds at the commit that the README names for it (``runs/eco1.rst``).
+with ACK = 0, and in releases 1.2 and 1.3 only ``presetn`` clears it
+(:doc:`interface`). The change was confined to ``brx_apb``. Ports, pins,
+clocks, modes and constraints were unchanged. The ECO was made on the
+routed 1.1 database, with the change kept as a patch on a copy of the
+sources, and release 1.2 still builds at the commit that the README names
+for it (``runs/eco1.rst``).
 
 Release 1.3
 ===========
@@ -692,3 +694,62 @@ the run ``no_ack`` with its vectors, the readback run's check of 0x024, and
 the unit testbench of ``brx_apb`` in ``tests/unit/apb``, which takes the
 count through its 16-bit wrap.
 
+Release 1.4
+===========
+
+Release 1.4 lets software react to a result without acknowledgment when it
+arrives, and restart the NO_ACK count without a ``presetn`` that would also
+reset the configuration. It is made as ECO 2, a metal-only change on the
+1.3 layout that is built from the spare cells. The changes are all in
+``brx_apb`` and the APB domain, and :doc:`interface` gives their rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or port
+     - release 1.3
+     - release 1.4
+   * - IRQ_STATUS (0x010)
+     - [0] RESULT
+     - [0] RESULT, [1] NO_ACK, set by a result with ACK = 0
+   * - IRQ_ENABLE (0x014)
+     - [0] RESULT
+     - [0] RESULT, [1] NO_ACK, reset 0
+   * - NO_ACK (0x024)
+     - read-only, a write is ignored
+     - read-only, a write of any data clears it
+   * - ``apb_irq``
+     - RESULT and its enable, registered
+     - (RESULT and its enable) or (NO_ACK and its enable), registered
+
+Like every register of the APB domain, the new bits are reset by
+``presetn`` alone. The core domain does not change. Ports, pins, clocks,
+modes, the constraints and the limits are those of release 1.3.
+
+The 1.3 RTL and scripts stay as they are, so the flow still rebuilds
+release 1.3, and the RTL and test changes are kept as patches that the flow
+applies to a copy of the sources. The ``no_ack`` run gains the interrupt
+and the clear, and the unit testbench of ``brx_apb`` gains the two meetings
+of a result with a write that the top level cannot time.
+
+ECO 2 runs on the routed 1.3 database and uses only spare cells of the
+kinds ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``,
+``mux2_2``, ``xor2_1``, ``xnor2_1``, ``sdfrtp_1`` and ``clkbuf_4``. No
+cell is added, removed, moved or resized. The patch reads the old next
+state of each changed register, so no base gate is replaced, and every
+spare input that is not used stays tied. No spare kind can make a clock
+gate, so every register keeps its 1.3 clocking. The 1.3 count is not
+clock-gated, and the reference netlist keeps it so. The two new flops are
+spare ``sdfrtp_1`` cells on a ``pclk`` leaf of the APB registers and on
+the APB reset, and they join the ``pclk`` chain next to the APB registers.
+
+Only new wiring is routed, on met1 to met3, with via3 closed near the
+change. Every other net near the change is held as it is while the router
+runs, a net that gains a pin keeps its 1.3 wiring and gains a branch, and
+a net that loses a pin loses the stub to it. Via3, met4, via4 and met5 are
+kept as they are, and with them the clock trunks and the reserved met4
+tracks. A net that has met4 wiring meets the patch at one spare
+``clkbuf_4`` beside its driver, so that each new pin reaches its driver
+through met1 to met3. The run record of ECO 2 lists where the router moved
+1.3 wiring of a net that it extended, and the tie nets of the spare groups
+that it rewired.
