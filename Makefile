@@ -574,13 +574,13 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%_clocks.txt: $(HANDOFF)/$(TOP)_func.s
 	  $(PNR_EXE) -exit -no_splash scripts/views_timing.tcl > $(HANDOFF)/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
 
-# The LEF of release 1.4 is that of release 1.3
+# The LEF of release 1.4 is that of release 1.3, pin by pin and in its
+# obstructions (the order in which the pins are written is free)
 LEF_13 := build/views_1_3
 .PHONY: check-lef
 check-lef: $(HANDOFF)/$(TOP).lef
 	$(MAKE) --no-print-directory HANDOFF=$(LEF_13) VIEWS_VARIANT=base $(LEF_13)/$(TOP).lef
-	diff -q $(LEF_13)/$(TOP).lef $(HANDOFF)/$(TOP).lef
-	@echo "LEF of release 1.4 equals that of release 1.3"
+	python3 scripts/compare_lef.py $(LEF_13)/$(TOP).lef $(HANDOFF)/$(TOP).lef
 
 # VIEW CHECKS
 # The views against each other, the final database and the specification,
@@ -626,7 +626,7 @@ register-compare: $(SYNTH)/$(TOP).v $(BLOCK)/final.done
 # applied to a copy, which is synthesized and compared with the 1.3 netlist
 # register by register. The difference is mapped onto the spare cells' kinds
 # and bound to the spares of a copy of the 1.3 routed database.
-.PHONY: eco-copy eco-synth eco-compare eco eco-gds eco-bench eco-wiring register-clocks eco-readings
+.PHONY: eco-copy eco-synth eco-compare eco eco-gds eco-bench eco-wiring register-clocks eco-readings eco-splice-hold
 
 eco-copy: $(ECO_SRC)/applied
 eco-synth: $(ECO_SYNTH)/$(TOP).v
@@ -761,4 +761,13 @@ eco-readings: $(ECO)/layout.done
 	  SPEF=build/checks/eco2/skew/spef/$(TOP)_nom.spef NETS="$(ECO_READING_NETS)" REPORT=$(ECO)/readings_eco2.txt \
 	  $(PNR_EXE) -exit -no_splash scripts/eco_readings.tcl > $(ECO)/readings_eco2.log 2>&1 || { tail -20 $(ECO)/readings_eco2.log; exit 1; }
 	cat $(ECO)/readings_base.txt $(ECO)/readings_eco2.txt
+
+# Hold at ff in shift at the scan inputs of the chain splice, on the skew
+# check's min RC extraction of the ECO layout
+eco-splice-hold: $(ECO)/layout.done
+	@test -s build/checks/eco2/skew/spef/$(TOP)_min.spef
+	LIB_FILES="$(call CELL_LIB,ff_n40C_1v95) $(SRAM_LIB)" DATABASE=$(ECO_RESULTS)/6_final.odb SDC=constraints/brx_shift.sdc \
+	  SPEF=build/checks/eco2/skew/spef/$(TOP)_min.spef BIND=$(ECO_WORK)/bind.txt \
+	  $(PNR_EXE) -exit -no_splash scripts/eco_splice_hold.tcl > $(ECO)/splice_hold.log 2>&1 || { tail -20 $(ECO)/splice_hold.log; exit 1; }
+	grep '^hold ' $(ECO)/splice_hold.log
 
