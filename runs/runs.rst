@@ -594,9 +594,35 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - not run
      - not run
      - pass in 15 minutes, after the flow tidy-up
+   * - :doc:`eco2`, first route: spares bound by wire length alone
+     - 1.3 layout and 58 spares
+     - ECO routed, sign-off without bench
+     - +0.425 / 0
+     - +0.141
+     - not run (no global route)
+     - 0 (sign-off DRC); 80 pins over the slew limit at ss
+     - cell area 534,692 um2, no cell added
+   * - :doc:`eco2`, reach limit and fanout of six
+     - 1.3 layout and 64 spares
+     - ECO routed, sign-off timing and layout checks
+     - +0.425 / 0
+     - +0.143
+     - not run
+     - not run; 56 pins over the slew limit at ss
+     - cell area 534,692 um2
+   * - :doc:`eco2`, four rounds of rebinding (round 2 kept), work build of
+       ``912e672``
+     - 1.3 layout and 70 spares
+     - ECO final, full sign-off
+     - +0.425 / 0
+     - +0.142
+     - not run
+     - 0 (sign-off DRC); 35 pins over the slew limit at ss
+     - cell area 534,692 um2, no cell added
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
 routed layout of :doc:`release_1_3`, with its spare cells framed, is
 ``brx_routed.png`` (``make picture``), and that of :doc:`eco1`, with its new
 cells framed, is ``eco1_routed.png`` (made by ``make picture-eco1`` at
-``85551f1``).
+``85551f1``). That of :doc:`eco2`, with the spare cells that the patch uses
+framed, is ``eco2_routed.png`` (``make picture-eco2``).
