@@ -9,7 +9,8 @@ place, the patch takes spare cells alone, and via3, met4, via4 and met5
 keep their shapes. ``make eco`` checks that its start is the released 1.3
 layout (final DEF ``824c661ce25a5920``) before it begins. The figures
 below are those of the work build of ``912e672``, whose ECO layout has the
-final DEF ``59c3cbe754ae58fb``.
+final DEF ``59c3cbe754ae58fb``; a clean clone of that commit rebuilt the
+same DEF.
 
 Register comparison
 -------------------
@@ -180,14 +181,21 @@ ss in each mode, worst 1.379 ns at ``spare_4_3_inv2/A`` on the net of
 Sign-off
 --------
 
-``signoff run signoff/brx_eco2.toml -j 8`` on the work build (the layout
-above)::
+A fresh clone of ``912e672``, with the locked limits beside it and an empty
+HOME, ran ``make signoff SIGNOFF_ARGS=--record`` (exit 0, 44 minutes). It
+rebuilt the 1.3 final DEF ``824c661ce25a5920`` and the ECO's final DEF
+``59c3cbe754ae58fb``, both as on the work build::
 
-  SIGNOFF FAIL brx-eco2 (not signed off): 29 passed; failed: electrical,
-    record; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS brx: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF OPEN brx-eco2 (not signed off): 29 passed; open: electrical;
+    not applicable: rebuilt, levels, faults, record
 
-``record`` failed only because ``runs/signoff.csv`` had no row for
-``brx-eco2`` before ``--record``. Excerpt:
+Both sets of own checks ran after each verdict: seven of seven on the 1.3
+layout, and on the ECO layout the nine below, two of them listed misses.
+``runs/signoff.csv`` holds the figures of this run, the rows of
+``brx-eco2`` among them. An earlier whole run on the work build, before the
+pending rows and the record, failed on electrical and on record alone.
+Excerpt of the clean clone's ECO run:
 
 .. code-block:: text
 
@@ -203,8 +211,23 @@ above)::
   PASS  drc          3 of 3 items passed
   PASS  lvs          10 of 10 items passed
   PASS  goals        12 of 12 items passed
-  FAIL  electrical   15 of 19 items passed
+  OPEN  electrical   15 of 19 items passed
         fail slew/func/ss_100C_1v60: 35 pins over; worst spare_4_3_inv2/A 1.379 ns (at most 0.75)
+
+--release on the same layouts
+-----------------------------
+
+``signoff run ... -j 7 --release`` on the work build of ``912e672``, with
+``runs/signoff.csv`` of the clean clone::
+
+  SIGNOFF PASS brx: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF FAIL brx-eco2 (not signed off): 30 passed; failed: electrical;
+    not applicable: rebuilt, levels, faults
+
+At a release nothing may be open, so the listed slew miss fails. In the
+ECO's run ``record`` passed 20 of 20 figures, and ``mutants`` and
+``coverage`` passed on the top-level runs alone (27 of 30 and 15 of 20;
+99.5% of lines and 99.4% of branches).
 
 Own checks on the ECO database
 ------------------------------

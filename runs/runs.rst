@@ -619,6 +619,24 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - not run
      - 0 (sign-off DRC); 35 pins over the slew limit at ss
      - cell area 534,692 um2, no cell added
+   * - :doc:`eco2`, ``make signoff SIGNOFF_ARGS=--record`` on a clean
+       clone of ``912e672``
+     - 37,836 cells and 880 spares; ECO: 70 spares used
+     - 1.3 and ECO final, full sign-off of both
+     - +0.425 / 0 (both)
+     - +0.142 (both)
+     - not run
+     - 0 (sign-off DRC of both); ECO: 35 pins over the slew limit at ss,
+       listed
+     - cell area 534,692 um2 (both), 44 minutes
+   * - :doc:`eco2`, ``.ci/run`` on a clean clone of ``bf1dd5e``
+     - 37,836 cells, 880 spares
+     - ``make ci``, with ``make eco-bench``
+     - +0.429 / 0 (placed)
+     - not run
+     - not run
+     - not run
+     - pass in 13 minutes
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
 routed layout of :doc:`release_1_3`, with its spare cells framed, is
