@@ -40,6 +40,28 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# Shapes of a wire: {via VIA X Y} at a via's origin, {LAYER X1 Y1 X2 Y2}
+# for a rectangle
+proc wire_shapes {wire} {
+  set result {}
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set via_box [$via getBBox]
+      lappend result [list via $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}]]
+    } else {
+      lappend result [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $result
+}
+
 # HELD WIRING
 # Every net near the change that the change does not touch keeps its wiring
 # as special wiring, which the router neither routes nor moves. The spare
@@ -80,19 +102,11 @@ foreach net [$block getNets] {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set via_box [$via getBBox]
-      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}] NONE
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
     } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      odb::dbSBox_create $swire {*}$shape NONE
     }
     incr held_shapes
   }
@@ -110,17 +124,14 @@ foreach name [dict keys $route_nets] {
   set wire [[$block findNet $name] getWire]
   set high 0
   if {$wire ne "NULL"} {
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set high [expr {$via ne "NULL" && [[$via getTopLayer] getName] in {met4 met5}}]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        set layer [[[lindex $shape 1] getTopLayer] getName]
       } else {
-        set high [expr {[[$shape getTechLayer] getName] in {met4 met5}}]
+        set layer [[lindex $shape 0] getName]
       }
-      if {$high} {
+      if {$layer in {met4 met5}} {
+        set high 1
         break
       }
     }

@@ -124,12 +124,16 @@ class Def:
         match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", self.text, re.S | re.M)
         return (match.group(1), match.start(1), match.end(1)) if match else ("", 0, 0)
 
-    def read_vias(self):
-        body, _, _ = self.section("VIAS")
+    def entries(self, name):
+        """The words of each "- NAME ..." entry of a section."""
+        body, _, _ = self.section(name)
         for entry in body.split(";\n"):
             words = entry.split()
-            if not words or words[0] != "-":
-                continue
+            if words and words[0] == "-":
+                yield words
+
+    def read_vias(self):
+        for words in self.entries("VIAS"):
             name = words[1]
             field = {}
             position = 2
@@ -157,11 +161,7 @@ class Def:
             self.vias[name] = shapes
 
     def read_ndr(self):
-        body, _, _ = self.section("NONDEFAULTRULES")
-        for entry in body.split(";\n"):
-            words = entry.split()
-            if not words or words[0] != "-":
-                continue
+        for words in self.entries("NONDEFAULTRULES"):
             widths = {}
             for index, word in enumerate(words):
                 if word == "LAYER":
@@ -335,13 +335,13 @@ class Graph:
                     if a != b:
                         self.neighbours[a].add(b)
 
-    def reach(self, start):
+    def reach(self, start, excluded=frozenset()):
         seen = set(start)
         stack = list(start)
         while stack:
             item = stack.pop()
             for other in self.neighbours[item]:
-                if other not in seen:
+                if other not in seen and other not in excluded:
                     seen.add(other)
                     stack.append(other)
         return seen
@@ -389,14 +389,7 @@ def trim(arguments):
             # Whether the remaining pins still reach one another
             if len(remaining) < 2:
                 return True
-            seen = set(remaining[0])
-            stack = list(remaining[0])
-            while stack:
-                item = stack.pop()
-                for other in graph.neighbours[item]:
-                    if other not in seen and other not in gone_items:
-                        seen.add(other)
-                        stack.append(other)
+            seen = graph.reach(remaining[0], gone_items)
             return all(set(indices) & seen for indices in remaining)
 
         def touches_pin(statement):
@@ -436,14 +429,7 @@ def trim(arguments):
                         frontier.append(owner)
         # Pieces left apart from every remaining pin go too
         if remaining:
-            stack = [index for indices in remaining for index in indices]
-            seen = set(stack)
-            while stack:
-                item = stack.pop()
-                for other in graph.neighbours[item]:
-                    if other not in seen and other not in gone:
-                        seen.add(other)
-                        stack.append(other)
+            seen = graph.reach([index for indices in remaining for index in indices], gone)
             for statement, items in owned.items():
                 if statement not in dropped_statements and not items & seen and not held(statement):
                     dropped_statements.add(statement)
