@@ -10,7 +10,8 @@ keep their shapes. ``make eco`` checks that its start is the released 1.3
 layout (final DEF ``824c661ce25a5920``) before it begins. The figures
 below are those of the work build of ``912e672``, whose ECO layout has the
 final DEF ``59c3cbe754ae58fb``; a clean clone of that commit rebuilt the
-same DEF.
+same DEF, and so did the work build of ``f537b9c``, after a tidy-up of the
+ECO's route and wiring scripts.
 
 Register comparison
 -------------------
