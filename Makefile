@@ -604,15 +604,17 @@ $(HANDOFF)/check/flat_%.txt: $(HANDOFF_VIEWS) scripts/port_timing.tcl
 # register, with the registers that only the new one has cut out. Exit 1 of
 # the checker, not equivalent, is the expected answer; its report lists the
 # registers that differ, and the plan step rebuilds their cones on the routed
-# database's nets (scripts/eco_cones.py). A changed clock pin fails it.
-# make register-compare NEW_NETLIST=FILE runs it on any netlist.
+# database's nets (scripts/eco_cones.py). Registers whose clocking changed
+# are listed in clocks.txt: the plan stops where one of them is changed or
+# new, and make register-clocks fails on any. make register-compare
+# NEW_NETLIST=FILE runs it on any netlist.
 ECO_COMPARE_LIBS = $(SLOW_LIB) $(realpath $(SRAM_LIB))
 define register_compare
 	rm -rf $(2)
 	python3 scripts/eco_cones.py cut $(SYNTH)/$(TOP).v $(1) $(2) $(SLOW_LIB) $(SRAM_LIB)
 	cd $$(realpath $(2)) && { status=0; { $(ECO_COMPARE); } > compare.log 2>&1 || status=$$?; \
 	  test $$status -le 1 || { tail -20 compare.log; echo "register comparison: exit $$status"; exit 1; }; }
-	sed -n '/^[A-Z-]* (mode/,/^  [0-9.]* s,/p' $(2)/compare.log
+	grep -h 'Verdict' $(2)/compare.log
 	python3 scripts/eco_cones.py plan $(SYNTH)/$(TOP).v $(1) $(RESULTS)/6_final.v $(2) $(SLOW_LIB) $(SRAM_LIB)
 endef
 

@@ -629,14 +629,26 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0 (sign-off DRC of both); ECO: 35 pins over the slew limit at ss,
        listed
      - cell area 534,692 um2 (both), 44 minutes
-   * - :doc:`eco2`, ``.ci/run`` on a clean clone of ``bf1dd5e``
+   * - :doc:`eco2`, routing trials in scratch sessions of the 1.3 layout
+       (router left free; held wiring; two and three passes; one net a
+       pass; pins kept clear)
+     - 1.3 layout and one to 68 spares
+     - ECO route only, wiring compared with 1.3
+     - not timed
+     - not timed
+     - not run
+     - 0 to 1,188 violations left; via3 and met4 changed in the first
+       trials (see the record's failures)
+     - no cell added
+   * - :doc:`eco2`, ``.ci/run`` on clean clones of ``bf1dd5e``,
+       ``ea634d4`` and ``194abd3``
      - 37,836 cells, 880 spares
      - ``make ci``, with ``make eco-bench``
      - +0.429 / 0 (placed)
      - not run
      - not run
      - not run
-     - pass in 13 minutes
+     - pass in 13, 13 and 14 minutes
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
 routed layout of :doc:`release_1_3`, with its spare cells framed, is

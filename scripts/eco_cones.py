@@ -6,10 +6,13 @@
 
 cut writes both netlists for a paired equivalence check, with the registers
 that only the new netlist has taken out and their outputs made inputs of
-both. It fails where a new register is clocked by anything but a clock port.
+both. It fails where a new register is clocked by anything but a clock port,
+and lists in clocks.txt every register whose clock port or clock gates
+differ between the two.
 
 plan reads that check's report (OUT_DIR/report.json), whose differing points
-and the new registers are the changed registers. Each changed register's
+(or, where the check stopped at its first difference, its diagnosis's) and
+the new registers are the changed registers. Each changed register's
 cone is rebuilt from the new netlist, and a net of the routed database is
 taken wherever the base has a net of the same structure that the routed
 database still drives from the same gate. It writes compare.txt and

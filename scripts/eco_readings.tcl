@@ -1,14 +1,10 @@
 # Environment: DATABASE, SPEF, SDC, LIB_FILES (the corner's cells first, then
 # the SRAM), CORNER, NETS (branch nets to read) and REPORT
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(DATABASE)
-read_sdc $::env(SDC)
+set check_name "ECO READINGS"
+source [file join [file dirname [info script]] read_layout.tcl]
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 unset_timing_derate
-set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
 
 # PCLK SPREAD

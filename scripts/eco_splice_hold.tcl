@@ -1,11 +1,8 @@
 # Environment: DATABASE, SPEF, SDC, LIB_FILES (the corner's cells first, then
 # the SRAM) and BIND, the binder's report, whose new flops and chain splice
 # name the scan inputs to read. Hold slack at each.
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(DATABASE)
-read_sdc $::env(SDC)
+set check_name "SPLICE HOLD"
+source [file join [file dirname [info script]] read_layout.tcl]
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
