@@ -110,7 +110,6 @@ ci:
 	$(MAKE) check-reset
 	$(MAKE) bench
 	$(MAKE) unit-bench
-	$(MAKE) eco-bench
 
 # Every tool that a step runs is installed
 tools:
@@ -313,15 +312,19 @@ check-scan: $(BLOCK)/place.done
 check-reset: $(RTL) tests/reset/brx_reset_tb.sv tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(OWN_RTL)
 	tests/reset/run.sh $(OWN_CHECKS)/reset $(OWN_RTL)
 
-# The unit bench of brx_apb through the count's wrap in the four-state
-# simulator (sign-off runs it as an extra bench for coverage and mutants)
+# The unit bench of brx_apb in the four-state simulator, for each of its
+# cases: the count's wrap, and a write to NO_ACK or of 1 to IRQ_STATUS bit 1
+# at the edge of a NO_ACK result (sign-off runs them as extra benches for
+# coverage and mutants)
 UNIT_APB := build/checks/unit_apb
+UNIT_CASES := +wrap +clear_edge +w1c_edge
 unit-bench:
 	mkdir -p $(UNIT_APB)
 	{ for file in $(RTL); do echo $$file; done; echo tests/unit/apb/brx_apb_tb.sv; } > $(UNIT_APB)/files.f
-	tools/simulate.sh $(UNIT_APB)/files.f brx_apb_tb +wrap > $(UNIT_APB)/run.log 2>&1 || { tail -20 $(UNIT_APB)/run.log; exit 1; }
-	tail -2 $(UNIT_APB)/run.log
-	test "$$(tail -1 $(UNIT_APB)/run.log)" = "BENCH PASS"
+	for case in $(UNIT_CASES); do \
+	  tools/simulate.sh $(UNIT_APB)/files.f brx_apb_tb $$case > $(UNIT_APB)/run.log 2>&1 || { tail -20 $(UNIT_APB)/run.log; exit 1; }; \
+	  echo "$$case: $$(tail -1 $(UNIT_APB)/run.log)"; test "$$(tail -1 $(UNIT_APB)/run.log)" = "BENCH PASS"; \
+	done
 
 # Reserved met4 tracks, clock trunks and padding on the routed database
 rule-report: $(OWN_DONE)

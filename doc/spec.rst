@@ -726,9 +726,9 @@ Like every register of the APB domain, the new bits are reset by
 ``presetn`` alone. The core domain does not change. Ports, pins, clocks,
 modes, the constraints and the limits are those of release 1.3.
 
-The 1.3 RTL and scripts stay as they are, so the flow still rebuilds
-release 1.3, and the RTL and test changes are kept as patches that the flow
-applies to a copy of the sources. The ``no_ack`` run gains the interrupt
+In release 1.4 the 1.3 RTL and scripts stayed as they were, so the flow
+still rebuilt release 1.3, and the RTL and test changes were kept as
+patches that the flow applied to a copy of the sources. The ``no_ack`` run gains the interrupt
 and the clear, and the unit testbench of ``brx_apb`` gains the two meetings
 of a result with a write that the top level cannot time.
 
@@ -753,3 +753,20 @@ tracks. A net that has met4 wiring meets the patch at one spare
 through met1 to met3. The run record of ECO 2 lists where the router moved
 1.3 wiring of a net that it extended, and the tie nets of the spare groups
 that it rewired.
+
+Release 1.5
+===========
+
+Release 1.5 carries ECO 2 in the RTL. The change to ``rtl/brx_apb.sv`` is
+recorded under the freeze rule above, with the reason ECO 2 of release 1.4:
+IRQ_STATUS and IRQ_ENABLE bit 1 (NO_ACK), the clear of NO_ACK by a write,
+and ``apb_irq`` from both pairs, and nothing else in ``rtl/``. The register
+map and the rules of release 1.4 hold unchanged (:doc:`interface`). The base
+synthesis script runs unchanged, so the NO_ACK count may take a clock gate
+like any other register with an enable. The testbench carries the 1.4 runs
+(the ``no_ack`` run with the interrupt and the clear, and the registers run
+with bit 1), and the unit testbench of ``brx_apb`` runs three cases as extra
+benches of sign-off: the 16-bit wrap, a write to NO_ACK at the edge of a
+result with ACK = 0, and a write of 1 to IRQ_STATUS bit 1 at the edge of a
+new NO_ACK result.
+

@@ -8,12 +8,24 @@ gds = "build/flow/results/sky130hd/brx/base/6_final.gds"
 
 # UNIT BENCH
 # The unit bench drives the result handshake of brx_apb through the 16-bit
-# wrap of NO_ACK, which the top-level bench cannot reach
+# wrap of NO_ACK, and through the two meetings at one pclk edge that the
+# top-level bench cannot time: a write to NO_ACK with a result of ACK = 0,
+# and a write of 1 to IRQ_STATUS bit 1 with a new NO_ACK result
 
 [[extra_bench]]
 top = "brx_apb_tb"
 files = ["tests/unit/apb/brx_apb_tb.sv"]
 plusargs = ["+wrap"]
+
+[[extra_bench]]
+top = "brx_apb_tb"
+files = ["tests/unit/apb/brx_apb_tb.sv"]
+plusargs = ["+clear_edge"]
+
+[[extra_bench]]
+top = "brx_apb_tb"
+files = ["tests/unit/apb/brx_apb_tb.sv"]
+plusargs = ["+w1c_edge"]
 
 # FOOTPRINT
 # The SoC takes release 1.3 as it took 1.2. The start is the 1.2 footprint:

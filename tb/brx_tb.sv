@@ -683,7 +683,7 @@ module brx_tb;
   endtask
 
   // WATCHDOG
-  // The longest run takes about 550 us.
+  // The longest run takes about 800 us.
   localparam real WATCHDOG_US = 1500.0;
 
   initial begin

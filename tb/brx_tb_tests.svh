@@ -978,16 +978,18 @@
       send_for_ack(entry, 1'b0);
     end
 
-    // IRQ_ENABLE and IRQ_STATUS, answered by hand
+    // IRQ_ENABLE and IRQ_STATUS, answered by hand. IRQ_STATUS.NO_ACK is
+    // still set from the results without ACK above, because the interrupt
+    // service clears RESULT alone.
     service_on = 1'b0;
     write_readback(REG_IRQ_ENABLE, 16'h0000, 32'h0, "IRQ_ENABLE");
     send_alone(0, EXPECT_RESULT);
     pclocks(20);
     if (apb_irq)
       fail("apb_irq high with IRQ_ENABLE 0");
-    write_readback(REG_IRQ_STATUS, 16'h0000, 32'h1, "IRQ_STATUS");
+    write_readback(REG_IRQ_STATUS, 16'h0000, 32'h3, "IRQ_STATUS");
     write_readback(REG_IRQ_STATUS, 16'hAAAA, 32'h1, "IRQ_STATUS");
-    write_readback(REG_IRQ_ENABLE, 16'hAAAA, 32'h0, "IRQ_ENABLE");
+    write_readback(REG_IRQ_ENABLE, 16'hAAAA, 32'h2, "IRQ_ENABLE");
     pclocks(3);
     if (apb_irq)
       fail("apb_irq high with IRQ_ENABLE 0xAAAA");
@@ -999,7 +1001,7 @@
     if (apb_irq)
       fail("apb_irq high after writing 0x5555 to IRQ_STATUS");
     services++;
-    write_readback(REG_IRQ_ENABLE, 16'hFFFF, 32'h1, "IRQ_ENABLE");
+    write_readback(REG_IRQ_ENABLE, 16'hFFFF, 32'h3, "IRQ_ENABLE");
     send_alone(8, EXPECT_RESULT);
     while (!apb_irq)
       @(negedge pclk);
@@ -1063,9 +1065,9 @@
   endtask
 
   // NO ACKNOWLEDGMENT COUNT
-  // Results issued without lc_ack_req since presetn, as the pclk edge count at
-  // their dm_valid. NO_ACK counts each one when it arrives, 5 to 7 pclk edges
-  // later.
+  // Results issued without lc_ack_req since presetn or the last write to
+  // NO_ACK, as the pclk edge count at their dm_valid. NO_ACK counts each one
+  // when it arrives, 5 to 7 pclk edges later.
   localparam int ARRIVAL_EDGES = 7;
 
   longint no_ack_issues [$];
@@ -1117,15 +1119,39 @@
                      no_ack_issues.size(), count));
   endtask
 
+  // A write of any data clears NO_ACK. The test writes only while no result
+  // without ACK is on its way, so every result issued before the write is
+  // dropped from the count and every one issued after it stays.
+  task automatic clear_no_ack(logic [31:0] data);
+    longint first;
+    while (apb_busy)
+      @(negedge pclk);
+    first = pcycle;
+    foreach (no_ack_issues[k])
+      if (no_ack_issues[k] < first && no_ack_issues[k] + ARRIVAL_EDGES >= first)
+        fail($sformatf("write to NO_ACK while a result issued at pclk edge %0d may arrive", no_ack_issues[k]));
+    apb_write(REG_NO_ACK, data);
+    while (no_ack_issues.size() > 0 && no_ack_issues[0] < first)
+      void'(no_ack_issues.pop_front());
+    no_ack_before = 0;
+  endtask
+
   // Reads NO_ACK from the last part of a burst until its result has been
   // answered, so that some reads meet the arrival. Each read is followed by
   // two idle pclk cycles, or the interrupt service would never get the bus.
-  task automatic send_polled(int entry);
+  // With clear_at set, NO_ACK is cleared when that symbol of the burst is
+  // taken.
+  task automatic send_polled(int entry, int clear_at = -1);
     longint target;
     int first;
     int value;
     send_burst(entry, EXPECT_RESULT);
     send_gap(64);
+    if (clear_at >= 0) begin
+      wait_taken(entry, clear_at);
+      clear_no_ack(32'h0000_5555);
+      check_no_ack(0, $sformatf("NO_ACK cleared during entry %0d", entry));
+    end
     wait_taken(entry, HEADER_LAST - 40);
     target = results_seen + 1;
     expect_no_ack($sformatf("NO_ACK before entry %0d arrives", entry), first);
@@ -1138,18 +1164,68 @@
       fail($sformatf("entry %0d: NO_ACK went from %0d to %0d over its result", entry, first, value));
   endtask
 
+  // NO_ACK INTERRUPT
+  // Answered by hand. The checks follow the line's rises, so that the
+  // count of interrupts answered matches the bench's count of rises.
+  logic irq_line = 1'b0;
+
+  task automatic check_interrupt(logic [1:0] status, logic [1:0] enables, string what);
+    logic line;
+    line = |(status & enables);
+    apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, {30'd0, status}, what);
+    if (apb_irq !== line)
+      fail($sformatf("%s: apb_irq %0d with IRQ_STATUS %02b and IRQ_ENABLE %02b", what, apb_irq, status, enables));
+    if (line && !irq_line)
+      services++;
+    irq_line = line;
+  endtask
+
+  task automatic set_interrupt_enable(logic [1:0] enables);
+    apb_write(REG_IRQ_ENABLE, {30'd0, enables});
+    apb_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, {30'd0, enables}, "IRQ_ENABLE");
+  endtask
+
+  // One result under one setting of the two enables, then each status bit
+  // cleared alone, NO_ACK first or RESULT first.
+  task automatic send_for_interrupt(int entry, logic [1:0] enables, int first_bit);
+    logic [1:0] status;
+    string what;
+    int position;
+    what = $sformatf("entry %0d with IRQ_ENABLE %02b", entry, enables);
+    check_interrupt(2'b00, enables, {what, ", before"});
+    set_interrupt_enable(enables);
+    send_gap(100);
+    send_burst(entry, EXPECT_RESULT);
+    send_gap(64);
+    wait_source();
+    wait_results();
+    pclocks(ARRIVAL_EDGES + 2);
+    status = {!ack_at(entry, qthresh_now), 1'b1};
+    check_interrupt(status, enables, what);
+    irq_timing_pending = 1'b0;
+    for (int n = 0; n < 2; n++) begin
+      position = n == 0 ? first_bit : 1 - first_bit;
+      apb_write(REG_IRQ_STATUS, 32'h1 << position);
+      status[position] = 1'b0;
+      check_interrupt(status, enables, $sformatf("%s, bit %0d cleared", what, position));
+    end
+  endtask
+
   task automatic test_no_ack();
     int count;
+    logic [1:0] status;
 
     for (int entry = 0; entry < 4; entry++)
       if (ack_at(entry, qthresh_now) != (entry == 0 || entry == 3))
         fail($sformatf("entry %0d: acknowledgment at QTHRESH %04h is not as the test means", entry, qthresh_now));
 
-    // reset value, and writes that are ignored
+    // reset values
     count = 0;
     check_no_ack(count, "NO_ACK at reset");
-    apb_write(REG_NO_ACK, 32'hFFFF_FFFF);
+    clear_no_ack(32'hFFFF_FFFF);
     check_no_ack(count, "NO_ACK after writing all ones");
+    apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS at reset");
+    apb_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1, "IRQ_ENABLE at reset");
 
     // results with and without ACK
     start_receiver();
@@ -1161,9 +1237,24 @@
     count++;
     settle();
     check_no_ack(count, "NO_ACK after three results");
-    apb_write(REG_NO_ACK, 32'h0);
-    apb_write(REG_NO_ACK, 32'h5555);
-    check_no_ack(count, "NO_ACK after writes");
+
+    // a write clears the count, between bursts and in mid-burst; a result
+    // after the write is counted from 0
+    clear_no_ack(32'h0);
+    count = 0;
+    check_no_ack(count, "NO_ACK after writing 0");
+    send_polled(1);
+    count++;
+    check_no_ack(count, "NO_ACK counted again after a write");
+    send_gap(30);
+    send_polled(2, 600);
+    count = 1;
+    send_polled(0, 900);
+    count = 0;
+    send_polled(1);
+    count++;
+    settle();
+    check_no_ack(count, "NO_ACK after the writes in mid-burst");
 
     // not kept under the lock, counted alike
     set_control(1'b1, 1'b1);
@@ -1203,8 +1294,48 @@
     settle();
     check_no_ack(count, "NO_ACK after the core reset");
 
-    // presetn alone in mid-burst clears it; the burst, already detected, is
-    // dropped and keeps its number
+    // the interrupt under each setting of the two enables, with and without
+    // ACK, from a status that the interrupt service has left with NO_ACK set
+    service_on = 1'b0;
+    irq_line = 1'b0;
+    check_interrupt(2'b10, 2'b01, "NO_ACK left set by the interrupt service");
+    apb_write(REG_IRQ_STATUS, 32'h2);
+    send_for_interrupt(0, 2'b00, 0);
+    send_for_interrupt(1, 2'b00, 1);
+    send_for_interrupt(2, 2'b01, 0);
+    send_for_interrupt(3, 2'b01, 1);
+    send_for_interrupt(0, 2'b10, 1);
+    send_for_interrupt(2, 2'b10, 0);
+    send_for_interrupt(3, 2'b11, 0);
+    send_for_interrupt(1, 2'b11, 1);
+    count += 4;
+    check_no_ack(count, "NO_ACK after the interrupt settings");
+
+    // a pending status raises the line when its enable is set, and only then
+    send_gap(100);
+    send_burst(1, EXPECT_RESULT);
+    count++;
+    set_interrupt_enable(2'b00);
+    wait_source();
+    wait_results();
+    pclocks(ARRIVAL_EDGES + 2);
+    irq_timing_pending = 1'b0;
+    status = 2'b11;
+    check_interrupt(status, 2'b00, "no enable");
+    for (int enables = 1; enables < 4; enables++) begin
+      set_interrupt_enable(2'(enables));
+      check_interrupt(status, 2'(enables), "enable set with the status pending");
+      set_interrupt_enable(2'b00);
+      check_interrupt(status, 2'b00, "enable cleared with the status pending");
+    end
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    status = 2'b10;
+    set_interrupt_enable(2'b10);
+    check_interrupt(status, 2'b10, "NO_ACK pending before the APB reset");
+    serviced = results_seen;
+
+    // presetn alone in mid-burst clears the count, the status and the
+    // enables; the burst, already detected, is dropped and keeps its number
     send_gap(100);
     send_burst(3, EXPECT_NONE);
     wait_taken(3, 300);
@@ -1222,6 +1353,10 @@
     apb_waits_free = 1'b1;
     count = 0;
     check_no_ack(count, "NO_ACK in the first cycle after the APB reset");
+    irq_line = 1'b0;
+    check_interrupt(2'b00, 2'b01, "after the APB reset");
+    apb_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1, "IRQ_ENABLE after the APB reset");
+    service_on = 1'b1;
     set_control(1'b1, 1'b0);
     wait_source();
     wait_configured();
@@ -1232,6 +1367,7 @@
     send_polled(0);
     settle();
     check_no_ack(count, "NO_ACK counted again after the APB reset");
+    apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h2, "IRQ_STATUS.NO_ACK left set by the interrupt service");
   endtask
 
   task automatic run_test();

@@ -16,6 +16,7 @@ module brx_apb_tb;
   localparam real WATCHDOG_MS = 25.0;
 
   localparam logic [12:0] REG_IRQ_STATUS = 13'h010;
+  localparam logic [12:0] REG_IRQ_ENABLE = 13'h014;
   localparam logic [12:0] REG_RESULT = 13'h020;
   localparam logic [12:0] REG_NO_ACK = 13'h024;
 
@@ -207,62 +208,139 @@ module brx_apb_tb;
       @(negedge clk);
   endtask
 
-  // Launches a result and starts a read of NO_ACK so that the read takes its
-  // data offset pclk edges after the edge at which the result arrives.
+  // TRANSFERS AT THE ARRIVAL EDGE
   longint delay = -1;                      // pclk edges from the grid step before a launch to its arrival
 
-  // The read runs beside the launch in a process of its own, and starts its
-  // setup phase at pclk edge read_at
-  event read_start;
-  longint read_at;
-  longint read_setup;
-  logic [31:0] read_data;
-  bit read_done = 1'b0;
+  // A transfer runs beside the launch in a process of its own, and starts its
+  // setup phase at pclk edge side_at. A write with its setup at edge P takes
+  // effect at edge P + 2, the edge at which a read takes its data.
+  event        side_start;
+  longint      side_at;
+  longint      side_setup;
+  logic        side_write;
+  logic [12:0] side_address;
+  logic [31:0] side_write_data;
+  logic [31:0] side_data;
+  bit          side_done = 1'b0;
 
   initial forever begin
-    @(read_start);
-    while (pedges < read_at)
+    @(side_start);
+    while (pedges < side_at)
       @(negedge pclk);
-    read_setup = pedges;
-    apb_transfer(1'b0, REG_NO_ACK, 32'h0, read_data);
-    read_done = 1'b1;
+    side_setup = pedges;
+    apb_transfer(side_write, side_address, side_write_data, side_data);
+    side_done = 1'b1;
   end
 
-  task automatic send_against_read(int offset, logic [15:0] earlier, logic [15:0] later, string what);
+  // Launches a result with ACK = 0 on the grid and starts the side transfer
+  // so that it meets the edge offset pclk edges after the arrival.
+  task automatic launch_against(int offset, logic write, logic [12:0] address, logic [31:0] data, string what);
     longint start;
-    longint setup;
-    logic [31:0] data;
     apb_write(REG_IRQ_STATUS, 32'h1);
     arrival_edge = -1;
     @(negedge clk);
     while (cycles % GRID != GRID - 1)
       @(negedge clk);
     start = pedges;
-    read_at = start + delay + offset - 2;
-    read_done = 1'b0;
-    -> read_start;
+    side_at = start + delay + offset - 2;
+    if (side_at <= pedges)
+      fail($sformatf("%s: the transfer would start at pclk edge %0d, which has passed", what, side_at));
+    side_write = write;
+    side_address = address;
+    side_write_data = data;
+    side_done = 1'b0;
+    -> side_start;
     launch(1'b0);
-    while (!read_done)
+    while (!side_done)
       @(negedge pclk);
-    setup = read_setup;
-    data = read_data;
     while (arrival_edge < 0)
       @(negedge pclk);
-    if (setup + 2 != arrival_edge + offset)
-      fail($sformatf("%s: result arrived at pclk edge %0d, the read took its data at %0d", what, arrival_edge,
-                     setup + 2));
-    if (data != {16'h0, offset > 0 ? later : earlier})
-      fail($sformatf("%s: NO_ACK %08h read %0d edges after the update, expected %04h", what, data, offset,
+    if (side_setup + 2 != arrival_edge + offset)
+      fail($sformatf("%s: result arrived at pclk edge %0d, the transfer met edge %0d", what, arrival_edge,
+                     side_setup + 2));
+  endtask
+
+  task automatic send_against_read(int offset, logic [15:0] earlier, logic [15:0] later, string what);
+    launch_against(offset, 1'b0, REG_NO_ACK, 32'h0, what);
+    if (side_data != {16'h0, offset > 0 ? later : earlier})
+      fail($sformatf("%s: NO_ACK %08h read %0d edges after the update, expected %04h", what, side_data, offset,
                      offset > 0 ? later : earlier));
     expect_no_ack(later, {what, ", read after"});
     repeat (SPACING)
       @(negedge clk);
   endtask
 
+  task automatic expect_irq_status(logic [31:0] value, string what);
+    logic [31:0] data;
+    @(negedge pclk);
+    apb_transfer(1'b0, REG_IRQ_STATUS, 32'h0, data);
+    if (data != value)
+      fail($sformatf("%s: IRQ_STATUS %08h, expected %08h", what, data, value));
+  endtask
+
+  // RUNS
+  // The count up to the wrap, checked on the way, then a read at the update
+  // edge and one an edge later
+  task automatic count_through_wrap();
+    while (sent < RESULTS - 2) begin
+      send(1'b0);
+      if (sent % CHECK_EVERY == 0)
+        expect_no_ack(16'(sent), $sformatf("after %0d results", sent));
+    end
+    expect_no_ack(16'hFFFF, "after 65,535 results");
+    send_against_read(0, 16'hFFFF, 16'h0000, "65,536th result");
+    send_against_read(1, 16'h0000, 16'h0001, "65,537th result");
+    if (sent != RESULTS)
+      fail($sformatf("%0d results sent, not %0d", sent, RESULTS));
+    apb_write(REG_NO_ACK, 32'h0);
+    expect_no_ack(16'h0, "after a write");
+  endtask
+
+  // A write to NO_ACK one edge before, at and one edge after the arrival of
+  // a result with ACK = 0. The result is counted unless the write comes
+  // after it.
+  task automatic clear_at_arrival();
+    logic [15:0] expected;
+    for (int offset = -1; offset <= 1; offset++) begin
+      send(1'b0);
+      send(1'b0);
+      launch_against(offset, 1'b1, REG_NO_ACK, 32'hA5A5, $sformatf("NO_ACK write at arrival %0d", offset));
+      expected = offset > 0 ? 16'h0 : 16'h1;
+      expect_no_ack(expected, $sformatf("write %0d edges from the arrival", offset));
+      repeat (SPACING)
+        @(negedge clk);
+      expect_no_ack(expected, $sformatf("write %0d edges from the arrival, read again", offset));
+    end
+  endtask
+
+  // A write of 1 to IRQ_STATUS.NO_ACK at the same offsets, with the bit set
+  // before. It stays set unless the write comes after the result, and
+  // IRQ_STATUS.RESULT is not touched.
+  task automatic w1c_at_arrival();
+    for (int offset = -1; offset <= 1; offset++) begin
+      send(1'b0);
+      expect_irq_status(32'h3, $sformatf("before a write %0d edges from the arrival", offset));
+      launch_against(offset, 1'b1, REG_IRQ_STATUS, 32'h2, $sformatf("IRQ_STATUS write at arrival %0d", offset));
+      expect_irq_status(offset > 0 ? 32'h1 : 32'h3, $sformatf("write of 2 %0d edges from the arrival", offset));
+      repeat (SPACING)
+        @(negedge clk);
+    end
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] data;
     longint start;
+    string run_name;
+
+    if ($test$plusargs("wrap"))
+      run_name = "wrap";
+    else if ($test$plusargs("clear_edge"))
+      run_name = "clear_edge";
+    else if ($test$plusargs("w1c_edge"))
+      run_name = "w1c_edge";
+    else
+      fail("no run named: +wrap, +clear_edge or +w1c_edge");
 
     repeat (4)
       @(negedge pclk);
@@ -277,6 +355,11 @@ module brx_apb_tb;
     expect_no_ack(16'h0, "at reset");
     apb_write(REG_NO_ACK, 32'hFFFF);
     expect_no_ack(16'h0, "after a write at reset");
+    expect_irq_status(32'h0, "at reset");
+    @(negedge pclk);
+    apb_transfer(1'b0, REG_IRQ_ENABLE, 32'h0, data);
+    if (data != 32'h1)
+      fail($sformatf("IRQ_ENABLE %08h at reset, expected 00000001", data));
 
     // arrival delay, from a result with ACK = 1, which is not counted
     @(negedge clk);
@@ -293,27 +376,18 @@ module brx_apb_tb;
     send(1'b1);
     send(1'b1);
     expect_no_ack(16'h0, "after three results with ACK = 1");
+    expect_irq_status(32'h1, "after three results with ACK = 1");
     apb_transfer(1'b0, REG_RESULT, 32'h0, data);
     if (data[8] != 1'b1 || data[31:16] != result_number)
       fail($sformatf("RESULT_MODE %08h after result %0d with ACK = 1", data, result_number));
 
-    // count up to the wrap, checked on the way
-    while (sent < RESULTS - 2) begin
-      send(1'b0);
-      if (sent % CHECK_EVERY == 0)
-        expect_no_ack(16'(sent), $sformatf("after %0d results", sent));
-    end
-    expect_no_ack(16'hFFFF, "after 65,535 results");
+    case (run_name)
+      "clear_edge": clear_at_arrival();
+      "w1c_edge": w1c_at_arrival();
+      default: count_through_wrap();
+    endcase
 
-    // the wrap, read at the update edge, then a read one edge later
-    send_against_read(0, 16'hFFFF, 16'h0000, "65,536th result");
-    send_against_read(1, 16'h0000, 16'h0001, "65,537th result");
-    if (sent != RESULTS)
-      fail($sformatf("%0d results sent, not %0d", sent, RESULTS));
-    apb_write(REG_NO_ACK, 32'h0);
-    expect_no_ack(16'h0001, "after a write");
-
-    $display("%0d results with ACK = 0, arrival %0d pclk edges after launch", sent, delay);
+    $display("%s: %0d results with ACK = 0, arrival %0d pclk edges after launch", run_name, sent, delay);
     $display("BENCH PASS");
     $finish;
   end
