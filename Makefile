@@ -150,6 +150,23 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	cat $(SYNTH)/units/cells_by_unit.txt
 	touch $@
 
+# CLOCK GATING AGAINST A START
+# The RTL, constraints and synthesis script of an earlier commit are
+# synthesized in build/gating, and every register field whose clock gating
+# differs from the working netlist's is listed (make gating-compare
+# GATING_START=3480a2b for release 1.3).
+GATING_START ?= 3480a2b
+GATING := build/gating/$(GATING_START)
+.PHONY: gating-compare
+gating-compare: $(SYNTH)/$(TOP).v scripts/gating_compare.py macro-views
+	rm -rf $(GATING) && mkdir -p $(GATING)/src
+	git archive $(GATING_START) design.json rtl constraints tools/synth.tcl | tar -x -C $(GATING)/src
+	cd $(GATING)/src && $(SYNTH_EXE) tools/synth.tcl ../synth flat $(FUNC_SDC) $(abspath $(SRAM_LIB)) $(TOP) \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > ../synth.log 2>&1 \
+	  || { tail -20 $(GATING)/synth.log; exit 1; }
+	python3 scripts/gating_compare.py $(GATING)/synth/registers.txt $(GATING)/synth.log $(SYNTH)/registers.txt \
+	  $(SYNTH)/synth.log | tee $(GATING)/compare.txt
+
 # The flow's copy of the SDC has brx_common.sdc written in
 $(SYNTH)/$(TOP).sdc: $(FUNC_SDC) constraints/brx_common.sdc
 	@mkdir -p $(@D)
