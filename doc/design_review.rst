@@ -445,6 +445,76 @@ Release 1.4 plan
      - ``--release`` on ``signoff/brx_eco2.toml``, and the draws repeated
        with the extra benches left out (same figures)
 
+Release 1.5 plan
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Reach groups that hold only inverters and 2-input gates, in place of
+       the 1.3 groups by the APB registers and the sequencer, leave about 5
+       XOR gates, 10 flops and 5 ``clkbuf_4`` within 200 um of the APB
+       registers, against 16, 16 and 11.
+     - high
+     - The 1.3 groups stay as near groups for XOR and XNOR, flops,
+       ``clkbuf_4``, the AOI and OAI gates and the multiplexers, and only
+       their inverters move into the reach groups. The capacity is counted
+       at insertion and on the final layout.
+     - the spare cell stage's count at insertion, the spare report on the
+       final database (``runs/release_1_5.rst``)
+   * - T2
+     - A 30 um lattice meets a 30 um tap reach with no margin: at a 32.64 um
+       row pitch a register at a lattice cell's centre is 31.3 um from
+       every group, and detailed placement moves drivers into the slivers
+       round the locked groups.
+     - high
+     - The tap reach is 20 um, and the reach groups' pitch and contents are
+       derived from it with allowances for detour, group width and
+       placement moves (``doc/spec.rst``). The lattice extends one pitch
+       past the outermost register, and the reach is checked before the
+       groups are locked and on the final layout.
+     - the reach matching at insertion and on the final database, and its
+       failing run on a bad input
+   * - T3
+     - A count of spares per register lets the bits of a 16-bit field share
+       the same few taps, so two bits of a region can have none within
+       reach while the count passes.
+     - high
+     - The spare report matches each multi-bit field of the control units,
+       each bit with its own tap within 20 um and its own 2-input gate
+       within 80 um of its flop, every spare used once in the field, for a
+       clear and for a set.
+     - the matching on the 1.5 final database, and its failing run on a bad
+       input
+   * - T4
+     - A fixed root fanout does not bound the trunk wiring off met3 and
+       met4: each pin's access costs about 0.85 um, against 0.30 um of
+       margin under the 2 um bound in 1.3.
+     - medium
+     - Every trunk pin, at the root gates and at the first-level buffers,
+       is reached by a via stack from met3 whose met1 and met2 shapes are
+       landing pads only. The 2 um bound stays.
+     - the rule report on the 1.5 final database, with each trunk net's
+       figure and pin count in the run record
+   * - T5
+     - Locked reach groups over the sequencer's registers would add about
+       2.6 points of cell density in the column's congestion peak, and a
+       later ECO could not route there with met4 held.
+     - low
+     - The insertion reads the congestion estimate with the groups in,
+       before locking them. A unit whose registers sit in the peak gets a
+       placement region beside ``u_apb`` that the floorplan check holds,
+       unless its paths forbid it.
+     - the congestion reading at insertion, the congestion map at global
+       route with the spares in, the floorplan check
+
 SRAM port rules
 ===============
 

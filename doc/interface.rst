@@ -201,7 +201,7 @@ registers and the readback window) crosses to the core and back, and takes
 9 to 12 wait states at 80 and 50 MHz. While the core is in reset it ends
 with one wait state, pslverr high and prdata 0. A write to a core-backed
 address has no effect. A write to a read-only register of the APB domain
-is ignored and gives no error, except that in release 1.4 a write to
+is ignored and gives no error, except that from release 1.4 a write to
 NO_ACK clears it. Unmapped addresses read 0, ignore writes and give no
 error.
 
@@ -300,7 +300,8 @@ reset values are those read once the core has left reset.
 NO_ACK is new in release 1.2, where ECO 1 added it to ``brx_apb``. From
 release 1.3 on it is part of the RTL in ``rtl/``. Release 1.4, made as
 ECO 2 on the 1.3 layout, adds the NO_ACK interrupt and lets a write clear
-the count. These are the entries marked 1.4 above. In releases 1.2 and 1.3
+the count, and from release 1.5 on these are part of the RTL too. These
+are the entries marked 1.4 above. In releases 1.2 and 1.3
 bit 1 of IRQ_STATUS and of IRQ_ENABLE is not a field, so it reads 0 and
 ignores writes, and a write to NO_ACK is ignored.
 
@@ -338,7 +339,7 @@ ignores writes, and a write to NO_ACK is ignored.
    * - NO_ACK
      - counts every result whose ACK is 0, kept or not, in the ``pclk``
        cycle in which it arrives, and wraps from 0xFFFF to 0. A burst
-       whose processing is aborted gives no result and is not counted. In
+       whose processing is aborted gives no result and is not counted. From
        release 1.4 a write of any data sets the count to 0, with one wait
        state and no error.
    * - CORE_STATUS.ARMED
@@ -381,7 +382,7 @@ Interrupt
 
 Every result sets IRQ_STATUS.RESULT and updates the three result registers
 in the same ``pclk`` cycle, kept or not, and NO_ACK counts it in that cycle
-when its ACK is 0. In release 1.4 a result with ACK = 0 also sets
+when its ACK is 0. From release 1.4 a result with ACK = 0 also sets
 IRQ_STATUS.NO_ACK in that cycle. This happens 5 to 7 ``pclk`` cycles after
 ``dm_valid``.
 
@@ -484,7 +485,7 @@ Where requests meet
      - The burst is dropped.
    * - result arriving against a write of 1 to IRQ_STATUS
      - Of the bits written with 1, those that the result sets stay set
-       (RESULT, and in release 1.4 NO_ACK when the result has ACK = 0),
+       (RESULT, and from release 1.4 NO_ACK when the result has ACK = 0),
        and the others are cleared.
    * - result arriving against a read of the result registers
      - Order free. All three registers change in one ``pclk`` cycle. Reading
