@@ -28,7 +28,7 @@ files = ["tests/unit/apb/brx_apb_tb.sv"]
 plusargs = ["+w1c_edge"]
 
 # FOOTPRINT
-# The SoC takes release 1.3 as it took 1.2. The start is the 1.2 footprint:
+# The SoC takes releases 1.3 and 1.5 as it took 1.2. The start is the 1.2 footprint:
 # die, rows, pins and the six SRAMs, which stand in it because the check
 # takes no start without cells. Placement therefore compares the SRAMs'
 # places and orientations. Supply pins and reserved tracks are compared by
@@ -37,9 +37,9 @@ plusargs = ["+w1c_edge"]
 [frozen]
 start = "signoff/brx_1_2_footprint.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "Release 1.3 keeps the footprint of release 1.2, so that the SoC takes it without change"
+reason = "Releases 1.3 and 1.5 keep the footprint of release 1.2, so that the SoC takes them without change"
 
-# RELEASE 1.3 TARGETS
+# RELEASE 1.5 TARGETS
 # Tighter than the specification's limits, for margin at integration
 
 [limits]
