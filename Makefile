@@ -47,44 +47,13 @@ NUM_CORES := 4
 SIGNOFF_CONFIG := signoff/brx.toml
 SIGNOFF_COMMON := signoff/brx_common.toml
 
-# ECO 2 FOLDERS
-ECO := build/eco2
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/eco2_rtl.patch eco/eco2_test.patch
-ECO_DESIGN := $(ECO)/design.json
-ECO_SYNTH := $(ECO)/synth
-ECO_COMPARE_DIR := $(ECO)/compare
-ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/eco2
-ECO_LOGS := $(FLOW_WORK)/logs/sky130hd/$(TOP)/eco2
-ECO_REPORTS := $(FLOW_WORK)/reports/sky130hd/$(TOP)/eco2
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_UNGATED := u_apb.no_ack_count
-ECO_SIGNOFF_CONFIG := signoff/brx_eco2.toml
-ECO_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
-
-# OWN CHECKS ON EITHER LAYOUT
-# The own checks read the 1.3 layout, or the ECO's with OWN_LAYOUT=eco2,
-# which scripts/own_checks.sh passes on to each check.
-OWN_LAYOUT ?= base
-ifeq ($(OWN_LAYOUT),eco2)
-OWN_RESULTS = $(ECO_RESULTS)
-OWN_DONE = $(ECO)/layout.done
-OWN_PLACED_DEF = $(ECO)/placed_view.def
-OWN_PLACED_DONE = $(ECO)/placed_view.def
-OWN_RTL = $(ECO_SRC)/rtl/brx_apb.sv
-OWN_CHECKS = build/checks/eco2
-OWN_RULE_REPORT = $(ECO)/rule_report.txt
-else ifeq ($(OWN_LAYOUT),base)
+# OWN CHECKS
 OWN_RESULTS = $(RESULTS)
 OWN_DONE = $(BLOCK)/final.done
 OWN_PLACED_DEF = $(PLACED_DEF)
 OWN_PLACED_DONE = $(BLOCK)/place.done
-OWN_RTL =
 OWN_CHECKS = build/checks
 OWN_RULE_REPORT = $(BLOCK)/rule_report.txt
-else
-$(error OWN_LAYOUT is base or eco2)
-endif
 
 .PHONY: all ci unit-bench tools macro-views synth floorplan place power-sources check-power-sources check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
 all: ci
@@ -309,8 +278,8 @@ check-footprint: $(OWN_DONE)
 check-scan: $(BLOCK)/place.done
 	tests/scan/run.sh $(PLACED_V) build/checks/scan
 
-check-reset: $(RTL) tests/reset/brx_reset_tb.sv tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(OWN_RTL)
-	tests/reset/run.sh $(OWN_CHECKS)/reset $(OWN_RTL)
+check-reset: $(RTL) tests/reset/brx_reset_tb.sv tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+	tests/reset/run.sh $(OWN_CHECKS)/reset
 
 # The unit bench of brx_apb in the four-state simulator, for each of its
 # cases: the count's wrap, and a write to NO_ACK or of 1 to IRQ_STATUS bit 1
@@ -394,23 +363,16 @@ $(FINAL_GDS): $(BLOCK)/final.done
 # verdict, and the target fails if either leaves a miss that signoff/pending
 # does not list. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS :=
-.PHONY: own-checks own-checks-eco2 picture-eco2 check-scan-final check-floorplan-targets clock-skew idle-power picture cell-census power-by-kind hold-margin
+.PHONY: own-checks check-scan-final check-floorplan-targets clock-skew idle-power picture cell-census power-by-kind hold-margin
 
-signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) check-power-sources
+signoff: $(FINAL_GDS) check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=$$?; \
 	  echo $$status > build/signoff.status
 	grep -E '^ *(PASS|FAIL|OPEN|ERROR) ' build/signoff.log || true
 	status=0; scripts/own_checks.sh build/checks/own || status=$$?; echo $$status > build/own_checks.status
-	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(ROUTE_CORES) $(SIGNOFF_ARGS) > build/signoff_eco2.log 2>&1 || status=$$?; \
-	  echo $$status > build/signoff_eco2.status
-	grep -E '^ *(PASS|FAIL|OPEN|ERROR) ' build/signoff_eco2.log || true
-	status=0; OWN_LAYOUT=eco2 scripts/own_checks.sh build/checks/eco2/own || status=$$?; echo $$status > build/own_checks_eco2.status
-	tail -q -n 1 build/signoff.log build/signoff_eco2.log
-	cat build/checks/own/summary.txt build/checks/eco2/own/summary.txt
-	test "$$(cat build/signoff.status build/own_checks.status build/signoff_eco2.status build/own_checks_eco2.status)" = "$$(printf '0\n0\n0\n0')"
-
-own-checks-eco2: $(ECO_FINAL_GDS)
-	OWN_LAYOUT=eco2 scripts/own_checks.sh build/checks/eco2/own
+	tail -n 1 build/signoff.log
+	cat build/checks/own/summary.txt
+	test "$$(cat build/signoff.status build/own_checks.status)" = "$$(printf '0\n0')"
 
 own-checks: $(FINAL_GDS)
 	scripts/own_checks.sh build/checks/own
@@ -428,17 +390,6 @@ picture: $(BLOCK)/final.done scripts/marked_picture.tcl
 	convert $(BLOCK)/brx_routed_full.png -fill none -stroke cyan -strokewidth 2 \
 	  -draw "$$(awk '{ printf "rectangle %d,%d %d,%d ", $$1 - 2, $$2 - 2, $$3 + 2, $$4 + 2 }' $(BLOCK)/spare_boxes.txt)" \
 	  -resize 800x -colors 32 PNG8:runs/brx_routed.png
-
-# The ECO's routed layout, 800 pixels wide, with each spare cell that the
-# patch uses framed in magenta
-ECO_USED_SPARES = $(shell awk '/^  / && $$2 ~ /^spare_/ { print $$2 }' $(ECO_WORK)/bind.txt | paste -sd'|')
-picture-eco2: $(ECO)/layout.done scripts/marked_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(ECO)/eco2_routed_full.png LAYOUT_WIDTH=900 \
-	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" MARK_PATTERN='^($(ECO_USED_SPARES))$$' BOXES=$(ECO)/used_spares.txt \
-	  openroad -exit -no_splash scripts/marked_picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
-	convert $(ECO)/eco2_routed_full.png -fill none -stroke magenta -strokewidth 2 \
-	  -draw "$$(awk '{ printf "rectangle %d,%d %d,%d ", $$1 - 2, $$2 - 2, $$3 + 2, $$4 + 2 }' $(ECO)/used_spares.txt)" \
-	  -resize 800x -colors 32 PNG8:runs/eco2_routed.png
 
 idle-power: $(OWN_DONE)
 	POWER_EXE=$(PNR_EXE) scripts/idle_power.sh $(OWN_RESULTS)/6_final.v $(OWN_RESULTS)/6_final.def $(OWN_RESULTS)/6_final.spef \
@@ -513,13 +464,13 @@ clock-skew: $(OWN_DONE)
 	  $(SKEW_DIR)
 
 # HAND-OFF VIEWS
-# Views for chip integration from the final database of ECO 2 (release 1.4),
-# in build/views; VIEWS_VARIANT=base makes those of the 1.3 database.
+# Views for chip integration from the final database, in build/views;
+# VIEWS_VARIANT names another variant of the flow, such as an ECO's.
 # VIEWS_FROM names the flow's work folder that holds the database and the
 # run-time SRAM views, so that the views of another routed run can be made
 # without running the flow (make views VIEWS_FROM=/path/to/flow).
 VIEWS_FROM := $(FLOW_WORK)
-VIEWS_VARIANT := eco2
+VIEWS_VARIANT := base
 VIEWS_RESULTS = $(VIEWS_FROM)/results/sky130hd/$(TOP)/$(VIEWS_VARIANT)
 VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SRAM_LIB = $(VIEWS_FROM)/views/$(SRAM)_TT_1p8V_25C.lib
@@ -609,8 +560,7 @@ $(HANDOFF)/check/flat_%.txt: $(HANDOFF_VIEWS) scripts/port_timing.tcl
 # registers that differ, and the plan step rebuilds their cones on the routed
 # database's nets (scripts/eco_cones.py). Registers whose clocking changed
 # are listed in clocks.txt: the plan stops where one of them is changed or
-# new, and make register-clocks fails on any. make register-compare
-# NEW_NETLIST=FILE runs it on any netlist.
+# new. make register-compare NEW_NETLIST=FILE runs it on any netlist.
 ECO_COMPARE_LIBS = $(SLOW_LIB) $(realpath $(SRAM_LIB))
 define register_compare
 	rm -rf $(2)
@@ -625,154 +575,3 @@ endef
 register-compare: $(SYNTH)/$(TOP).v $(BLOCK)/final.done
 	test -s "$(NEW_NETLIST)"
 	$(call register_compare,$(NEW_NETLIST),build/compare)
-
-# ECO 2: THE NO_ACK INTERRUPT AND CLEAR, METAL-ONLY
-# The 1.3 sources and scripts stay as they are. The patches in eco/ are
-# applied to a copy, which is synthesized and compared with the 1.3 netlist
-# register by register. The difference is mapped onto the spare cells' kinds
-# and bound to the spares of a copy of the 1.3 routed database.
-.PHONY: eco-copy eco-synth eco-compare eco eco-gds eco-bench eco-wiring register-clocks eco-readings eco-splice-hold
-
-eco-copy: $(ECO_SRC)/applied
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-eco-compare: $(ECO_COMPARE_DIR)/patch.tcl
-
-$(ECO)/src.sha: FORCE $(ECO_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.svh tests/cases/* tests/unit/apb/* tests/models/* model/*.py)
-	$(call stamp,src)
-
-# The copy's design file names the copy's sources and bench
-$(ECO_SRC)/applied: $(ECO)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r design.json rtl tb tests model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	python3 -c 'import json, sys; d = json.load(open("design.json")); prefix = sys.argv[2] + "/"; \
-	  d["files"] = [prefix + f for f in d["files"]]; b = d["bench"]; \
-	  b.update({key: [prefix + f for f in b[key]] for key in ("files", "inc", "data")}); \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC)
-	touch $@
-
-$(ECO_DESIGN): $(ECO_SRC)/applied
-
-$(ECO_SYNTH)/inputs.sha: FORCE macro-views $(ECO)/src.sha $(ECO_SRC)/applied $(ECO_SYNTH_SCRIPT) $(SYNTH_SCRIPT) $(FUNC_SDC) \
-    constraints/brx_common.sdc tools/tools.mk $(SRAM_LIB)
-	$(call stamp,$(SYNTH_VERSION) $(ECO_UNGATED))
-
-$(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha
-	rm -rf $(ECO_SYNTH)/stages
-	$(SYNTH_EXE) $(ECO_SYNTH_SCRIPT) $(ECO_SYNTH) $(FUNC_SDC) $(SRAM_LIB) $(TOP) $(ECO_UNGATED) $(ECO_RTL) \
-	  > $(ECO_SYNTH)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH)/synth.log; exit 1; }
-	tools/check_logs.sh synth $(ECO_SYNTH)/synth.log
-	grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
-	touch $@
-
-$(ECO_COMPARE_DIR)/patch.tcl: $(ECO_SYNTH)/$(TOP).v $(SYNTH)/$(TOP).v $(BLOCK)/final.done scripts/eco_cones.py
-	$(call register_compare,$(ECO_SYNTH)/$(TOP).v,$(ECO_COMPARE_DIR))
-
-# The patch logic of eco/eco2_patch.v on the spare kinds alone, by synthesis
-ECO_SPARE_KINDS := $(addprefix sky130_fd_sc_hd__,inv_2 nand2_2 nor2_2 a21oi_2 o21ai_2 mux2_2 xor2_1 xnor2_1 clkbuf_4)
-ECO_MAP_SCRIPT := tools/eco_map.tcl
-$(ECO)/patch.v: eco/eco2_patch.v $(ECO_MAP_SCRIPT) tools/tools.mk
-	@mkdir -p $(@D)
-	$(SYNTH_EXE) $(ECO_MAP_SCRIPT) eco/eco2_patch.v eco2_patch $@ $(ECO_SPARE_KINDS) > $(ECO)/map.log 2>&1 \
-	  || { tail -20 $(ECO)/map.log; exit 1; }
-	sed -n '/^=== eco2_patch/,/Chip area/p' $(ECO)/map.log
-
-# THE ECO ON THE ROUTED DATABASE
-# It starts from the released 1.3 layout only. flow/eco2.sh binds the patch
-# to spares (scripts/eco_bind.py), trims the stubs of pins that leave their
-# nets and splices the new wiring (scripts/eco_wiring.py), routes with the
-# other nets held (flow/eco2_route.tcl), and repeats with shorter reaches
-# for nets over the slew target. Its layout becomes the fill step's database
-# of the flow variant eco2, whose final report and GDS steps follow.
-RELEASE_13_DEF_SHA := 824c661ce25a5920
-ECO_LEFS = $(PLATFORM_LEFS) $(SRAM_LEF)
-ECO_WORK := $(ECO)/layout
-ECO_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=eco2
-
-$(ECO)/layout.sha: FORCE $(ECO)/patch.v eco/eco2_patch_nets.txt $(ECO_COMPARE_DIR)/patch.tcl $(BLOCK)/final.sha \
-    scripts/eco_bind.py scripts/eco_wiring.py flow/eco2.sh flow/eco2_route.tcl flow/eco2_database.tcl flow/eco2_slew.tcl
-	$(call stamp,eco2 $(PNR_VERSION))
-
-$(ECO)/layout.done: $(ECO)/layout.sha $(BLOCK)/final.done
-	test "$$(sha256sum < $(FINAL_DEF) | cut -c1-16)" = $(RELEASE_13_DEF_SHA) \
-	  || { echo "the start is not the released 1.3 layout (final DEF $(RELEASE_13_DEF_SHA))"; exit 1; }
-	rm -rf $@ $(ECO_WORK) $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(FLOW_WORK)/objects/sky130hd/$(TOP)/eco2
-	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
-	PNR_EXE=$(PNR_EXE) THREADS=$(ROUTE_CORES) RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	  flow/eco2.sh $(ECO_WORK) $(ECO)/patch.v eco/eco2_patch_nets.txt $(FINAL_DEF) $(RESULTS)/6_1_fill.sdc \
-	  $(ECO_RESULTS)/6_1_fill.odb $(SLOW_LIB) $(SRAM_LIB) $(ECO_LEFS)
-	python3 scripts/eco_wiring.py check $(FINAL_DEF) $(ECO_WORK)/eco.def $(ECO_WORK)/changes.txt $(ECO_WORK)/wiring.txt \
-	  $(ECO_LEFS) || true
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/reserved_met4_tracks.txt $(ECO_RESULTS)/
-	$(ECO_FLOW) do-6_report > $(ECO)/final.log 2>&1 || { tail -40 $(ECO)/final.log; exit 1; }
-	tools/check_logs.sh flow $(ECO_LOGS) 6_report
-	touch $@
-
-eco: $(ECO)/layout.done
-
-$(ECO_FINAL_GDS): $(ECO)/layout.done
-	$(ECO_FLOW) do-gds > $(ECO)/gds.log 2>&1 || { tail -40 $(ECO)/gds.log; exit 1; }
-	test -s $@
-
-eco-gds: $(ECO_FINAL_GDS)
-
-# The ECO's wiring against the release: layers whose shapes changed, nets
-# rerouted, start wiring kept on nets that gained a pin, and every new
-# connection joined to its driver through met1 to met3
-eco-wiring: $(ECO)/layout.done
-	python3 scripts/eco_wiring.py check $(FINAL_DEF) $(ECO_WORK)/eco.def $(ECO_WORK)/changes.txt $(ECO_WORK)/wiring.txt $(ECO_LEFS)
-
-# Every register of the reference netlist keeps its 1.3 clocking
-register-clocks: $(ECO_COMPARE_DIR)/patch.tcl
-	cat $(ECO_COMPARE_DIR)/clocks.txt
-	if grep -q '^MISS' $(ECO_COMPARE_DIR)/clocks.txt; then echo "REGISTER CLOCKS FAILED"; else echo "REGISTER CLOCKS PASSED"; fi
-
-# The floorplan check reads a placed design: the ECO's is its final
-# placement without fill, with the placement-stage obstructions of the 1.3
-# layout, which the ECO does not change
-$(ECO)/placed_view.def: $(ECO)/layout.done scripts/placed_view.tcl
-	DATABASE=$(ECO_RESULTS)/6_final.odb OUTPUT=$@.cells $(PNR_EXE) -exit -no_splash scripts/placed_view.tcl \
-	  > $(ECO)/placed_view.log 2>&1 || { tail -20 $(ECO)/placed_view.log; exit 1; }
-	awk 'FNR == NR { if (/^BLOCKAGES /) keep = 1; if (keep) blockages = blockages $$0 "\n"; if (/^END BLOCKAGES/) keep = 0; next } \
-	  /^BLOCKAGES / { skip = 1; printf "%s", blockages } !skip { print } /^END BLOCKAGES/ { skip = 0 }' $(PLACED_DEF) $@.cells > $@
-	grep -c '^END BLOCKAGES' $@
-
-# The patched copy's design and top-level testbench, and the unit bench of
-# brx_apb in the four-state simulator for each of its cases (sign-off runs
-# them as extra benches for coverage and mutants)
-ECO_UNIT_CASES := +wrap +clear_edge +w1c_edge
-eco-bench: eco-copy
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) --only design,bench --out build/signoff/ci_eco2
-	mkdir -p $(ECO)/unit
-	{ for file in $(ECO_RTL); do echo $$file; done; echo $(ECO_SRC)/tests/unit/apb/brx_apb_tb.sv; } > $(ECO)/unit/files.f
-	for case in $(ECO_UNIT_CASES); do \
-	  tools/simulate.sh $(ECO)/unit/files.f brx_apb_tb $$case > $(ECO)/unit/run.log 2>&1 || { tail -20 $(ECO)/unit/run.log; exit 1; }; \
-	  echo "$$case: $$(tail -1 $(ECO)/unit/run.log)"; test "$$(tail -1 $(ECO)/unit/run.log)" = "BENCH PASS"; \
-	done
-
-# READINGS BEFORE AND AFTER THE ECO
-# The pclk spread and clock pin slews, and the branches that the new flops
-# joined (clock leaf, reset and scan enable), at typical on the kit's nominal
-# RC of each layout: the skew check's SPEF, so the own checks run first.
-ECO_READING_NETS = $(shell sed -n 's/.*, clock \([^,]*\), reset \([^,]*\), scan enable \([^ ]*\) .*/\1 \2 \3/p' $(ECO_WORK)/bind.txt | tr ' ' '\n' | sort -u)
-eco-readings: $(ECO)/layout.done
-	@test -s build/checks/skew/spef/$(TOP)_nom.spef && test -s build/checks/eco2/skew/spef/$(TOP)_nom.spef
-	LIB_FILES="$(call CELL_LIB,tt_025C_1v80) $(SRAM_LIB)" DATABASE=$(RESULTS)/6_final.odb SDC=$(FUNC_SDC) CORNER=tt_025C_1v80 \
-	  SPEF=build/checks/skew/spef/$(TOP)_nom.spef NETS="$(ECO_READING_NETS)" REPORT=$(ECO)/readings_base.txt \
-	  $(PNR_EXE) -exit -no_splash scripts/eco_readings.tcl > $(ECO)/readings_base.log 2>&1 || { tail -20 $(ECO)/readings_base.log; exit 1; }
-	LIB_FILES="$(call CELL_LIB,tt_025C_1v80) $(SRAM_LIB)" DATABASE=$(ECO_RESULTS)/6_final.odb SDC=$(FUNC_SDC) CORNER=tt_025C_1v80 \
-	  SPEF=build/checks/eco2/skew/spef/$(TOP)_nom.spef NETS="$(ECO_READING_NETS)" REPORT=$(ECO)/readings_eco2.txt \
-	  $(PNR_EXE) -exit -no_splash scripts/eco_readings.tcl > $(ECO)/readings_eco2.log 2>&1 || { tail -20 $(ECO)/readings_eco2.log; exit 1; }
-	cat $(ECO)/readings_base.txt $(ECO)/readings_eco2.txt
-
-# Hold at ff in shift at the scan inputs of the chain splice, on the skew
-# check's min RC extraction of the ECO layout
-eco-splice-hold: $(ECO)/layout.done
-	@test -s build/checks/eco2/skew/spef/$(TOP)_min.spef
-	LIB_FILES="$(call CELL_LIB,ff_n40C_1v95) $(SRAM_LIB)" DATABASE=$(ECO_RESULTS)/6_final.odb SDC=constraints/brx_shift.sdc \
-	  SPEF=build/checks/eco2/skew/spef/$(TOP)_min.spef BIND=$(ECO_WORK)/bind.txt \
-	  $(PNR_EXE) -exit -no_splash scripts/eco_splice_hold.tcl > $(ECO)/splice_hold.log 2>&1 || { tail -20 $(ECO)/splice_hold.log; exit 1; }
-	grep '^hold ' $(ECO)/splice_hold.log
-

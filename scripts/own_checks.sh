@@ -52,10 +52,6 @@ run rule_report rule-report '^RULE REPORT (PASSED|FAILED)' '^RULE REPORT PASSED'
 run clock_skew clock-skew '^CLOCK SKEW (PASS|FAIL)' '^CLOCK SKEW PASS$'
 run idle_power idle-power '^IDLE POWER (PASS|FAIL)' '^IDLE POWER PASS$'
 run footprint check-footprint '^FOOTPRINT CHECK (PASSED|FAILED)' '^FOOTPRINT CHECK PASSED'
-if [ "${OWN_LAYOUT:-base}" = eco2 ]; then
-  run eco_wiring eco-wiring '^ECO WIRING (PASSED|FAILED)$' '^ECO WIRING PASSED$'
-  run register_clocks register-clocks '^REGISTER CLOCKS (PASSED|FAILED)$' '^REGISTER CLOCKS PASSED$'
-fi
 [ -s "$out/summary.txt" ] || { echo "no check matched: $selected"; exit 1; }
 
 open=0
