@@ -553,25 +553,193 @@ $(HANDOFF)/check/flat_%.txt: $(HANDOFF_VIEWS) scripts/port_timing.tcl
 	  SPEF=$(HANDOFF)/$(TOP)_$(RC_$*).spef ASYNC_INPUTS="$(ASYNC_INPUTS)" REPORT=$@ $(PNR_EXE) -exit -no_splash scripts/port_timing.tcl > $(@D)/flat_$*.log 2>&1 \
 	  || { tail -20 $(@D)/flat_$*.log; exit 1; }
 
-# REGISTER COMPARISON FOR AN ECO
-# A synthesized netlist of changed RTL against the base's, register by
-# register, with the registers that only the new one has cut out. Exit 1 of
-# the checker, not equivalent, is the expected answer; its report lists the
-# registers that differ, and the plan step rebuilds their cones on the routed
-# database's nets (scripts/eco_cones.py). Registers whose clocking changed
-# are listed in clocks.txt: the plan stops where one of them is changed or
-# new. make register-compare NEW_NETLIST=FILE runs it on any netlist.
-ECO_COMPARE_LIBS = $(SLOW_LIB) $(realpath $(SRAM_LIB))
-define register_compare
-	rm -rf $(2)
-	python3 scripts/eco_cones.py cut $(SYNTH)/$(TOP).v $(1) $(2) $(SLOW_LIB) $(SRAM_LIB)
-	cd $$(realpath $(2)) && { status=0; { $(ECO_COMPARE); } > compare.log 2>&1 || status=$$?; \
-	  test $$status -le 1 || { tail -20 compare.log; echo "register comparison: exit $$status"; exit 1; }; }
-	grep -h 'Verdict' $(2)/compare.log
-	python3 scripts/eco_cones.py plan $(SYNTH)/$(TOP).v $(1) $(RESULTS)/6_final.v $(2) $(SLOW_LIB) $(SRAM_LIB)
-endef
+# ECO ON A ROUTED START
+# A metal-only ECO patches the routed layout of an earlier build, the start,
+# with its spare cells alone. None of these variables has a default:
+#   START            the start's build folder, laid out as build/ is
+#   START_NETLIST    its synthesized netlist (START/brx/synth/brx.v)
+#   START_RESULTS    its routed results (START/flow/results/sky130hd/brx/base)
+#   ECO_START_DEF    the start's final DEF (START_RESULTS/6_final.def)
+#   ECO_START_SHA    the first 16 digits of that DEF's SHA-256, which must match
+#   ECO_PATCH        the patch logic in Verilog, whose top module is named as
+#                    the file; every other module in it is kept whole
+#   ECO_PATCH_NETS   each port of the patch on the start's routed netlist
+#                    ("PORT net NET", "PORT pin INSTANCE/PIN", "PORT flop REGISTER")
+#   ECO_SPARE_KINDS  spare masters that the patch may use (inv_2 nor2_2 ...)
+#   ECO_NAME         the ECO's flow variant and the prefix of its new nets
+#   ECO_UNGATED      registers that the reference keeps out of clock gating
+#                    (optional)
+# make register-compare synthesizes the working RTL (build/eco/synth) and
+# compares it with START_NETLIST register by register (build/eco/compare).
+# make eco-layout maps the patch onto the spare kinds, binds it to the
+# start's spares, routes the new wiring with the other nets held, and runs
+# the final report of the flow variant ECO_NAME. eco-layout-gds,
+# eco-layout-wiring, eco-layout-readings and eco-layout-hold follow it.
+START :=
+START_NETLIST = $(if $(START),$(START)/brx/synth/$(TOP).v)
+START_RESULTS = $(if $(START),$(START)/flow/results/sky130hd/$(TOP)/base)
+START_FINAL_V = $(if $(START_RESULTS),$(START_RESULTS)/6_final.v)
+ECO_START_DEF = $(if $(START_RESULTS),$(START_RESULTS)/6_final.def)
+ECO_START_SHA :=
+ECO_PATCH :=
+ECO_PATCH_NETS :=
+ECO_SPARE_KINDS :=
+ECO_NAME :=
+ECO_UNGATED :=
 
-.PHONY: register-compare
-register-compare: $(SYNTH)/$(TOP).v $(BLOCK)/final.done
-	test -s "$(NEW_NETLIST)"
-	$(call register_compare,$(NEW_NETLIST),build/compare)
+ECO_BUILD := build/eco
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_COMPARE_DIR := $(ECO_BUILD)/compare
+ECO_DIR = $(ECO_BUILD)/$(ECO_NAME)
+ECO_WORK = $(ECO_DIR)/layout
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/$(TOP)/$(ECO_NAME)
+ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/$(TOP)/$(ECO_NAME)
+ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/$(TOP)/$(ECO_NAME)
+ECO_LEFS = $(PLATFORM_LEFS) $(SRAM_LEF)
+ECO_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=$(ECO_NAME)
+
+# A variable that a step needs and that is not set stops the step
+need = $(foreach name,$(1),$(if $(strip $($(name))),,$(error $(name) is not set, see ECO ON A ROUTED START in the Makefile)))
+
+.PHONY: register-compare eco-patch eco-layout eco-layout-gds eco-layout-wiring eco-layout-readings eco-layout-hold
+
+# REFERENCE NETLIST
+# The working RTL by the base synthesis script, with the registers of
+# ECO_UNGATED kept out of clock gating
+$(ECO_SYNTH)/inputs.sha: FORCE macro-views design.json $(RTL) $(ECO_SYNTH_SCRIPT) $(SYNTH_SCRIPT) $(FUNC_SDC) \
+    constraints/brx_common.sdc tools/tools.mk $(SRAM_LIB)
+	$(call stamp,$(SYNTH_VERSION) ungated $(ECO_UNGATED))
+
+$(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha
+	rm -rf $(ECO_SYNTH)/stages
+	$(SYNTH_EXE) $(ECO_SYNTH_SCRIPT) $(ECO_SYNTH) $(FUNC_SDC) $(SRAM_LIB) $(TOP) "$(ECO_UNGATED)" $(RTL) \
+	  > $(ECO_SYNTH)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH)/synth.log; exit 1; }
+	tools/check_logs.sh synth $(ECO_SYNTH)/synth.log
+	grep -h "FLOW-040\|SEQ-011" $(ECO_SYNTH)/synth.log
+	touch $@
+
+# REGISTER COMPARISON
+# The reference against the start's synthesized netlist, register by
+# register, with the registers that only the reference has cut out. Exit 1
+# of the checker, not equivalent, is the expected answer; its report lists
+# the registers that differ, and the plan step rebuilds their cones on the
+# start's routed nets (compare.txt, patch.tcl). Registers whose clocking
+# changed are listed in clocks.txt, and the plan stops where one of them is
+# changed or new.
+ECO_COMPARE_LIBS = $(SLOW_LIB) $(realpath $(SRAM_LIB))
+
+$(ECO_BUILD)/compare.sha: FORCE $(ECO_SYNTH)/$(TOP).v $(START_NETLIST) $(START_FINAL_V) scripts/eco_cones.py \
+    $(ECO_COMPARE_JOB) tools/tools.mk
+	$(call need,START_NETLIST START_FINAL_V)
+	$(call stamp,$(EQUIV_VERSION) $(START_NETLIST) $(START_FINAL_V))
+
+$(ECO_COMPARE_DIR)/patch.tcl: $(ECO_BUILD)/compare.sha
+	rm -rf $(ECO_COMPARE_DIR)
+	python3 scripts/eco_cones.py cut $(START_NETLIST) $(ECO_SYNTH)/$(TOP).v $(ECO_COMPARE_DIR) $(SLOW_LIB) $(SRAM_LIB)
+	cd $$(realpath $(ECO_COMPARE_DIR)) && { status=0; { $(ECO_COMPARE); } > compare.log 2>&1 || status=$$?; \
+	  test $$status -le 1 || { tail -20 compare.log; echo "register comparison: exit $$status"; exit 1; }; }
+	grep -h 'Verdict' $(ECO_COMPARE_DIR)/compare.log
+	python3 scripts/eco_cones.py plan $(START_NETLIST) $(ECO_SYNTH)/$(TOP).v $(START_FINAL_V) $(ECO_COMPARE_DIR) \
+	  $(SLOW_LIB) $(SRAM_LIB)
+
+register-compare: $(ECO_COMPARE_DIR)/patch.tcl
+	tail -n 1 $(ECO_COMPARE_DIR)/clocks.txt
+
+# PATCH ON THE SPARE KINDS
+ECO_MAP_SCRIPT := tools/eco_map.tcl
+ECO_PATCH_TOP = $(basename $(notdir $(ECO_PATCH)))
+
+$(ECO_DIR)/patch.sha: FORCE $(ECO_PATCH) $(ECO_MAP_SCRIPT) tools/tools.mk
+	$(call need,ECO_NAME ECO_PATCH ECO_SPARE_KINDS)
+	$(call stamp,$(SYNTH_VERSION) $(ECO_PATCH_TOP) $(ECO_SPARE_KINDS))
+
+$(ECO_DIR)/patch.v: $(ECO_DIR)/patch.sha
+	$(SYNTH_EXE) $(ECO_MAP_SCRIPT) $(ECO_PATCH) $(ECO_PATCH_TOP) $@ $(addprefix sky130_fd_sc_hd__,$(ECO_SPARE_KINDS)) \
+	  > $(ECO_DIR)/map.log 2>&1 || { tail -20 $(ECO_DIR)/map.log; exit 1; }
+	sed -n '/^=== $(ECO_PATCH_TOP) ===/,/Chip area/p' $(ECO_DIR)/map.log
+
+eco-patch: $(ECO_DIR)/patch.v
+
+# THE ECO ON THE ROUTED START
+# flow/eco_layout.sh binds the patch to spares (scripts/eco_bind.py), trims
+# the stubs of pins that leave their nets and splices the new wiring
+# (scripts/eco_wiring.py), routes with the other nets held
+# (flow/eco_route.tcl), and repeats with shorter reaches for nets over the
+# slew target. Its layout becomes the fill step's database of the flow
+# variant ECO_NAME, whose final report and GDS steps follow.
+$(ECO_DIR)/layout.sha: FORCE macro-views $(ECO_DIR)/patch.v $(ECO_PATCH_NETS) $(ECO_COMPARE_DIR)/patch.tcl \
+    $(ECO_START_DEF) $(START_RESULTS)/6_1_fill.sdc $(START_RESULTS)/reserved_met4_tracks.txt flow/config.mk \
+    scripts/eco_bind.py scripts/eco_wiring.py flow/eco_layout.sh flow/eco_route.tcl flow/eco_database.tcl flow/eco_slew.tcl \
+    $(SRAM_LEF) $(SRAM_LIB)
+	$(call need,ECO_NAME ECO_PATCH_NETS ECO_START_DEF ECO_START_SHA)
+	$(call stamp,$(ECO_NAME) $(ECO_START_SHA) $(PNR_VERSION) ROUTE_CORES=$(ROUTE_CORES))
+
+$(ECO_DIR)/layout.done: $(ECO_DIR)/layout.sha
+	test "$(ECO_NAME)" != base || { echo "ECO_NAME base is the flow's own variant"; exit 1; }
+	test "$$(sha256sum < $(ECO_START_DEF) | cut -c1-16)" = "$(ECO_START_SHA)" \
+	  || { echo "$(ECO_START_DEF) is not the start (final DEF $(ECO_START_SHA))"; exit 1; }
+	rm -rf $@ $(ECO_WORK) $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(FLOW_WORK)/objects/sky130hd/$(TOP)/$(ECO_NAME)
+	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
+	PNR_EXE=$(PNR_EXE) THREADS=$(ROUTE_CORES) RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  flow/eco_layout.sh $(ECO_NAME) $(ECO_WORK) $(ECO_DIR)/patch.v $(ECO_PATCH_NETS) $(ECO_START_DEF) \
+	  $(START_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.odb $(SLOW_LIB) $(SRAM_LIB) $(ECO_LEFS)
+	python3 scripts/eco_wiring.py check $(ECO_START_DEF) $(ECO_WORK)/eco.def $(ECO_WORK)/changes.txt $(ECO_WORK)/wiring.txt \
+	  $(ECO_LEFS) || true
+	cp $(START_RESULTS)/6_1_fill.sdc $(START_RESULTS)/reserved_met4_tracks.txt $(ECO_RESULTS)/
+	$(ECO_FLOW) do-6_report > $(ECO_DIR)/final.log 2>&1 || { tail -40 $(ECO_DIR)/final.log; exit 1; }
+	tools/check_logs.sh flow $(ECO_LOGS) 6_report
+	echo "final DEF $$(sha256sum < $(ECO_RESULTS)/6_final.def | cut -c1-16)"
+	touch $@
+
+eco-layout: $(ECO_DIR)/layout.done
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/layout.done
+	$(ECO_FLOW) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -40 $(ECO_DIR)/gds.log; exit 1; }
+	test -s $@
+
+eco-layout-gds: $(ECO_RESULTS)/6_final.gds
+
+# The ECO's wiring against the start: layers whose shapes changed, nets
+# rerouted, start wiring kept on nets that gained a pin, and every new
+# connection joined to its driver through met1 to met3
+eco-layout-wiring: $(ECO_DIR)/layout.done
+	python3 scripts/eco_wiring.py check $(ECO_START_DEF) $(ECO_WORK)/eco.def $(ECO_WORK)/changes.txt $(ECO_WORK)/wiring.txt \
+	  $(ECO_LEFS)
+
+# READINGS BEFORE AND AFTER THE ECO
+# The spread and clock pin slews of each clock, and the branches that the
+# new flops joined (clock leaf, reset and scan enable), at typical on the
+# kit's nominal RC of the start and of the ECO layout. The hold at the scan
+# inputs of the chain splice is read at ff in shift on the min RC.
+ECO_READINGS = $(ECO_DIR)/readings
+ECO_READING_NETS = $(shell sed -n 's/.*, clock \([^,]*\), reset \([^,]*\), scan enable \([^ ]*\) .*/\1 \2 \3/p' \
+  $(ECO_WORK)/bind.txt | tr ' ' '\n' | sort -u)
+ECO_EXTRACT = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) scripts/views_spef.tcl
+
+eco-layout-readings: $(ECO_DIR)/layout.done
+	@mkdir -p $(ECO_READINGS)
+	DATABASE=$(START_RESULTS)/6_final.odb LAYER_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl RULES=$(call RC_RULES,nom) \
+	  OUTPUT=$(ECO_READINGS)/start_nom.spef $(ECO_EXTRACT) > $(ECO_READINGS)/start_nom.log 2>&1 \
+	  || { tail -20 $(ECO_READINGS)/start_nom.log; exit 1; }
+	DATABASE=$(ECO_RESULTS)/6_final.odb LAYER_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl RULES=$(call RC_RULES,nom) \
+	  OUTPUT=$(ECO_READINGS)/eco_nom.spef $(ECO_EXTRACT) > $(ECO_READINGS)/eco_nom.log 2>&1 \
+	  || { tail -20 $(ECO_READINGS)/eco_nom.log; exit 1; }
+	for layout in start eco; do \
+	  database=$$(test $$layout = start && echo $(START_RESULTS) || echo $(ECO_RESULTS))/6_final.odb; \
+	  LIB_FILES="$(call CELL_LIB,tt_025C_1v80) $(SRAM_LIB)" DATABASE=$$database SDC=$(FUNC_SDC) CORNER=tt_025C_1v80 \
+	    SPEF=$(ECO_READINGS)/$${layout}_nom.spef NETS="$(ECO_READING_NETS)" REPORT=$(ECO_READINGS)/$$layout.txt \
+	    $(PNR_EXE) -exit -no_splash scripts/eco_readings.tcl > $(ECO_READINGS)/$$layout.log 2>&1 \
+	    || { tail -20 $(ECO_READINGS)/$$layout.log; exit 1; }; \
+	  echo "$$layout:"; cat $(ECO_READINGS)/$$layout.txt; \
+	done
+
+eco-layout-hold: $(ECO_DIR)/layout.done
+	@mkdir -p $(ECO_READINGS)
+	DATABASE=$(ECO_RESULTS)/6_final.odb LAYER_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl RULES=$(call RC_RULES,min) \
+	  OUTPUT=$(ECO_READINGS)/eco_min.spef $(ECO_EXTRACT) > $(ECO_READINGS)/eco_min.log 2>&1 \
+	  || { tail -20 $(ECO_READINGS)/eco_min.log; exit 1; }
+	LIB_FILES="$(call CELL_LIB,ff_n40C_1v95) $(SRAM_LIB)" DATABASE=$(ECO_RESULTS)/6_final.odb SDC=constraints/brx_shift.sdc \
+	  SPEF=$(ECO_READINGS)/eco_min.spef BIND=$(ECO_WORK)/bind.txt \
+	  $(PNR_EXE) -exit -no_splash scripts/eco_splice_hold.tcl > $(ECO_READINGS)/splice_hold.log 2>&1 \
+	  || { tail -20 $(ECO_READINGS)/splice_hold.log; exit 1; }
+	grep '^hold ' $(ECO_READINGS)/splice_hold.log

@@ -1,16 +1,21 @@
 #!/usr/bin/env python3
 """Binding of a mapped patch to the spare cells of a routed database.
 
-    eco_bind.py PATCH.v PORTS DEF OUT_DIR LIB [LIMITS] -- LEF..
+    eco_bind.py PATCH.v PORTS DEF OUT_DIR LIB NAME [LIMITS] -- LEF..
     eco_bind.py tighten SPANS SLEW LIMITS
 
 PATCH.v is the patch logic on the spare kinds; PORTS ties its ports to the
-routed design ("net NAME", "pin INSTANCE/PIN" or "flop REGISTER", see
-eco/eco2_patch_nets.txt). Each patch cell takes a free spare of its master,
-each spare once, by the wire length to the pins that it joins; a new register
-takes a spare flop, which joins the pclk leaf, the reset branch and scan
-enable of the APB register nearest to it, and the pclk chain where the
-splice adds least wire.
+routed design, a line "PORT net NAME", "PORT pin INSTANCE/PIN" or "PORT flop
+REGISTER". NAME starts the name of every new net. Each patch cell takes a
+free spare of its master, each spare once, by the wire length to the pins
+that it joins; a new register takes a spare scan flop, which joins the clock
+leaf, the reset branch and scan enable of the nearest scan flop of its unit
+(the home registers), and the scan chain where the splice adds least wire.
+
+A spare is a cell whose name starts with spare_ (spare_<row>_<column>_<kind><n>
+as well as spare_grid_..., spare_near_... or spare_reach_...), or a flop
+whose clock pin is tied. Its kind is its master, a tie cell is none, and a
+spare whose output is on a net is taken.
 
 A spare is rejected where a net that gains its pin would be tapped off the
 piece of wiring that reaches the driver through met1 to met3: the nearest
@@ -21,7 +26,7 @@ that LIMITS gives it; tighten writes those limits from the spans of a round
 (spans.txt) and the nets over the target after its routing.
 
 OUT_DIR gets bind.txt (the assignment and distances), spans.txt,
-disconnect.txt (pins that leave their release 1.3 nets, "net instance pin")
+disconnect.txt (pins that leave their start nets, "net instance pin")
 and changes.txt ("net NAME" for a new net, "connect NET INSTANCE PIN").
 """
 import math
@@ -45,7 +50,9 @@ OVER_REACH = 20
 # The span of a net that a spare drives, beyond which each micron costs too
 NET_REACH = 120000
 
-SPARE = re.compile(r"spare_(\d+)_(\d+)_([a-z0-9]+?)(\d+)$")
+SPARE_PREFIX = "spare_"
+TIE_MASTER = "sky130_fd_sc_hd__conb_1"
+BUFFER_MASTER = "sky130_fd_sc_hd__clkbuf_4"
 
 
 def centre(box):
@@ -119,8 +126,8 @@ class Routed:
 
 def main(arguments):
     split = arguments.index("--")
-    patch_path, ports_path, def_path, out_dir, lib = arguments[:5]
-    limits_path = arguments[5] if split > 5 else None
+    patch_path, ports_path, def_path, out_dir, lib, eco_name = arguments[:6]
+    limits_path = arguments[6] if split > 6 else None
     lefs = arguments[split + 1:]
     out = pathlib.Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
@@ -142,21 +149,42 @@ def main(arguments):
             raise SystemExit(f"port {port} of the patch has no place in {ports_path}")
 
     # SPARES
+    tied = set()
+    for net, entry in design.nets.items():
+        if any(instance != "PIN" and design.components[instance][0] == TIE_MASTER for instance, _ in entry["pins"]):
+            tied.update(entry["pins"])
     spares = defaultdict(list)
+    flop_masters = set()
     for name, (master, x, y, orient) in design.components.items():
-        match = SPARE.match(name)
-        if not match or match.group(3) == "tie":
+        directions = macros[master]["directions"]
+        flop = "CLK" in directions
+        if master == TIE_MASTER or not (name.startswith(SPARE_PREFIX) or (flop and (name, "CLK") in tied)):
             continue
-        output = next(pin for pin, direction in macros[master]["directions"].items() if direction == "OUTPUT")
-        point = routed.pin_point(name, output)
-        spares[master].append((name, point))
+        outputs = [pin for pin, direction in directions.items() if direction == "OUTPUT"]
+        if not outputs or any((name, pin) in routed.net_of for pin in outputs):
+            continue
+        if flop:
+            flop_masters.add(master)
+        spares[master].append((name, routed.pin_point(name, outputs[0])))
 
-    # New registers: the roles that PORTS gives a flop
+    # HOME REGISTERS
+    # The scan flops of the unit that the new registers, or else the pins of
+    # the patch, belong to. Their mean place stands in for the fixed pins of
+    # a patch cell that has none.
     registers = sorted({place for kind, place in ports.values() if kind == "flop"})
-    apb_flops = [name for name in design.components if name.startswith("u_apb.") and
-                 (name, "CLK") in routed.net_of and "sdf" in design.components[name][0]]
-    apb_points = {name: routed.pin_point(name, "CLK") for name in apb_flops}
-    mean = (sum(p[0] for p in apb_points.values()) / len(apb_points), sum(p[1] for p in apb_points.values()) / len(apb_points))
+    homes = [place for place in registers] or [place.rsplit("/", 1)[0] for kind, place in ports.values() if kind == "pin"]
+    units = defaultdict(int)
+    for place in homes:
+        units[place.rsplit(".", 1)[0] + "." if "." in place else ""] += 1
+    if not units:
+        raise SystemExit(f"no register or pin in {ports_path} names the unit of the change")
+    unit = max(sorted(units), key=lambda name: units[name])
+    home_flops = [name for name in design.components if name.startswith(unit) and (name, "CLK") in routed.net_of
+                  and "SCD" in macros[design.components[name][0]]["directions"]]
+    if not home_flops:
+        raise SystemExit(f"no scan flop of {unit or 'the top'} in the routed design")
+    home_points = {name: routed.pin_point(name, "CLK") for name in home_flops}
+    mean = (sum(p[0] for p in home_points.values()) / len(home_points), sum(p[1] for p in home_points.values()) / len(home_points))
 
     # NETS OF THE PATCH
     # Each patch net is a routed net (an input port), a new net, or a pin of
@@ -179,7 +207,7 @@ def main(arguments):
         cell_pins[instance] = (master, connections)
 
     def new_name(net):
-        return "eco2_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
+        return eco_name + "_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
 
     patch_nets = {}
     for instance, (master, connections) in cell_pins.items():
@@ -206,7 +234,7 @@ def main(arguments):
             continue
         name = f"buffer_{new_name(net)}"
         buffers[name] = value[1]
-        cell_pins[name] = ("sky130_fd_sc_hd__clkbuf_4", {"A": net, "X": name})
+        cell_pins[name] = (BUFFER_MASTER, {"A": net, "X": name})
         patch_nets[name] = ("new", new_name(name))
         for instance, (master, connections) in list(cell_pins.items()):
             if instance != name:
@@ -215,7 +243,7 @@ def main(arguments):
                         connections[pin] = name
 
     def direction(master, pin):
-        if master == "sky130_fd_sc_hd__clkbuf_4":
+        if master == BUFFER_MASTER:
             return "output" if pin == "X" else "input"
         return patch.direction(master, pin)
 
@@ -241,11 +269,11 @@ def main(arguments):
                 limits[words[0]] = float(words[1]) * 1000
 
     def register_q_name(register):
-        return "eco2_" + register.split(".")[-1]
+        return eco_name + "_" + register.split(".")[-1]
 
     # BINDING
-    # Patch cells first go to the mean of their fixed pins (the APB registers'
-    # mean where they have none), then each takes the free spare of its kind
+    # Patch cells first go to the mean of their fixed pins (the home
+    # registers' mean where they have none), then each takes the free spare of its kind
     # that costs least; further rounds cost each cell against the spares that
     # its neighbours took in the round before.
     def cost(instance, point, placed):
@@ -260,7 +288,7 @@ def main(arguments):
                     return None
                 # A cell that only repeats the net (an inverter or a buffer)
                 # goes beside its driver
-                tap_cell = instance in buffers or master in ("sky130_fd_sc_hd__inv_2", "sky130_fd_sc_hd__clkbuf_4")
+                tap_cell = instance in buffers or master in ("sky130_fd_sc_hd__inv_2", BUFFER_MASTER)
                 total += near * (10 if tap_cell else 1) + OVER_REACH * max(0.0, near - reach)
                 continue
             others = [placed[other] for other, (_, conns) in cell_pins.items() if other != instance and net in conns.values()]
@@ -282,13 +310,14 @@ def main(arguments):
         points = fixed_points(instance)
         placed[instance] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) if points else mean
 
-    flop_master = "sky130_fd_sc_hd__sdfrtp_1"
+    spare_flops = [spare for master in sorted(flop_masters) for spare in spares[master]
+                   if "SCD" in macros[master]["directions"]]
     for round_number in range(4):
         used = set()
         assignment = {}
         reject = defaultdict(int)
         for register in registers:
-            free = [(distance(point, placed[register]), name, point) for name, point in spares[flop_master] if name not in used]
+            free = [(distance(point, placed[register]), name, point) for name, point in spare_flops if name not in used]
             if not free:
                 raise SystemExit("no spare flop is free")
             _, name, point = min(free)
@@ -357,19 +386,19 @@ def main(arguments):
                     fixed.append(f"connect {target} {assignment[place][0]} D")
 
     # NEW REGISTERS
-    # Clock, reset and scan enable from the nearest APB scan flop; the chain
-    # link between APB flops that the two new flops lengthen least
+    # Clock, reset and scan enable from the nearest home scan flop; the
+    # chain link between home flops that the new flops lengthen least
     flop_lines = []
     chain = []
-    for name in apb_flops:
+    for name in home_flops if registers else []:
         scd = routed.net_of.get((name, "SCD"))
         if scd is None:
             continue
-        for other in apb_flops:
+        for other in home_flops:
             if routed.net_of.get((other, "Q")) == scd:
                 chain.append((other, name, scd))
-    if not chain:
-        raise SystemExit("no pclk chain link between APB flops")
+    if registers and not chain:
+        raise SystemExit(f"no scan chain link between the flops of {unit}")
     points = [assignment[register][1] for register in registers]
     best = None
     # A link whose net has wiring on met4 is passed over: the splice takes a
@@ -382,11 +411,16 @@ def main(arguments):
         added = distance(a, points[0]) + distance(points[0], points[-1]) + distance(points[-1], b) - distance(a, b)
         if best is None or added < best[0]:
             best = (added, source, sink, net)
-    _, chain_from, chain_to, chain_net = best
-    previous_net = chain_net
+    if registers:
+        if best is None:
+            raise SystemExit(f"every scan chain link between the flops of {unit} has wiring on met4")
+        _, chain_from, chain_to, chain_net = best
+        previous_net = chain_net
+    # A new flop's reset comes from a home flop with a reset pin (not a set)
+    reset_flops = [name for name in home_flops if (name, "RESET_B") in routed.net_of]
     for register in registers:
         spare = assignment[register][0]
-        near = min(apb_flops, key=lambda name: distance(apb_points[name], assignment[register][1]))
+        near = min(reset_flops, key=lambda name: distance(home_points[name], assignment[register][1]))
         for pin in ("D", "SCD", "SCE", "CLK", "RESET_B", "Q"):
             leave(spare, pin)
         fixed.append(f"connect {routed.net_of[(near, 'CLK')]} {spare} CLK")
@@ -398,8 +432,9 @@ def main(arguments):
                           f"{routed.net_of[(near, 'RESET_B')]}, scan enable {routed.net_of[(near, 'SCE')]} "
                           f"(from {near}), scan in {previous_net}")
         previous_net = register_q[register]
-    leave(chain_to, "SCD")
-    fixed.append(f"connect {previous_net} {chain_to} SCD")
+    if registers:
+        leave(chain_to, "SCD")
+        fixed.append(f"connect {previous_net} {chain_to} SCD")
 
     # Pins that leave a net only to join it again keep their connection
     leaving = {(line.split()[1], line.split()[2]): line.split()[0] for line in disconnect}
@@ -452,8 +487,8 @@ def main(arguments):
     lines.append("spares used, by kind:")
     for master in sorted(used_kinds):
         lines.append(f"  {used_kinds[master]:3d} {master}")
-    lines.append(f"APB registers' mean place: ({mean[0] / 1000:.1f}, {mean[1] / 1000:.1f}) um")
-    lines.append("assignment (patch cell, spare, distance to the APB registers' mean place in um):")
+    lines.append(f"home registers ({unit}*, {len(home_flops)} scan flops), mean place: ({mean[0] / 1000:.1f}, {mean[1] / 1000:.1f}) um")
+    lines.append("assignment (patch cell, spare, distance to the home registers' mean place in um):")
     for instance in sorted(assignment):
         spare, point = assignment[instance]
         lines.append(f"  {instance} {spare} {distance(point, mean) / 1000:.1f}")
@@ -461,8 +496,9 @@ def main(arguments):
     for name, net in sorted(buffers.items()):
         lines.append(f"net {net} has wiring on met4 and meets the patch at {assignment[name][0]}")
     lines.extend(flop_lines)
-    lines.append(f"chain splice: {chain_from} -> new flops -> {chain_to} (was {chain_net}), "
-                 f"{best[0] / 1000:.1f} um more wire by the pins")
+    if registers:
+        lines.append(f"chain splice: {chain_from} -> new flops -> {chain_to} (was {chain_net}), "
+                     f"{best[0] / 1000:.1f} um more wire by the pins")
     (out / "bind.txt").write_text("\n".join(lines) + "\n")
     (out / "disconnect.txt").write_text("".join(line + "\n" for line in disconnect))
     (out / "changes.txt").write_text("".join(line + "\n" for line in final))

@@ -242,8 +242,8 @@ def write_cut(source, target, registers, cut_names):
             text = text.replace(token, port + (" " if token.endswith(" ") else ""))
     ports = ", ".join(cut_names.values())
     declarations = "".join(f"\n  input {port};" for port in cut_names.values())
-    text, count = re.subn(r"module brx\(", f"module brx({ports}, ", text, count=1)
-    text = re.sub(r"(module brx\([^;]*\);)", lambda match: match.group(1) + declarations, text, count=1)
+    text, count = re.subn(r"module (\w+)\(", lambda match: f"module {match.group(1)}({ports}, ", text, count=1)
+    text = re.sub(r"(module \w+\([^;]*\);)", lambda match: match.group(1) + declarations, text, count=1)
     pathlib.Path(target).write_text(text)
 
 

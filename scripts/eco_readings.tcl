@@ -7,31 +7,37 @@ read_spef $::env(SPEF)
 unset_timing_derate
 set report [open $::env(REPORT) w]
 
-# PCLK SPREAD
-# The rising edge over every register clock pin of pclk, without derates
-set early {}
-set late {}
-set worst_slew 0.0
-set sinks [all_registers -clock pclk -clock_pins]
-foreach pin $sinks {
-  set min [get_property $pin arrival_min_rise]
-  set max [get_property $pin arrival_max_rise]
-  if {$min eq "" || $max eq "" || $min > 1e6 || $max > 1e6} {
-    error "no clock arrival at [get_full_name $pin]"
+# CLOCK SPREAD
+# The rising edge over the register clock pins of each clock, without derates
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sinks [all_registers -clock $name -clock_pins]
+  if {[llength $sinks] == 0} {
+    continue
   }
-  if {$early eq {} || $min < [lindex $early 0]} {
-    set early [list $min [get_full_name $pin]]
+  set early {}
+  set late {}
+  set worst_slew 0.0
+  foreach pin $sinks {
+    set min [get_property $pin arrival_min_rise]
+    set max [get_property $pin arrival_max_rise]
+    if {$min eq "" || $max eq "" || $min > 1e6 || $max > 1e6} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    if {$early eq {} || $min < [lindex $early 0]} {
+      set early [list $min [get_full_name $pin]]
+    }
+    if {$late eq {} || $max > [lindex $late 0]} {
+      set late [list $max [get_full_name $pin]]
+    }
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
   }
-  if {$late eq {} || $max > [lindex $late 0]} {
-    set late [list $max [get_full_name $pin]]
-  }
-  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  puts $report [format "corner %s %s sinks %d" $::env(CORNER) $name [llength $sinks]]
+  puts $report [format "%s earliest %.3f %s" $name {*}$early]
+  puts $report [format "%s latest %.3f %s" $name {*}$late]
+  puts $report [format "%s spread %.3f" $name [expr {[lindex $late 0] - [lindex $early 0]}]]
+  puts $report [format "%s worst clock pin slew %.3f" $name $worst_slew]
 }
-puts $report [format "corner %s pclk sinks %d" $::env(CORNER) [llength $sinks]]
-puts $report [format "pclk earliest %.3f %s" {*}$early]
-puts $report [format "pclk latest %.3f %s" {*}$late]
-puts $report [format "pclk spread %.3f" [expr {[lindex $late 0] - [lindex $early 0]}]]
-puts $report [format "pclk worst clock pin slew %.3f" $worst_slew]
 
 # BRANCHES
 # Each named net with the buffers below it, to the pins that they end at

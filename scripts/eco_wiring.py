@@ -656,7 +656,7 @@ def check(arguments):
                     if not lost and not covered(box, new.get(layer, [])):
                         gone[layer] += 1
             if gone:
-                misses.append(f"MISS {net} gained a pin and lost shapes of release 1.3: "
+                misses.append(f"MISS {net} gained a pin and lost shapes of the start: "
                               + ", ".join(f"{layer} {count}" for layer, count in sorted(gone.items())))
     for net in base.nets:
         if net not in eco.nets:

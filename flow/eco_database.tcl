@@ -1,4 +1,4 @@
-# The spliced DEF of ECO 2 as the flow's database of the fill step
+# The spliced DEF of the ECO as the flow's database of the fill step
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }

@@ -1,4 +1,4 @@
-# Routing of ECO 2 on the release 1.3 wiring, in a session of its own.
+# Routing of a metal-only ECO on the start's wiring, in a session of its own.
 # START_DEF holds the start with the pins that leave their nets taken off,
 # their stubs trimmed and via3 closed near the change; CHANGES names the new
 # nets and connections; OUTPUT gets the routed nets alone.
@@ -65,8 +65,18 @@ proc wire_shapes {wire} {
 # HELD WIRING
 # Every net near the change that the change does not touch keeps its wiring
 # as special wiring, which the router neither routes nor moves. The spare
-# groups' tie nets are left free, because their wiring runs over the spare
-# pins that the change joins.
+# groups' tie nets (those of tie cells named spare_*) are left free, because
+# their wiring runs over the spare pins that the change joins.
+set tie_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set tie_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
 set x1 1e12
 set y1 1e12
 set x2 -1e12
@@ -85,7 +95,7 @@ set held_nets {}
 set held_shapes 0
 foreach net [$block getNets] {
   set name [plain_name [$net getName]]
-  if {[dict exists $route_nets $name] || [$net isSpecial] || [string match spare_*_tie* $name]} {
+  if {[dict exists $route_nets $name] || [$net isSpecial] || [dict exists $tie_nets [$net getName]]} {
     continue
   }
   # Nets without wiring, such as the unread SRAM outputs, are left alone too
@@ -144,9 +154,9 @@ utl::info FLW 1105 "nets kept to met1 to met3: [llength $low] of [dict size $rou
 set_net_routing -layers met1-met3 [get_nets $low]
 
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
-  -output_drc $::env(REPORT_DIR)/eco2_route_drc.rpt
-if {[file size $::env(REPORT_DIR)/eco2_route_drc.rpt] > 0} {
-  utl::error FLW 1110 "violations are left after the ECO's route, see eco2_route_drc.rpt"
+  -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
+if {[file size $::env(REPORT_DIR)/eco_route_drc.rpt] > 0} {
+  utl::error FLW 1110 "violations are left after the ECO's route, see eco_route_drc.rpt"
 }
 set faults [check_wiring -verbose]
 if {$faults > 0} {
