@@ -545,13 +545,25 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%_clocks.txt: $(HANDOFF)/$(TOP)_func.s
 	  $(PNR_EXE) -exit -no_splash scripts/views_timing.tcl > $(HANDOFF)/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
 
-# The LEF of release 1.4 is that of release 1.3, pin by pin and in its
-# obstructions (the order in which the pins are written is free)
-LEF_13 := build/views_1_3
+# The LEF of release 1.5 is that of release 1.3 but for its obstructions,
+# pin by pin (the order in which the pins are written is free). The start's
+# LEF comes from a build of its commit in build/lef_start, which runs that
+# commit's whole flow (about 15 minutes).
+LEF_START ?= 3480a2b
+LEF_START_DIR := build/lef_start/$(LEF_START)
+$(LEF_START_DIR)/$(TOP).lef:
+	rm -rf $(LEF_START_DIR) && mkdir -p $(LEF_START_DIR)/src
+	git archive $(LEF_START) | tar -x -C $(LEF_START_DIR)/src
+	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  $(MAKE) -C $(LEF_START_DIR)/src --no-print-directory build/views/$(TOP).lef > $(LEF_START_DIR)/build.log 2>&1 \
+	  || { tail -20 $(LEF_START_DIR)/build.log; exit 1; }
+	sha256sum < $(LEF_START_DIR)/src/build/flow/results/sky130hd/$(TOP)/base/6_final.def | cut -c1-16 > $(LEF_START_DIR)/final_def.sha
+	cp $(LEF_START_DIR)/src/build/views/$(TOP).lef $@
+
 .PHONY: check-lef
-check-lef: $(HANDOFF)/$(TOP).lef
-	$(MAKE) --no-print-directory HANDOFF=$(LEF_13) VIEWS_VARIANT=base $(LEF_13)/$(TOP).lef
-	python3 scripts/compare_lef.py $(LEF_13)/$(TOP).lef $(HANDOFF)/$(TOP).lef
+check-lef: $(HANDOFF)/$(TOP).lef $(LEF_START_DIR)/$(TOP).lef
+	@echo "start $(LEF_START), final DEF $$(cat $(LEF_START_DIR)/final_def.sha)"
+	python3 scripts/compare_lef.py --obstructions-free $(LEF_START_DIR)/$(TOP).lef $(HANDOFF)/$(TOP).lef
 
 # VIEW CHECKS
 # The views against each other, the final database and the specification,

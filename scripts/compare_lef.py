@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""compare_lef.py BASE.lef NEW.lef: the same macro, pin by pin and in its
-obstructions; the order in which the pins are written is free."""
+"""compare_lef.py [--obstructions-free] BASE.lef NEW.lef: the same macro, pin
+by pin and in its obstructions; the order in which the pins are written is
+free, and with --obstructions-free so are the obstructions."""
 import re
 import sys
 
@@ -16,7 +17,13 @@ def read(path):
     return text[:first], pins, obstructions.group(1), tail
 
 
-base, new = read(sys.argv[1]), read(sys.argv[2])
+arguments = sys.argv[1:]
+obstructions_free = "--obstructions-free" in arguments
+if obstructions_free:
+    arguments.remove("--obstructions-free")
+if len(arguments) != 2:
+    raise SystemExit("usage: compare_lef.py [--obstructions-free] BASE.lef NEW.lef")
+base, new = read(arguments[0]), read(arguments[1])
 misses = []
 if base[0] != new[0]:
     misses.append("the header differs (outline, class, site or foreign)")
@@ -24,7 +31,10 @@ for name in sorted(set(base[1]) | set(new[1])):
     if base[1].get(name) != new[1].get(name):
         misses.append(f"pin {name} differs or is missing in one")
 if base[2] != new[2]:
-    misses.append("the obstructions differ")
+    if obstructions_free:
+        print("the obstructions differ, as they may")
+    else:
+        misses.append("the obstructions differ")
 if base[3] != new[3]:
     misses.append("the end of the macro differs")
 for miss in misses:
