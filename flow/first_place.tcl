@@ -425,6 +425,33 @@ foreach region [$block getRegions] {
 source $::env(PLACE_OPTIONS_TCL)
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
+# LOGIC BACK IN THE COLUMN
+# Free of the region, the timing-driven placement drew a gate between two
+# port nets (sym_valid and sym_ready) 260 um out into a channel, where
+# legalization leaves it and the column check stops the flow. A logic cell
+# outside the column goes back to the nearer edge in its row.
+source $::env(FLOW_DIR)/containment.tcl
+lassign [column_edges $block] west_edge east_edge
+set returned {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" || [repeater $master] || [tie $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  lassign [$inst getLocation] x y
+  if {$centre < $west_edge} {
+    $inst setLocation $west_edge $y
+  } elseif {$centre > $east_edge} {
+    $inst setLocation [expr {$east_edge - [$master getWidth]}] $y
+  } else {
+    continue
+  }
+  lappend returned [$inst getName]
+}
+utl::info FLW 956 "[llength $returned] logic cells brought back into the centre column: [lrange $returned 0 9]"
+
 # The flow's next global placement starts again from the centre, so every
 # cell is held where it is until that step is over.
 set held 0
