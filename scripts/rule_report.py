@@ -229,6 +229,10 @@ def main(argv):
         for layer, taper, points, via in routes(nets[name]):
             if layer not in TRUNK_LAYERS:
                 other += sum(abs(x2 - x1) + abs(y2 - y1) for (x1, y1), (x2, y2) in zip(points, points[1:]))
+        pins = len(re.findall(r"\(\s*[^()\s]+\s+[^()\s]+\s*\)", nets[name].split(" + ")[0]))
+        if pins < 2:
+            fail(f"trunk net {name} has {pins} pins")
+        print(f"trunk net {name}: {pins} pins, {other / units:.2f} um off met3 and met4")
         worst = max(worst, (other, name), key=lambda item: item[0])
         if other > PIN_ACCESS_LIMIT * scale:
             print(f"MISS: trunk net {name} has {other / units:.2f} um off met3 and met4")
