@@ -182,7 +182,9 @@ CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/cloc
   flow/layout_queries.tcl
 GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \
   flow/power_recovery.tcl flow/clock_tree.tcl flow/containment.tcl flow/layout_queries.tcl tools/trunk_layers.tcl
-FINAL_HOOKS := flow/eco.tcl flow/containment.tcl flow/layout_queries.tcl flow/antenna_reroute.tcl flow/global_route.tcl flow/clock_trunks.tcl tools/routed_repair.tcl
+ROUTE_HOOKS := flow/trunk_stacks.tcl tools/route_check.tcl
+FINAL_HOOKS := flow/eco.tcl flow/containment.tcl flow/layout_queries.tcl flow/antenna_reroute.tcl flow/global_route.tcl flow/clock_trunks.tcl \
+  flow/trunk_stacks.tcl tools/route_check.tcl tools/routed_repair.tcl
 
 $(BLOCK)/floorplan.sha: FORCE macro-views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(FLOORPLAN_HOOKS) \
     tools/tools.mk tools/check_logs.sh $(PNR_CHECK_SCRIPT) $(SRAM_LEF) $(SRAM_LIB)
@@ -197,7 +199,7 @@ $(BLOCK)/cts.sha: FORCE $(BLOCK)/place.sha $(CTS_HOOKS)
 $(BLOCK)/global_route.sha: FORCE $(BLOCK)/cts.sha $(GLOBAL_ROUTE_HOOKS)
 	$(call stamp,global_route ROUTE_CORES=$(ROUTE_CORES))
 
-$(BLOCK)/route.sha: FORCE $(BLOCK)/global_route.sha
+$(BLOCK)/route.sha: FORCE $(BLOCK)/global_route.sha $(ROUTE_HOOKS)
 	$(call stamp,route)
 
 $(BLOCK)/final.sha: FORCE $(BLOCK)/route.sha $(FINAL_HOOKS)
@@ -338,10 +340,11 @@ FORCE:
 
 # CLOCK TREE, ROUTING AND FINISH
 # Routing runs on more threads than the earlier stages. The trunk's layer
-# range and the repair on extracted wires use the router's own commands, from
-# hooks in tools/.
+# range, the check after the via stacks at its pins and the repair on
+# extracted wires use the router's own commands, from hooks in tools/.
 ROUTE_CORES := 8
-LAYOUT_HOOKS := TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl ECO_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl
+LAYOUT_HOOKS := TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl ECO_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl \
+  ROUTE_CHECK_TCL=$(CURDIR)/tools/route_check.tcl
 ROUTE_FLOW = $(ORFS) NUM_CORES=$(ROUTE_CORES) $(LAYOUT_HOOKS)
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds

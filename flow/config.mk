@@ -104,6 +104,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -si
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_stacks.tcl
 export SKIP_REPORT_METRICS ?= 1
 
 # FINISH

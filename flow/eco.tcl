@@ -55,6 +55,7 @@ source $::env(FLOW_DIR)/containment.tcl
 hold_column "repair on routed wires"
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 source $::env(FLOW_DIR)/antenna_reroute.tcl
+source $::env(FLOW_DIR)/trunk_stacks.tcl
 filler_placement $::env(BRX_FILL_CELLS)
 global_connect
 
