@@ -649,6 +649,16 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - not run
      - not run
      - pass in 13, 13 and 14 minutes
+   * - :doc:`trunk_stacks`, work builds of release 1.5 before and after
+       the via stacks at the trunk pins
+     - 38,281 cells from synthesis, 880 spares
+     - final and GDS; after: sign-off routing, antenna, clocks, LVS and DRC
+     - +0.351 before, +0.354 after (flow's extraction, both corners)
+     - +0.137 (both)
+     - 0 (12 edges over adjusted capacity, all with free tracks)
+     - 0 (router); after: 0 (sign-off DRC)
+     - rule report: 2.71 um on the worst trunk net before (failed), 0.00 um
+       after; clock pins 133.97 ps at sign-off
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
 routed layout of :doc:`release_1_3`, with its spare cells framed, is
