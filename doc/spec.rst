@@ -424,6 +424,14 @@ gates while armed and during a burst, and the processing gate from the start
 of processing until its results are issued. ``test_mode`` and ``scan_en``
 open every gate.
 
+The clock trunk is the net from clk to the root gates, each root gate's
+output, and the nets of the first buffers below each root gate. It is
+routed on met3 and met4 at double width and spacing. From release 1.5
+every trunk pin of a cell is reached by a stack of vias from met3, whose
+met1 and met2 shapes are only the vias' landing pads, so the trunk's wiring
+off met3 and met4 does not grow with the number of pins that the tree
+builder puts on a trunk net. The rule report holds it to 2 um a net.
+
 The SRAMs are deselected on both ports while the receiver is idle, that is,
 while CTRL.ENABLE is 0, no burst is being processed and no readback word is
 in flight. Port 0 is selected only for capture writes, and port 1 only for
