@@ -177,7 +177,8 @@ place: $(BLOCK)/place.done
 FLOORPLAN_HOOKS := flow/config.mk flow/macro_views.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/bands.tcl \
   flow/pdn.tcl flow/post_pdn.tcl flow/pins.tcl flow/footprint_pins.tcl signoff/brx_1_2_footprint.def
 PLACE_HOOKS := flow/pins.tcl flow/footprint_pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl \
-  flow/spare_cells.tcl flow/containment.tcl flow/layout_queries.tcl scripts/placed_timing.tcl tools/place_options.tcl
+  flow/spare_cells.tcl flow/containment.tcl flow/layout_queries.tcl flow/global_route.tcl scripts/placed_timing.tcl \
+  tools/place_options.tcl
 CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_leaves.tcl flow/containment.tcl \
   flow/layout_queries.tcl
 GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \

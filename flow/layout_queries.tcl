@@ -35,3 +35,125 @@ proc tied_clock {inst} {
   }
   return 0
 }
+
+# REGISTER FIELDS OF THE CONTROL UNITS
+# Registers of u_apb, its handshakes included, and of u_sequencer, by field:
+# the register name without the bit index and the synthesis suffix. A field
+# wider than 16 bits is taken in slices of 16 from its lowest bit, since a
+# field of the register map is at most 16 bits wide.
+proc control_fields {block} {
+  set bits [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set master [$inst getMaster]
+    if {![regexp {^u_(apb|sequencer)\.} $name] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm D] eq "NULL"} {
+      continue
+    }
+    regsub {\$.*$} $name "" register
+    if {[regexp {^(.*)\[([0-9]+)\]$} $register -> field bit]} {
+      dict lappend bits $field [list $bit $inst]
+    }
+  }
+  set fields [dict create]
+  dict for {field entries} $bits {
+    if {[llength $entries] < 2} {
+      continue
+    }
+    set entries [lsort -integer -index 0 $entries]
+    for {set first 0} {$first < [llength $entries]} {incr first 16} {
+      set slice [lrange $entries $first [expr {$first + 15}]]
+      set label $field
+      if {[llength $entries] > 16} {
+        set label "$field\[[lindex $slice end 0]:[lindex $slice 0 0]\]"
+      }
+      dict set fields $label [lmap entry $slice {lindex $entry 1}]
+    }
+  }
+  return $fields
+}
+
+# Centre of a pin's shapes, or of its cell where the master draws none
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# The output pin, or the port, that drives a flop's D pin
+proc data_driver_place {flop} {
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_place $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
+# REACH MATCHING
+# Each bit of a field takes its own spare within reach of its point, nearest
+# first, by augmenting paths. Points and spares are {x y} and {name x y} in
+# database units. Returns, for each bit, the spare's name and distance, or
+# an empty entry.
+namespace eval reach_match {
+  variable edges
+  variable owner
+  variable seen
+  proc augment {bit} {
+    variable edges
+    variable owner
+    variable seen
+    foreach candidate [lindex $edges $bit] {
+      if {[dict exists $seen $candidate]} {
+        continue
+      }
+      dict set seen $candidate 1
+      if {![dict exists $owner $candidate] || [augment [dict get $owner $candidate]]} {
+        dict set owner $candidate $bit
+        return 1
+      }
+    }
+    return 0
+  }
+}
+proc match_within {points spares reach} {
+  set reach_match::edges {}
+  set distances [dict create]
+  foreach point $points {
+    lassign $point x y
+    set near {}
+    foreach spare $spares {
+      lassign $spare name spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance <= $reach} {
+        lappend near [list $name $distance]
+      }
+    }
+    set near [lsort -integer -index 1 $near]
+    lappend reach_match::edges [lmap entry $near {lindex $entry 0}]
+    foreach entry $near {
+      dict set distances "[llength $reach_match::edges] [lindex $entry 0]" [lindex $entry 1]
+    }
+  }
+  set reach_match::owner [dict create]
+  for {set bit 0} {$bit < [llength $points]} {incr bit} {
+    set reach_match::seen [dict create]
+    reach_match::augment $bit
+  }
+  set result [lrepeat [llength $points] {}]
+  dict for {name bit} $reach_match::owner {
+    lset result $bit [list $name [dict get $distances "[expr {$bit + 1}] $name"]]
+  }
+  return $result
+}
