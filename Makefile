@@ -421,13 +421,21 @@ check-scan-final: $(OWN_DONE)
 
 
 # Routed layout picture for the README, 800 pixels wide in 32 colours, with
-# each spare group framed in cyan
+# each spare group framed by its kind: grid groups in cyan, near groups in
+# blue and reach groups in white. The layout is drawn once, and each
+# further pass only writes the outlines of one kind.
+PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_WIDTH=900 LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" \
+  openroad -exit -no_splash scripts/marked_picture.tcl >> $(BLOCK)/picture.log 2>&1 || { tail -20 $(BLOCK)/picture.log; exit 1; }
+SPARE_FRAMES = $$(awk -v margin=$(2) '{ printf "rectangle %d,%d %d,%d ", $$1 - margin, $$2 - margin, $$3 + margin, $$4 + margin }' $(1))
 picture: $(BLOCK)/final.done scripts/marked_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(BLOCK)/brx_routed_full.png LAYOUT_WIDTH=900 \
-	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" MARK_PATTERN='^(spare_[0-9]+_[0-9]+)_' BOXES=$(BLOCK)/spare_boxes.txt \
-	  openroad -exit -no_splash scripts/marked_picture.tcl > $(BLOCK)/picture.log 2>&1 || { tail -20 $(BLOCK)/picture.log; exit 1; }
-	convert $(BLOCK)/brx_routed_full.png -fill none -stroke cyan -strokewidth 2 \
-	  -draw "$$(awk '{ printf "rectangle %d,%d %d,%d ", $$1 - 2, $$2 - 2, $$3 + 2, $$4 + 2 }' $(BLOCK)/spare_boxes.txt)" \
+	rm -f $(BLOCK)/picture.log
+	LAYOUT_PNG=$(BLOCK)/brx_routed_full.png MARK_PATTERN='^(spare_grid_[0-9]+_[0-9]+)_' BOXES=$(BLOCK)/spare_grid_boxes.txt $(PICTURE)
+	LAYOUT_PNG=$(BLOCK)/picture_pass.png MARK_PATTERN='^(spare_near_[a-z]+_[0-9]+)_' BOXES=$(BLOCK)/spare_near_boxes.txt $(PICTURE)
+	LAYOUT_PNG=$(BLOCK)/picture_pass.png MARK_PATTERN='^(spare_reach_[0-9]+)_' BOXES=$(BLOCK)/spare_reach_boxes.txt $(PICTURE)
+	convert $(BLOCK)/brx_routed_full.png -fill none \
+	  -stroke white -strokewidth 1 -draw "$(call SPARE_FRAMES,$(BLOCK)/spare_reach_boxes.txt,1)" \
+	  -stroke blue -strokewidth 2 -draw "$(call SPARE_FRAMES,$(BLOCK)/spare_near_boxes.txt,2)" \
+	  -stroke cyan -strokewidth 2 -draw "$(call SPARE_FRAMES,$(BLOCK)/spare_grid_boxes.txt,2)" \
 	  -resize 800x -colors 32 PNG8:runs/brx_routed.png
 
 # The ECO's routed layout, 800 pixels wide, with each spare cell that the
@@ -467,8 +475,10 @@ power-by-kind: idle-power
 	PNR_EXE=$(PNR_EXE) scripts/power_by_kind.sh build/checks/idle_power build/checks/power_by_kind $(CELL_KINDS)
 
 # READINGS FOR THE RUN RECORD
-# Spare cells by kind, their reach and the spares near the APB registers;
-# the global route's congestion by area of the floorplan with the spares in;
+# Spare cells by kind and group kind, their cost, the reach matching of every
+# register field of the control units and the capacity near the APB
+# registers, failing on any miss; the global route's congestion by area of
+# the floorplan with the spares in;
 # routed wire by net class; the clock tree traced from the clock ports
 # against the tree builder's cells.
 RECORD_DIR := build/checks/record

@@ -252,7 +252,7 @@ def kind_of(name, master, master_type, synth, clock_drivers):
     if master_type == "BLOCK":
         return "macro"
     # Spare groups, by the names that the flow gives them
-    if re.match(r"^spare_\d+_\d+_", name):
+    if re.match(r"^spare_(grid_\d+_\d+|near_[a-z]+_\d+|reach_\d+)_", name):
         return "spare"
     if master_type in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP") or re.search(r"__(fill|decap|tap)", master):
         return "tap/fill/decap"

@@ -108,6 +108,7 @@ proc output_open {iterm} {
 # cell with every input tied and an output connected is no spare, since
 # constant drivers to ports look the same, but it is listed.
 set standard_area 0.0
+set misses {}
 set spares [dict create]
 set ties {}
 set untied {}
@@ -223,11 +224,10 @@ dict for {name inst} $spares {
 }
 
 # GROUPS
-# The name prefix spare_<row>_<column>_ names the grid cell a group was
-# placed in, so an extra group shares the prefix of the grid group there.
-# Groups are therefore split further by their tie nets, since every cell of
-# a group hangs on the ties of its own group. Ties shared with logic still
-# join their spare loads.
+# The name prefix gives the group and its kind: spare_grid_<row>_<column>_,
+# spare_near_<unit>_<n>_ or spare_reach_<n>_. Groups are also formed by their
+# tie nets, since every cell of a group hangs on the ties of its own group.
+# Ties shared with logic still join their spare loads.
 set parent [dict create]
 proc root {name} {
   while {[dict get $::parent $name] ne $name} {
@@ -259,17 +259,24 @@ foreach tie $ties {
 }
 set by_prefix [dict create]
 set by_ties [dict create]
+set group_kinds [dict create]
+set grid_groups [dict create]
 set unnamed 0
 dict for {name inst} $spares {
-  if {[regexp {^(spare_[0-9]+_[0-9]+)_} $name -> prefix]} {
+  if {[regexp {^spare_(grid|near|reach)_((?:[a-z]+_)?[0-9]+(?:_[0-9]+)?)_} $name -> group_kind number]} {
+    set prefix spare_${group_kind}_$number
     dict lappend by_prefix $prefix $name
     dict lappend by_ties "$prefix [root $name]" $name
+    dict set group_kinds $name $group_kind
+    if {$group_kind eq "grid"} {
+      dict lappend grid_groups $prefix $name
+    }
   } else {
     incr unnamed
   }
 }
-if {[dict size $by_prefix] == 0} {
-  fail "no spare carries a spare_<row>_<column>_ name, so no group can be formed"
+if {[dict size $grid_groups] == 0} {
+  fail "no spare carries a spare_grid_<row>_<column>_ name, so no grid group can be formed"
 }
 proc group_places {groups} {
   set result {}
@@ -288,14 +295,48 @@ proc group_places {groups} {
 
 # COUNT AND AREA
 puts "Spare cells in $def_file"
-puts [format "  %-28s %6s %10s" master cells "area um^2"]
+puts [format "  %-28s %6s %6s %6s %6s %10s" master grid near reach total "area um^2"]
+set by_master [dict create]
+dict for {name inst} $spares {
+  set kind [expr {[dict exists $group_kinds $name] ? [dict get $group_kinds $name] : "other"}]
+  dict incr by_master "[[$inst getMaster] getName] $kind"
+}
+set column_totals [dict create grid 0 near 0 reach 0 other 0]
 foreach master [lsort [dict keys $masters]] {
   lassign [dict get $masters $master] count area
-  puts [format "  %-28s %6d %10.1f" $master $count $area]
+  set counts {}
+  foreach kind {grid near reach} {
+    set number [expr {[dict exists $by_master "$master $kind"] ? [dict get $by_master "$master $kind"] : 0}]
+    lappend counts $number
+    dict incr column_totals $kind $number
+  }
+  puts [format "  %-28s %6d %6d %6d %6d %10.1f" $master {*}$counts $count $area]
 }
-puts [format "  %-28s %6d %10.1f" total [dict size $spares] $spare_area]
-puts [format "Standard-cell area (fill, taps, decaps and SRAMs left out): %.1f um^2, of which spares %.2f%%" \
-  $standard_area [expr {100.0 * $spare_area / $standard_area}]]
+puts [format "  %-28s %6d %6d %6d %6d %10.1f" total {*}[lmap kind {grid near reach} {dict get $column_totals $kind}] \
+  [dict size $spares] $spare_area]
+set cost_pct [expr {100.0 * $spare_area / $standard_area}]
+puts [format "Standard-cell area (fill, taps, decaps and SRAMs left out): %.1f um^2, of which spares %.2f%% (limit 2.5%%)" \
+  $standard_area $cost_pct]
+if {$cost_pct > 2.5} {
+  lappend misses [format "spares take %.2f%% of the standard-cell area, over 2.5%%" $cost_pct]
+}
+
+# Placed utilization: every cell but fill over the core less the SRAMs
+set placed_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match *SPACER* [$master getType]]} {
+    set placed_area [expr {$placed_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set free_area [expr {[$core dx] * [$core dy] / $dbu / $dbu - $macro_area}]
+puts [format "Placed utilization (cells but fill over the core less the SRAMs): %.2f%% with the spares, %.2f%% without" \
+  [expr {100.0 * $placed_area / $free_area}] [expr {100.0 * ($placed_area - $spare_area) / $free_area}]]
 if {$shared_ties > 0} {
   puts "Tie cells driving spares and logic alike, not counted: $shared_ties"
 }
@@ -312,8 +353,9 @@ puts "Groups: [dict size $by_ties] by tie nets, [dict size $by_prefix] by name p
 if {[llength $split] > 0} {
   puts "  Prefixes holding more than one group: [join $split {, }]"
 }
+puts "  By kind: [join [lmap kind {grid near reach} {format "%s %d" $kind [llength [lsearch -all -glob [dict keys $by_prefix] spare_${kind}_*]]}] {, }]"
 if {$unnamed > 0} {
-  puts "  Spares without a spare_<row>_<column>_ name, left out of the groups: $unnamed"
+  puts "  Spares without a group name, left out of the groups: $unnamed"
 }
 
 # CENTRE COLUMN COVERAGE
@@ -352,7 +394,8 @@ set xs [samples $left $right]
 set ys [samples $bottom $top]
 puts [format "Centre column: x %.2f to %.2f um, y %.2f to %.2f um, %d points every %.0f um" \
   $left $right $bottom $top [expr {[llength $xs] * [llength $ys]}] $step]
-foreach {label groups} [list "groups by tie nets" $by_ties "groups by name prefix" $by_prefix] {
+set grid_by_ties [dict filter $by_ties key {spare_grid_*}]
+foreach {label groups} [list "grid groups by tie nets" $grid_by_ties "grid groups by name prefix" $grid_groups] {
   set centres [group_places $groups]
   set worst -1.0
   foreach x $xs {
@@ -373,7 +416,9 @@ foreach {label groups} [list "groups by tie nets" $by_ties "groups by name prefi
   puts [format "  Worst distance to the nearest group, %s: %.1f um at (%.2f, %.2f)" $label $worst {*}$worst_point]
 }
 
-# SPARES BY THE APB REGISTERS
+# CAPACITY NEAR THE APB REGISTERS
+# Cell centres within 200 um (Manhattan) of the APB registers' mean place,
+# by kind
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match u_apb.* [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
@@ -386,33 +431,102 @@ if {[llength $registers] == 0} {
 set mean_x [expr {[tcl::mathop::+ {*}[lmap place $registers {lindex $place 0}]] / [llength $registers]}]
 set mean_y [expr {[tcl::mathop::+ {*}[lmap place $registers {lindex $place 1}]] / [llength $registers]}]
 set reach 200.0
-set near_mean [dict create flop 0 xor 0 gate 0 clkbuf 0]
-set near_any [dict create flop 0 xor 0 gate 0 clkbuf 0]
+set capacity {inv 39 nor2 32 nand2 11 clkbuf_4 11 o21ai 6 a21oi 3 mux2 2 "xor or xnor" 16 flop 16}
+set patterns {inv *__inv_2 nor2 *__nor2_2 nand2 *__nand2_2 clkbuf_4 *__clkbuf_4 o21ai *__o21ai_2 a21oi *__a21oi_2
+  mux2 *__mux2_2 "xor or xnor" *x*or2_1 flop *__sdfrtp_1}
+set near_mean [dict create]
 dict for {name place} $places {
-  set kind [dict get $kinds $name]
-  if {$kind eq "tie"} {
+  lassign $place x y
+  if {abs($x - $mean_x) + abs($y - $mean_y) > $reach} {
     continue
   }
-  lassign $place x y
-  if {abs($x - $mean_x) + abs($y - $mean_y) <= $reach} {
-    dict incr near_mean $kind
-  }
-  foreach register $registers {
-    if {abs($x - [lindex $register 0]) + abs($y - [lindex $register 1]) <= $reach} {
-      dict incr near_any $kind
-      break
+  set master [[dict get $spares $name] getMaster]
+  dict for {kind pattern} $patterns {
+    if {[string match $pattern [$master getName]]} {
+      dict incr near_mean $kind
     }
   }
 }
-puts [format "APB registers: %d, mean place (%.2f, %.2f)" [llength $registers] $mean_x $mean_y]
-puts [format "  %-8s %6s %14s %5s %18s %5s" kind needed "from the mean" meets "from the nearest" meets]
-foreach {kind needed} {flop 16 xor 16 gate 100 clkbuf 2} {
-  set from_mean [dict get $near_mean $kind]
-  set from_any [dict get $near_any $kind]
-  puts [format "  %-8s %6d %14d %5s %18d %5s" $kind $needed $from_mean [expr {$from_mean >= $needed ? "yes" : "no"}] \
-    $from_any [expr {$from_any >= $needed ? "yes" : "no"}]]
+puts [format "Capacity within %.0f um of the APB registers' mean place (%.2f, %.2f), %d registers" $reach $mean_x $mean_y \
+  [llength $registers]]
+puts [format "  %-12s %6s %6s %5s" kind needed found meets]
+dict for {kind needed} $capacity {
+  set found [expr {[dict exists $near_mean $kind] ? [dict get $near_mean $kind] : 0}]
+  puts [format "  %-12s %6d %6d %5s" $kind $needed $found [expr {$found >= $needed ? "yes" : "no"}]]
+  if {$found < $needed} {
+    lappend misses "capacity: $found $kind within [format %.0f $reach] um of the APB registers, fewer than $needed"
+  }
 }
-puts "  (Manhattan distance within [format %.0f $reach] um, cell centres, ties left out)"
+puts "  (Manhattan distance from the cell centre)"
+
+# REACH
+# Each bit of a register field of u_apb, its handshakes and u_sequencer must
+# have its own spare inv_2 within 20 um of its D-pin driver (output pin to
+# input pin), and its own nor2_2 (a clear) and nand2_2 (a set) within 80 um
+# of its flop (output pin to D pin), each spare used once within the field.
+source [file join [file dirname [info script]] .. flow layout_queries.tcl]
+set tap_reach [expr {20 * $dbu}]
+set gate_reach [expr {80 * $dbu}]
+proc spare_pins {short pin} {
+  set result {}
+  dict for {name inst} $::spares {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__$short"} {
+      lassign [pin_place [$inst findITerm $pin]] x y
+      lappend result [list $name $x $y]
+    }
+  }
+  return $result
+}
+set taps [spare_pins inv_2 A]
+set clears [spare_pins nor2_2 Y]
+set sets [spare_pins nand2_2 Y]
+set fields [control_fields $block]
+if {[dict size $fields] == 0} {
+  fail "no multi-bit register field of u_apb or u_sequencer in $def_file"
+}
+puts "Reach: taps within 20 um of each bit's D-pin driver, nor2 and nand2 within 80 um of its flop"
+puts [format "  %-42s %4s %8s %8s %8s %10s %10s" field bits taps nor2 nand2 "worst tap" "worst gate"]
+set reach_misses {}
+dict for {field flops} $fields {
+  set drivers {}
+  set data_pins {}
+  foreach flop $flops {
+    set driver [data_driver_place $flop]
+    if {$driver eq ""} {
+      fail "[$flop getName] of field $field has no driver on its D pin"
+    }
+    lappend drivers $driver
+    lappend data_pins [pin_place [$flop findITerm D]]
+  }
+  set size [llength $flops]
+  set counts {}
+  set worst {0 0}
+  set index 0
+  foreach points [list $drivers $data_pins $data_pins] candidates [list $taps $clears $sets] \
+      limit [list $tap_reach $gate_reach $gate_reach] {
+    set result [match_within $points $candidates $limit]
+    lappend counts [llength [lsearch -all -not -exact $result {}]]
+    foreach entry $result {
+      if {$entry ne ""} {
+        lset worst [expr {min($index, 1)}] [expr {max([lindex $worst [expr {min($index, 1)}]], [lindex $entry 1])}]
+      }
+    }
+    incr index
+  }
+  puts [format "  %-42s %4d %8s %8s %8s %7.1f um %7.1f um" $field $size {*}[lmap count $counts {format "%d/%d" $count $size}] \
+    [expr {[lindex $worst 0] / $dbu}] [expr {[lindex $worst 1] / $dbu}]]
+  set short [expr {3 * $size - [tcl::mathop::+ {*}$counts]}]
+  if {$short > 0} {
+    lappend reach_misses [list $field $short]
+  }
+}
+if {[llength $reach_misses] > 0} {
+  set worst_field [lindex [lsort -integer -decreasing -index 1 $reach_misses] 0]
+  lappend misses "reach: [llength $reach_misses] of [dict size $fields] fields have bits without their own spare,\
+ worst [lindex $worst_field 0] ([lindex $worst_field 1] bits short)"
+} else {
+  puts "  Every bit of [dict size $fields] fields matched, for a clear and for a set"
+}
 
 # STATES
 # A DEF has no LOCKED status. LOCKED and FIRM cells are both written as
@@ -432,3 +546,10 @@ if {[llength $loose] > 0} {
 puts "Spares with an input not tied: [llength $untied][expr {[llength $untied] > 0 ? " ([join [lrange $untied 0 9] {, }])" : ""}]"
 puts "Cells with every input tied and an output connected, not counted: [llength $connected][expr {[llength $connected] > 0 ? " ([join [lrange $connected 0 9] {, }])" : ""}]"
 puts "Logic cells with every signal pin open: $unconnected"
+if {[llength $misses] > 0} {
+  foreach miss $misses {
+    puts "SPARE REPORT FAILED: $miss"
+  }
+  exit 1
+}
+puts "SPARE REPORT PASSED"
