@@ -305,11 +305,12 @@ from -0.787 to -0.306 ns and the worst hold slack from -1.664 to -1.847 ns
 Spare cells
 ===========
 
-The block holds 880 spare cells in 56 groups (``doc/spec.rst``, Spare
+The block holds 1,727 spare cells in 279 groups (``doc/spec.rst``, Spare
 cells), for a change after the chip's tape-out that leaves the base layers
 alone. They are in the netlists (``views/brx.v``), named
-``spare_<row>_<column>_<kind><n>``, with every input tied to a constant and
-every output open, so they draw leakage only and load no clock. The chip's
+``spare_grid_<row>_<column>_``, ``spare_near_<unit>_<n>_`` or
+``spare_reach_<n>_`` and then ``<kind><n>``, with every input tied to a
+constant and every output open, so they draw leakage only and load no clock. The chip's
 timing and power views need nothing for them. A metal-only change of the
 block changes its GDS, netlists, SPEF and timing models, and not its LEF
 outline, pins or supply pins.

@@ -630,27 +630,154 @@ obstructs the reserved tracks across each SRAM.
 Spare cells
 -----------
 
-From release 1.3 the layout holds spare cells, so that a change after the
-SoC tapes out can be made in metal alone. Forty-eight groups stand on a
-grid of 4 columns by 12 rows over the centre column, at the centres of
-cells of 156.4 by 116.1 um, so that no point of the column is more than
-about 140 um from a group. Each holds two ``inv_2``, two ``nand2_2``, two
-``nor2_2``, one ``a21oi_2``, ``o21ai_2``, ``mux2_2`` and ``xor2_1``, two
-``sdfrtp_1``, a ``clkbuf_4`` for a new clock leaf, and a ``conb_1``. Eight
-more groups, with twice the logic and three XOR functions, stand round the
-APB and sequencer registers, where register and control changes land. The
-spares within 200 um of the APB registers' mean place must take a change
-of ECO 1's size (16 flops, 16 XOR functions, 100 other gates and two clock
-buffers), and the flow stops where they cannot.
+The layout holds spare cells, so that a change after the SoC tapes out can
+be made in metal alone. Every spare input is tied, ``RESET_B`` high and every
+other input low, and every output is open, so the spares draw leakage alone
+and load no clock. A ``conb_1`` ties at most 32 inputs. The spares are
+inserted after global placement and LOCKED on legal sites with two empty
+sites on each side. The gates are dont_touch and the flops are not, since a
+dont_touch flop stops the tree builder. A spare is named
+``spare_<group>_<kind><n>``, and the group's prefix tells its kind:
 
-Every spare input is tied, ``RESET_B`` high and every other input low, and
-every output is open, so the spares draw leakage alone and load no clock.
-They are inserted after global placement and LOCKED on legal sites with two
-empty sites on each side. The gates are dont_touch and the flops are not,
-since a dont_touch flop stops the tree builder. A spare is named
-``spare_<row>_<column>_<kind><n>`` after the grid cell that it lies in.
-The spares are 880 cells and 8,718 um^2, 1.6% of the cell area
-(``runs/release_1_3.rst``).
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - prefix
+     - place
+     - contents
+   * - grid
+     - ``spare_grid_<row>_<column>_``
+     - 48, at the centres of a grid of 4 columns by 12 rows over the centre
+       column (cells of 156.4 by 116.1 um), so that no point of the column
+       is more than about 140 um from one
+     - three ``inv_2``, two ``nand2_2``, three ``nor2_2``, one ``a21oi_2``,
+       ``o21ai_2`` and ``mux2_2``, one ``xor2_1`` or ``xnor2_1`` in turn,
+       two ``sdfrtp_1`` and a ``clkbuf_4`` for a new clock leaf
+   * - near
+     - ``spare_near_apb_<n>_``, ``spare_near_sequencer_<n>_``
+     - six on a ring of 90 um round the mean place of the APB registers,
+       two round the sequencer's
+     - one ``nand2_2``, two ``nor2_2``, one ``a21oi_2``, ``o21ai_2`` and
+       ``mux2_2``, two ``xor2_1``, one ``xnor2_1``, two ``sdfrtp_1`` and two
+       ``clkbuf_4``
+   * - reach
+     - ``spare_reach_<n>_``
+     - on a lattice over the registers of ``brx_apb``, its four
+       ``brx_handshake`` instances and ``brx_sequencer``
+     - one ``inv_2`` as a tap, and a ``nor2_2`` or ``nand2_2`` on every
+       other lattice row, with more where the fields need them (below)
+
+Grid groups serve changes in the datapath and flops anywhere. Release 1.4's
+change used 26 ``inv_2``, 21 ``nor2_2``, 7 ``nand2_2``, 7 ``clkbuf_4``, 4
+``o21ai_2``, 2 ``a21oi_2``, one ``mux2_2``, two flops and no XOR, so the
+grid groups gained an inverter and a nor2 over release 1.3 and kept their
+flops, clock leaf and single XOR function. Near groups carry what a register change needs beside
+its taps: XOR functions, flops, clock leaves and the wider gates.
+
+Reach target
+~~~~~~~~~~~~
+
+A metal-only change of a register field reads each bit's old next state at
+its D-pin driver through a tap, and feeds the flop from a new gate. The
+target covers every register of ``brx_apb`` (its handshakes included) and
+``brx_sequencer`` that has 2 to 16 bits. A register wider than 16 bits (the
+handshakes' held words and the read data) is taken in slices of 16 bits
+from bit 0, since no field of the register map is wider.
+
+- Each bit's D-pin driver has its own ``inv_2`` within 20 um, Manhattan,
+  from the driver's output pin to the tap's input pin.
+- Each bit has its own ``nor2_2`` (for a clear of the field) and its own
+  ``nand2_2`` (for a set) within 80 um of its flop, from the gate's output
+  pin to the D pin.
+- A spare serves one bit of a field. The check is a bipartite matching, one
+  field at a time, for a clear and for a set.
+
+The taps of release 1.4 held sign-off's slew at ss up to about 30 um of
+wire. The 20 um reach leaves a third of that for detours round held
+wiring. A spare x2 gate drives 80 um back to its flop with room to spare.
+
+The lattice of reach groups is sized from the tap reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - um
+   * - tap reach, pin to pin
+     - 20
+   * - group width: the farthest input of a base group (a tie, a tap and a
+       gate, two free sites apart) from the group's point
+     - 3
+   * - drivers moved by detailed placement and repair after the groups
+       are locked
+     - 3
+   * - radius left for the lattice
+     - 14
+
+Groups stand on lattice rows every five cell rows (13.6 um), 27.2 um apart
+along a row, with every other row shifted by 13.6 um, so every place lies
+within 13.6 um of a lattice point. A point is used where a register of those
+units, or the driver of a field bit, lies within one pitch of it (27.2 um in
+x, 13.6 um in y), which takes the lattice one pitch past the outermost
+register. The drivers count because the address and write-data registers of
+``brx_apb`` take D straight from the input buffers at the APB pins, about
+190 um south of the registers.
+
+One tap a group covers a lone driver. Where the drivers of a field crowd,
+as the eleven address and sixteen write-data buffers do within about 45 by
+7 um, the nearest groups need more. The gates stand once in 1,480 um^2 for
+each kind, which gives about eight of a kind within 77 um of a flop, and a
+16-bit field spread over 40 um or more reaches twice that. The insertion
+therefore matches every field at the reaches less the 3 um allowance for
+moves (17 um for taps, 77 um for gates), adds one spare of the missing kind
+to the reach group nearest each bit left unmatched, and matches again until
+every field matches. It then matches every field at the full reaches before
+it locks the groups, and stops the flow on any bit left without its own
+spare, naming the field with most bits short. The spare report
+(``make spare-report``) matches again on the final layout.
+
+Capacity and cost
+~~~~~~~~~~~~~~~~~
+
+Within 200 um (Manhattan, cell centres) of the APB registers' mean place the
+spares must hold 1.5 times what release 1.4's change used, and ECO 1's
+flops and XOR functions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - at least
+   * - ``inv_2``
+     - 39
+   * - ``nor2_2``
+     - 32
+   * - ``nand2_2``
+     - 11
+   * - ``clkbuf_4``
+     - 11
+   * - ``o21ai_2``
+     - 6
+   * - ``a21oi_2``
+     - 3
+   * - ``mux2_2``
+     - 2
+   * - ``xor2_1`` or ``xnor2_1``
+     - 16
+   * - ``sdfrtp_1``
+     - 16
+
+All spares together take at most 2.5% of the standard-cell area (fill,
+taps, decaps and SRAMs left out). The insertion and the spare report both
+count the capacity and the cost, and report the placed utilization with and
+without the spares.
+
+Reach groups add density where the control registers sit, beside the
+column's congestion peak (x 1,035 to 1,042 um, y 470 to 550 um). Before it
+locks the groups, the insertion routes a copy of the placement globally
+with the stage's layer settings and reports the congested gcell edges in
+and near that peak and the control registers that lie there.
 
 Power
 -----
