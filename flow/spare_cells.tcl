@@ -78,7 +78,8 @@ namespace eval spare_cells {
 
   # The free place nearest x in a row for a cell of this width, on the site
   # grid of the row. Two empty sites on each side cover the padding of a
-  # padded spare and of a padded neighbour.
+  # padded spare and of a padded neighbour. A blockage past the row's end
+  # (the column's edge strip) ends the row there.
   proc free_x {row x width} {
     variable occupied
     variable site_width
@@ -89,6 +90,7 @@ namespace eval spare_cells {
     set gap_left $row_left
     foreach span [concat $taken [list [list $row_right $row_right]]] {
       lassign $span span_left span_right
+      set span_left [expr {min($span_left, $row_right)}]
       set low [expr {$gap_left + $pad}]
       set high [expr {$span_left - $pad - $width}]
       if {$high >= $low} {
