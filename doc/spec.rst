@@ -672,8 +672,9 @@ Grid groups serve changes in the datapath and flops anywhere. Release 1.4's
 change used 26 ``inv_2``, 21 ``nor2_2``, 7 ``nand2_2``, 7 ``clkbuf_4``, 4
 ``o21ai_2``, 2 ``a21oi_2``, one ``mux2_2``, two flops and no XOR, so the
 grid groups gained an inverter and a nor2 over release 1.3 and kept their
-flops, clock leaf and single XOR function. Near groups carry what a register change needs beside
-its taps: XOR functions, flops, clock leaves and the wider gates.
+flops, clock leaf and single XOR function. Near groups carry what a
+register change needs beside its taps: XOR functions, flops, clock leaves
+and the wider gates.
 
 Reach target
 ~~~~~~~~~~~~
@@ -778,6 +779,15 @@ column's congestion peak (x 1,035 to 1,042 um, y 470 to 550 um). Before it
 locks the groups, the insertion routes a copy of the placement globally
 with the stage's layer settings and reports the congested gcell edges in
 and near that peak and the control registers that lie there.
+
+On this placement 27 of the sequencer's registers lay within 25 um of the
+peak, two of them in it, and none of the handshakes' or the other APB
+registers. Held to a box beside the APB registers (x 1,070 to 1,200 um,
+y 280 to 470 um) for the timing-driven placement, they left the peak, but
+their nets to the processing unit beside it then crossed it. The routed
+layout had 45 congested gcell edges against 19 without the box, 28 of them
+in the two grid cells round the peak against 14, and four slew misses after
+the routed repair. The sequencer therefore has no placement region.
 
 Power
 -----
