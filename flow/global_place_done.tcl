@@ -33,29 +33,4 @@ odb::dbBlockage_create $block [expr {$west_edge - $strip}] [$core yMin] $west_ed
 odb::dbBlockage_create $block $east_edge [$core yMin] [expr {$east_edge + $strip}] [$core yMax]
 utl::info FLW 955 "column edges held at x = [expr {$west_edge / double($dbu)}] and [expr {$east_edge / double($dbu)}] um for legalization"
 
-# STRAY LOGIC
-# Global placement can draw a logic cell far out of the column towards a
-# port buffer (an and2 of the symbol port ended 260 um west of it). Such a
-# cell is moved onto the column's nearer edge at its own height, since
-# legalization would keep it outside and the containment check then stops
-# the flow. Repeaters and ties outside are left to that check.
-source $::env(FLOW_DIR)/containment.tcl
-set pulled {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" || [repeater $master] || [tie $master]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$x < $west_edge} {
-    $inst setLocation [expr {$west_edge + $strip}] [$box yMin]
-    lappend pulled [$inst getName]
-  } elseif {$x > $east_edge} {
-    $inst setLocation [expr {$east_edge - $strip - [$master getWidth]}] [$box yMin]
-    lappend pulled [$inst getName]
-  }
-}
-utl::info FLW 956 "[llength $pulled] logic cells moved into the column from outside: [lrange $pulled 0 9]"
-
 source $::env(FLOW_DIR)/spare_cells.tcl
