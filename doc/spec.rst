@@ -788,14 +788,18 @@ locks the groups, the insertion routes a copy of the placement globally
 with the stage's layer settings and reports the congested gcell edges in
 and near that peak and the control registers that lie there.
 
-On this placement 27 of the sequencer's registers lay within 25 um of the
-peak, two of them in it, and none of the handshakes' or the other APB
-registers. Held to a box beside the APB registers (x 1,070 to 1,200 um,
-y 280 to 470 um) for the timing-driven placement, they left the peak, but
-their nets to the processing unit beside it then crossed it. The routed
-layout had 45 congested gcell edges against 19 without the box, 28 of them
-in the two grid cells round the peak against 14, and four slew misses after
-the routed repair. The sequencer therefore has no placement region.
+On the placement without a region 27 of the sequencer's registers lay
+within 25 um of the peak, two of them in it, and none of the handshakes' or
+the other APB registers. The sequencer's registers that drive no port are
+therefore held to a box beside the APB registers (x 1,070 to 1,200 um,
+y 280 to 470 um) through the timing-driven placement, and the floorplan
+check holds them there, with 10 um allowed for legalization. Its paths
+allow it: every path of these registers had 2.1 ns of setup slack or more
+before the move. The registers that drive a port stay at the east edge,
+where the port budgets need them. The sequencer's nets to the processing
+unit beside the peak now cross it, so the routed layout has more congested
+gcell edges than without the box, all with free tracks
+(``runs/release_1_5.rst``).
 
 Power
 -----

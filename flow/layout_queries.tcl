@@ -157,3 +157,44 @@ proc match_within {points spares reach} {
   }
   return $result
 }
+
+# SEQUENCER REGION
+# The sequencer's registers sat in the column's congestion peak (x 1,035 to
+# 1,042 um, y 470 to 550 um), where the reach groups add density, with
+# 2.1 ns of setup slack or more on their paths. They are placed in this box
+# beside the APB registers instead (um). Its port registers stay at the
+# east edge, where the port budgets need them.
+proc sequencer_region {} {
+  return {1070 280 1200 470}
+}
+
+# Registers of u_sequencer that drive no port, directly or through the port
+# buffer
+proc sequencer_registers {block} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![string match u_sequencer.* [$inst getName]] || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    set port 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        set port 1
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] > 0} {
+            set port 1
+          }
+        }
+      }
+    }
+    if {!$port} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}

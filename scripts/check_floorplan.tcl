@@ -33,6 +33,8 @@ set pin_edges {
   north {scan_en test_mode scan_in* scan_out*}
 }
 
+source $project_dir/flow/layout_queries.tcl
+
 set misses {}
 proc miss {text} {
   lappend ::misses $text
@@ -624,6 +626,32 @@ foreach {layout layout_block} $layouts {
     }
     dict for {unit names} $strays {
       miss "[llength $names] registers of $unit lie outside the centre column, such as [lrange $names 0 2]"
+    }
+  }
+
+  # The sequencer's registers stay in their box beside the APB registers,
+  # allowing the moves of legalization
+  run_check "sequencer region$layout" {
+    set tolerance 10.0
+    lassign [sequencer_region] region_x0 region_y0 region_x1 region_y1
+    set registers [sequencer_registers $layout_block]
+    set outside {}
+    foreach inst $registers {
+      set box [$inst getBBox]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$x < $region_x0 - $tolerance || $x > $region_x1 + $tolerance ||
+          $y < $region_y0 - $tolerance || $y > $region_y1 + $tolerance} {
+        lappend outside [format "%s (%.1f, %.1f)" [$inst getName] $x $y]
+      }
+    }
+    puts [format "sequencer registers: %d in x %s to %s um, y %s to %s um (%.0f um allowed), %d outside" \
+      [llength $registers] $region_x0 $region_x1 $region_y0 $region_y1 $tolerance [llength $outside]]
+    if {[llength $registers] < 100} {
+      miss "only [llength $registers] sequencer registers found"
+    }
+    if {[llength $outside] > 0} {
+      miss "[llength $outside] sequencer registers lie outside their region, such as [lrange $outside 0 2]"
     }
   }
 
