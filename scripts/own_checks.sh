@@ -52,6 +52,7 @@ run rule_report rule-report '^RULE REPORT (PASSED|FAILED)' '^RULE REPORT PASSED'
 run clock_skew clock-skew '^CLOCK SKEW (PASS|FAIL)' '^CLOCK SKEW PASS$'
 run idle_power idle-power '^IDLE POWER (PASS|FAIL)' '^IDLE POWER PASS$'
 run footprint check-footprint '^FOOTPRINT CHECK (PASSED|FAILED)' '^FOOTPRINT CHECK PASSED'
+run spare_report spare-report '^SPARE REPORT (PASSED|FAILED)' '^SPARE REPORT PASSED'
 [ -s "$out/summary.txt" ] || { echo "no check matched: $selected"; exit 1; }
 
 open=0
