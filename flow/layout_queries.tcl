@@ -168,8 +168,52 @@ proc sequencer_region {} {
   return {1070 280 1200 470}
 }
 
-# Registers of u_sequencer that drive no port, directly or through the port
-# buffer
+# A net reaches a port through repeaters and at most the given number of
+# logic cells. Repair and port buffers come and go between the first
+# placement and the final layout, so they are passed through. The scan
+# outputs do not count, since the chains are stitched again after the tree.
+proc reaches_port {net logic_cells depth} {
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  if {$depth > 12} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master findMTerm CLK] ne "NULL"} {
+      continue
+    }
+    set inputs 0
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr inputs
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    set left [expr {$inputs == 1 && [llength $outputs] == 1 ? $logic_cells : $logic_cells - 1}]
+    if {$left < 0} {
+      continue
+    }
+    foreach output $outputs {
+      if {[reaches_port $output $left [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Registers of u_sequencer whose outputs reach no port, directly or through
+# one logic cell
 proc sequencer_registers {block} {
   set registers {}
   foreach inst [$block getInsts] {
@@ -178,18 +222,8 @@ proc sequencer_registers {block} {
     }
     set port 0
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [reaches_port [$iterm getNet] 1 0]} {
         set port 1
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        foreach output [[$load getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] > 0} {
-            set port 1
-          }
-        }
       }
     }
     if {!$port} {
