@@ -284,7 +284,7 @@ namespace eval spare_cells {
   # the spares are locked.
   set tap_reach_um 20
   set gate_reach_um 80
-  set move_um 3
+  set move_um 5
   set fields [control_fields $block]
   if {[dict size $fields] == 0} {
     utl::error FLW 1006 "no multi-bit register field in u_apb or u_sequencer"
