@@ -738,10 +738,14 @@ as the eleven address and sixteen write-data buffers do within about 45 by
 7 um, the nearest groups need more. The gates stand once in 1,480 um^2 for
 each kind, which gives about eight of a kind within 77 um of a flop, and a
 16-bit field spread over 40 um or more reaches twice that. The insertion
-therefore matches every field at the reaches less the 3 um allowance for
-moves (17 um for taps, 77 um for gates), adds one spare of the missing kind
+therefore matches every field at the reaches less 5 um (15 um for taps,
+75 um for gates), adds one spare of the missing kind
 to the reach group nearest each bit left unmatched, and matches again until
-every field matches. It then matches every field at the full reaches before
+every field matches. The 5 um are the median move of the field bits'
+drivers from global placement to the final layout, measured over 572 bits
+on a work build of release 1.5 (90th percentile 9.8 um); with 3 um, one bit
+of an eight-stage synchronizer had no tap within reach on the final layout
+(``runs/release_1_5.rst``). It then matches every field at the full reaches before
 it locks the groups, and stops the flow on any bit left without its own
 spare, naming the field with most bits short. The spare report
 (``make spare-report``) matches again on the final layout.

@@ -659,6 +659,17 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0 (router); after: 0 (sign-off DRC)
      - rule report: 2.71 um on the worst trunk net before (failed), 0.00 um
        after; clock pins 133.97 ps at sign-off
+   * - :doc:`release_1_5`, ``make signoff SIGNOFF_ARGS=--record`` on a
+       clean clone of ``3984869``
+     - 38,281 cells from synthesis, 1,798 spares
+     - final and GDS, full sign-off and own checks
+     - +0.403 (sign-off, ss, func)
+     - +0.114
+     - 651 congested edges at the spares' insertion, none near the
+       registers of the control units
+     - 0 (sign-off DRC)
+     - SIGNOFF FAIL on the standard-cell power goal (64.383 mW against
+       64.0), all else passing; 49 minutes
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
 routed layout of :doc:`release_1_3`, with its spare cells framed, is
