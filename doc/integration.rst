@@ -20,7 +20,8 @@ footprint (``signoff/brx_1_2_footprint.def``), and ``make check-footprint``
 compares the supply pins and reserved tracks. What changed for the chip is
 the timing at the ports (Port timing of release 1.3) and the spare cells
 inside the block. Release 1.4 is a metal-only change of the 1.3 layout
-(`Release 1.4`_).
+(`Release 1.4`_), and release 1.5 a new layout with the same footprint
+(`Release 1.5`_).
 
 Outline and pins
 ================
@@ -305,7 +306,7 @@ from -0.787 to -0.306 ns and the worst hold slack from -1.664 to -1.847 ns
 Spare cells
 ===========
 
-The block holds 1,727 spare cells in 279 groups (``doc/spec.rst``, Spare
+The block holds 1,798 spare cells in 269 groups (release 1.5) (``doc/spec.rst``, Spare
 cells), for a change after the chip's tape-out that leaves the base layers
 alone. They are in the netlists (``views/brx.v``), named
 ``spare_grid_<row>_<column>_``, ``spare_near_<unit>_<n>_`` or
@@ -424,3 +425,18 @@ Two changes can affect software written for release 1.3:
   because IRQ_STATUS.NO_ACK stays set. Such software must write 0x1 to
   IRQ_ENABLE, or clear bit 1 of IRQ_STATUS as well.
 * A write to NO_ACK, which 1.3 ignores, now clears the count.
+
+Release 1.5
+===========
+
+Release 1.5 is a new layout with the footprint of releases 1.1 to 1.4 and
+the function of release 1.4 in the RTL (:doc:`interface`, Register map);
+software written for 1.4 runs unchanged. Sign-off's frozen check holds it
+to the 1.2 footprint, and ``make check-lef`` compares its LEF with that of
+release 1.3 pin by pin, obstructions free (``runs/release_1_5.rst``). The
+spare cells are new in place and number, and every clock trunk pin is
+reached by a via stack from met3. The chip takes the 1.5 views, timing
+models included, in place of those of 1.4: the port timing is that of a new
+layout. The figures in the sections above are those of release 1.3 where
+this section does not give them; ``runs/release_1_5.rst`` gives those of
+1.5.

@@ -303,9 +303,13 @@ the sequencer region spread the sinks. Three attempts:
      - the final spare report failed: one bit of
        ``u_apb.u_link_reset_apb.stage`` had no tap within 20 um (7 of 8)
    * - power recovery carried on to 0.6 ns of setup slack in place of 0.8
-     - work build from global route on the released placement
-     - see below
-     - not adopted
+     - work build from global route on the released placement, final DEF
+       ``b6378fee4391faee``, sign-off's slack and power checks alone
+     - 64.362 mW
+     - 190 more cells took a smaller drive (1,521 in all), logic 17.16 mW
+       against 17.19, clock network 12.80 mW; setup +0.394 ns. Not adopted:
+       0.02 mW does not reach the target, and the clock network, where the
+       growth is, is untouched by it
 
 The row ``brx:goals:standard_cell_power_mw`` in ``signoff/pending`` holds
 the miss.
