@@ -577,7 +577,7 @@ $(LEF_START_DIR)/$(TOP).lef:
 .PHONY: check-lef
 check-lef: $(HANDOFF)/$(TOP).lef $(LEF_START_DIR)/$(TOP).lef
 	@echo "start $(LEF_START), final DEF $$(cat $(LEF_START_DIR)/final_def.sha)"
-	python3 scripts/compare_lef.py --obstructions-free $(LEF_START_DIR)/$(TOP).lef $(HANDOFF)/$(TOP).lef
+	python3 scripts/compare_lef.py --obstructions-free --antenna-free $(LEF_START_DIR)/$(TOP).lef $(HANDOFF)/$(TOP).lef
 
 # VIEW CHECKS
 # The views against each other, the final database and the specification,

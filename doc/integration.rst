@@ -433,7 +433,10 @@ Release 1.5 is a new layout with the footprint of releases 1.1 to 1.4 and
 the function of release 1.4 in the RTL (:doc:`interface`, Register map);
 software written for 1.4 runs unchanged. Sign-off's frozen check holds it
 to the 1.2 footprint, and ``make check-lef`` compares its LEF with that of
-release 1.3 pin by pin, obstructions free (``runs/release_1_5.rst``). The
+release 1.3 pin by pin, free in the obstructions and in the pins' antenna
+figures (``runs/release_1_5.rst``): the pins' shapes are those of 1.3, but
+the antenna figures of 147 pins are new, so the chip's antenna check takes
+the 1.5 LEF. The
 spare cells are new in place and number, and every clock trunk pin is
 reached by a via stack from met3. The chip takes the 1.5 views, timing
 models included, in place of those of 1.4: the port timing is that of a new

@@ -57,6 +57,27 @@ Excerpt of the check lines:
 The mutant draws read 90.0% over all modules (27 of 30) and 75.0% in
 control (15 of 20) by the design's own bench alone, against 26 and 14.
 
+Views and LEF
+-------------
+
+``make views`` and ``make check-views`` on the work build of the same layout
+ended with ``VIEW CHECK PASSED``. ``make check-lef`` built release 1.3 at
+``3480a2b`` (final DEF ``824c661ce25a5920``, the 1.3 release layout) and
+compared the LEFs. The first comparison, free in the obstructions alone,
+failed on 147 of 167 pins, every one of them in its ANTENNA lines only: the
+pins' shapes, layers, directions and uses are equal, and the antenna
+figures describe the new wiring inside the block behind each pin. The
+comparison now frees the pins' ANTENNA lines as well
+(``--antenna-free``), counts the pins whose antenna figures differ, and
+still fails on any other difference; on a copy of the 1.5 LEF with the
+``sym_valid`` pin moved by 0.46 um it failed on that pin::
+
+  147 pins differ in their antenna figures alone, as they may
+  167 and 167 pins compared
+  LEF COMPARISON PASSED
+
+The chip's antenna check must therefore take the 1.5 LEF, not that of 1.3.
+
 Synthesis and clock gating
 --------------------------
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""compare_lef.py [--obstructions-free] BASE.lef NEW.lef: the same macro, pin
-by pin and in its obstructions; the order in which the pins are written is
-free, and with --obstructions-free so are the obstructions."""
+"""compare_lef.py [--obstructions-free] [--antenna-free] BASE.lef NEW.lef: the
+same macro, pin by pin and in its obstructions; the order in which the pins
+are written is free, with --obstructions-free so are the obstructions, and
+with --antenna-free so are the pins' ANTENNA lines, which describe the wiring
+inside the block behind each pin (their count of differing pins is printed)."""
 import re
 import sys
 
@@ -21,15 +23,33 @@ arguments = sys.argv[1:]
 obstructions_free = "--obstructions-free" in arguments
 if obstructions_free:
     arguments.remove("--obstructions-free")
+antenna_free = "--antenna-free" in arguments
+if antenna_free:
+    arguments.remove("--antenna-free")
 if len(arguments) != 2:
-    raise SystemExit("usage: compare_lef.py [--obstructions-free] BASE.lef NEW.lef")
+    raise SystemExit("usage: compare_lef.py [--obstructions-free] [--antenna-free] BASE.lef NEW.lef")
+
+
+def without_antenna(pin):
+    if pin is None:
+        return None
+    return "\n".join(line for line in pin.split("\n") if not line.strip().startswith("ANTENNA"))
+
+
 base, new = read(arguments[0]), read(arguments[1])
 misses = []
 if base[0] != new[0]:
     misses.append("the header differs (outline, class, site or foreign)")
+antenna_differs = 0
 for name in sorted(set(base[1]) | set(new[1])):
-    if base[1].get(name) != new[1].get(name):
+    if base[1].get(name) == new[1].get(name):
+        continue
+    if antenna_free and without_antenna(base[1].get(name)) == without_antenna(new[1].get(name)):
+        antenna_differs += 1
+    else:
         misses.append(f"pin {name} differs or is missing in one")
+if antenna_free:
+    print(f"{antenna_differs} pins differ in their antenna figures alone, as they may")
 if base[2] != new[2]:
     if obstructions_free:
         print("the obstructions differ, as they may")
