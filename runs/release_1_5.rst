@@ -57,6 +57,19 @@ Excerpt of the check lines:
 The mutant draws read 90.0% over all modules (27 of 30) and 75.0% in
 control (15 of 20) by the design's own bench alone, against 26 and 14.
 
+--release on the same layout
+----------------------------
+
+``signoff run signoff/brx.toml -j 8 --release`` on the clean clone's build
+(the same final DEF), with the figures that the clean clone recorded, gave::
+
+  FAIL  goals        7 of 8 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF FAIL brx (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+The one failure is the standard-cell power goal above; that run's clone
+did not yet hold the pending row.
+
 Views and LEF
 -------------
 
