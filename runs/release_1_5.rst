@@ -22,8 +22,9 @@ nothing else::
           fail standard_cell_power_mw: 64.383 (at most 64)
   SIGNOFF FAIL brx (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
 
-The miss now stands in ``signoff/pending`` with its three attempts (below),
-so the same run gives SIGNOFF OPEN from the commit that adds the row. All
+The miss now stands in ``signoff/pending`` with its three attempts (below);
+with that row sign-off counts it as open, which was not run again after the
+row was added. All
 eight own checks passed on the final database of the clean clone::
 
   scan_shift pass
