@@ -477,6 +477,62 @@ clock-tree-census: $(BLOCK)/final.done
 	  grep -v '^\[\|^read' $(RECORD_DIR)/clock_tree_$$stage.txt | tail -8; \
 	done
 
+# CLOCK NETWORK READ-OUT
+# The clock network subtree by subtree (each clock port's root and each
+# clock gate: sinks, buffers, leaves, wire, power at the workload activity,
+# box of the sinks) and each leaf's area class, on the tree's database
+# (placement estimate) and the final one (the flow's SPEF). CLOCK_FROM names
+# another build folder to read, such as an earlier release's, with
+# CLOCK_SDC its constraints; CLOCK_ACTIVITY the workload pin record of an
+# idle power run on the same netlist (make idle-power); CLOCK_AREAS the reach
+# group boxes of another read-out, for a layout without reach groups; and
+# CLOCK_COMPARE an earlier read-out folder, whose summaries are set beside
+# these stage by stage.
+CLOCK_FROM := build
+CLOCK_OUT := build/checks/clock_subtrees
+CLOCK_STAGES := 4_cts 6_final
+CLOCK_SDC := $(FUNC_SDC)
+CLOCK_ACTIVITY = $(CLOCK_FROM)/checks/idle_power/workload_pins.saif
+CLOCK_AREAS :=
+CLOCK_COMPARE :=
+CLOCK_RESULTS = $(CLOCK_FROM)/flow/results/sky130hd/$(TOP)/base
+.PHONY: clock-subtrees
+clock-subtrees:
+	@mkdir -p $(CLOCK_OUT)
+	for stage in $(CLOCK_STAGES); do \
+	  spef=; [ $$stage = 6_final ] && spef=$(CLOCK_RESULTS)/6_final.spef; \
+	  DATABASE=$(CLOCK_RESULTS)/$$stage.odb SPEF=$$spef SDC=$(CLOCK_SDC) LIB_FILES="$(call CELL_LIB,tt_025C_1v80) $(SRAM_LIB)" \
+	    ACTIVITY=$(CLOCK_ACTIVITY) REACH_BOXES=$(CLOCK_AREAS) OUT=$(CLOCK_OUT)/$$stage \
+	    $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) scripts/clock_subtrees.tcl > $(CLOCK_OUT)/$$stage.log 2>&1 \
+	    || { tail -20 $(CLOCK_OUT)/$$stage.log; exit 1; }; \
+	  sed -n '/^database/,/^$$/p' $(CLOCK_OUT)/$$stage.log; \
+	  if [ -n "$(CLOCK_COMPARE)" ]; then \
+	    python3 scripts/clock_subtrees_compare.py "$$(basename $(CLOCK_COMPARE))" $(CLOCK_COMPARE)/$$stage/summary.txt \
+	      this $(CLOCK_OUT)/$$stage/summary.txt > $(CLOCK_OUT)/$$stage.compare.txt || { cat $(CLOCK_OUT)/$$stage.compare.txt; exit 1; }; \
+	    cat $(CLOCK_OUT)/$$stage.compare.txt; \
+	  fi; \
+	done
+
+# Picture of the leaf clusters of the final layout over the centre column,
+# the layout in grey: each leaf buffer (a dot) with the box of its sinks,
+# coloured by area class
+# (rest of the column yellow, reach groups white, sequencer region magenta,
+# SRAM clock pins red). It takes the final stage of make clock-subtrees.
+LEAF_DRAW = $$(awk -v class=$(2) '$$7 == class { printf "rectangle %d,%d %d,%d circle %d,%d %d,%d ", $$1, $$2, $$3, $$4, $$5, $$6, $$5 + 1, $$6 }' $(1))
+.PHONY: leaf-picture
+leaf-picture:
+	rm -f $(BLOCK)/leaf_picture.log
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CLOCK_RESULTS)/6_final.def LAYOUT_WIDTH=1800 LAYOUT_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" \
+	  LAYOUT_PNG=$(BLOCK)/leaves_full.png LEAF_BOXES=$(CLOCK_OUT)/6_final/leaf_boxes.txt BOXES=$(BLOCK)/leaf_pixels.txt \
+	  openroad -exit -no_splash scripts/leaf_picture.tcl > $(BLOCK)/leaf_picture.log 2>&1 || { tail -20 $(BLOCK)/leaf_picture.log; exit 1; }
+	convert $(BLOCK)/leaves_full.png -background black -alpha remove -alpha off -colorspace Gray +level 0%,40% -colorspace sRGB -fill none -strokewidth 1 \
+	  -stroke yellow -draw "$(call LEAF_DRAW,$(BLOCK)/leaf_pixels.txt,rest_of_column)" \
+	  -stroke white -draw "$(call LEAF_DRAW,$(BLOCK)/leaf_pixels.txt,reach_groups)" \
+	  -stroke magenta -draw "$(call LEAF_DRAW,$(BLOCK)/leaf_pixels.txt,sequencer_region)" \
+	  -stroke red -draw "$(call LEAF_DRAW,$(BLOCK)/leaf_pixels.txt,SRAM_clock_pins)" \
+	  -gravity center -crop 36%x100%+0+0 +repage -resize x900 -colors 32 PNG8:$(LEAF_PNG)
+LEAF_PNG := runs/brx_clock_leaves.png
+
 # Each corner is timed on its own RC extraction of the final database. The
 # extraction log beside each SPEF starts with the rules file, because the
 # extraction itself does not name it, and the script checks that line.
