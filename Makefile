@@ -165,7 +165,8 @@ FLOORPLAN_HOOKS := flow/config.mk flow/macro_views.tcl flow/scan_replace.tcl flo
 PLACE_HOOKS := flow/pins.tcl flow/footprint_pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl \
   flow/spare_cells.tcl flow/containment.tcl flow/layout_queries.tcl flow/global_route.tcl scripts/placed_timing.tcl \
   tools/place_options.tcl
-CTS_HOOKS := flow/padding.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_leaves.tcl flow/containment.tcl \
+CTS_HOOKS := flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_sizing.tcl flow/clock_leaves.tcl flow/clock_tree.tcl \
+  flow/containment.tcl \
   flow/layout_queries.tcl
 GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \
   flow/power_recovery.tcl flow/clock_tree.tcl flow/containment.tcl flow/layout_queries.tcl tools/trunk_layers.tcl
@@ -615,11 +616,12 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%_clocks.txt: $(HANDOFF)/$(TOP)_func.s
 	  $(PNR_EXE) -exit -no_splash scripts/views_timing.tcl > $(HANDOFF)/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
 
-# The LEF of release 1.5 is that of release 1.3 but for its obstructions,
-# pin by pin (the order in which the pins are written is free). The start's
+# The LEF of release 1.5.1 is that of release 1.5 but for its obstructions
+# and the pins' antenna figures, pin by pin (the order in which the pins are
+# written is free). The start's
 # LEF comes from a build of its commit in build/lef_start, which runs that
 # commit's whole flow (about 15 minutes).
-LEF_START ?= 3480a2b
+LEF_START ?= 3984869
 LEF_START_DIR := build/lef_start/$(LEF_START)
 $(LEF_START_DIR)/$(TOP).lef:
 	rm -rf $(LEF_START_DIR) && mkdir -p $(LEF_START_DIR)/src

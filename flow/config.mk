@@ -80,7 +80,7 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 27
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Sign-off asks hold of 0 at ff with the SDC's 50 ps uncertainty. The flow

@@ -1,3 +1,8 @@
+# CELLS BARRED FROM THE TREE
+# Freed again for the leaf step and the repairs (pre_cts.tcl)
+unset_dont_use {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+  sky130_fd_sc_hd__bufbuf_8 sky130_fd_sc_hd__bufbuf_16}
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree is built, so that port delays count
 # from the mean clock arrival at the port registers.
@@ -5,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BRX_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/scan_restitch.tcl
+source $::env(FLOW_DIR)/clock_sizing.tcl
 source $::env(FLOW_DIR)/clock_leaves.tcl
 
 # Setup repair changes only the cells of failing paths
