@@ -514,6 +514,26 @@ clock-subtrees:
 	  fi; \
 	done
 
+# A probe of the tree builder: the tree built on this build's placed
+# database with PROBE_OPTIONS and PROBE_BARRED cells, read by the read-out
+# at this build's workload activity, in build/checks/clock_probe/PROBE. The
+# default options are those of flow/config.mk.
+PROBE := flow_options
+PROBE_OPTIONS := -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_size 40 \
+  -sink_clustering_buffer sky130_fd_sc_hd__buf_4 $(CTS_TOOL_ARGS)
+PROBE_BARRED :=
+PROBE_DIR = build/checks/clock_probe/$(PROBE)
+.PHONY: clock-probe
+clock-probe:
+	@mkdir -p $(PROBE_DIR)/flow/results/sky130hd/$(TOP)/base
+	DATABASE=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc OUT=$(PROBE_DIR)/flow/results/sky130hd/$(TOP)/base/4_probe.odb \
+	  SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIB)" FAST_LIBS="$(call CELL_LIB,ff_n40C_1v95) $(SRAM_LIB)" \
+	  BARRED="$(PROBE_BARRED)" OPTIONS="$(PROBE_OPTIONS)" \
+	  $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) scripts/clock_tree_probe.tcl > $(PROBE_DIR)/probe.log 2>&1 \
+	  || { tail -20 $(PROBE_DIR)/probe.log; exit 1; }
+	$(MAKE) --no-print-directory clock-subtrees CLOCK_FROM=$(PROBE_DIR) CLOCK_STAGES=4_probe \
+	  CLOCK_ACTIVITY=build/checks/idle_power/workload_pins.saif CLOCK_OUT=$(PROBE_DIR)/read-out
+
 # Picture of the leaf clusters of the final layout over the centre column,
 # the layout in grey: each leaf buffer (a dot) with the box of its sinks,
 # coloured by area class

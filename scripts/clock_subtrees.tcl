@@ -430,6 +430,22 @@ dict for {inst_name record} $cells {
 }
 close $cell_file
 
+# SINK SLEW
+# The worst slew at a sink, at the corner of the libraries read
+set worst_slew 0.0
+set worst_sink ""
+dict for {pin record} $sinks {
+  set timer_pin [get_pins -quiet [string map {\\ {}} $pin]]
+  if {$timer_pin eq ""} {
+    fail "the timer has no pin $pin"
+  }
+  set slew [get_property $timer_pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_sink $pin
+  }
+}
+
 # STANDARD-CELL POWER
 with_output_to_variable text {
   report_power -digits 6
@@ -497,6 +513,7 @@ say [format "%-36s %10.1f" "clock wire, spanning tree (um)" $total_spanning]
 say [format "%-36s %10.1f" "leaf nets, spanning tree (um)" $leaf_spanning]
 say [format "%-36s %10.1f" "clock wire, routed (um)" $total_routed]
 say [format "%-36s %10.1f" "leaf nets, routed (um)" $leaf_routed]
+say [format "%-36s %10.1f" "worst sink slew (ps)" [expr {$worst_slew * 1e3}]]
 say [format "%-36s %10.4f" "clock network power (mW)" [lindex $network_power 3]]
 say [format "%-36s %10.4f" "clock network internal (mW)" [lindex $network_power 0]]
 say [format "%-36s %10.4f" "clock network switching (mW)" [lindex $network_power 1]]
