@@ -745,7 +745,14 @@ every field matches. The 5 um are the median move of the field bits'
 drivers from global placement to the final layout, measured over 572 bits
 on a work build of release 1.5 (90th percentile 9.8 um); with 3 um, one bit
 of an eight-stage synchronizer had no tap within reach on the final layout
-(``runs/release_1_5.rst``). It then matches every field at the full reaches before
+(``runs/release_1_5.rst``). A bit fed from a port (straight or through
+the buffer at the pin) also gets a tap aimed 10 um from its flop's D pin:
+the hold repair pads an input path that meets hold narrowly with a buffer
+beside the flop, which then drives the D pin. On a work build of release
+1.5.1 the clock tree's new latency put such buffers (and one antenna buffer) on 22 of the 27 address
+and write-data bits, 2.8 to 16.3 um from the D pins, and left 7 bits
+without a tap within 20 um of their new drivers (``runs/release_1_5_1.rst``).
+It then matches every field at the full reaches before
 it locks the groups, and stops the flow on any bit left without its own
 spare, naming the field with most bits short. The spare report
 (``make spare-report``) matches again on the final layout.

@@ -101,6 +101,34 @@ proc data_driver_place {flop} {
   return ""
 }
 
+# A flop whose D pin a port drives, straight or through one repeater (a
+# buffer or inverter that the flow put at the pin)
+proc port_fed {flop} {
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inputs {}
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL" &&
+        [llength [[[lindex $inputs 0] getNet] getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # REACH MATCHING
 # Each bit of a field takes its own spare within reach of its point, nearest
 # first, by augmenting paths. Points and spares are {x y} and {name x y} in

@@ -20,6 +20,7 @@ namespace eval spare_cells {
       failed found short_kinds spare_area kinds standard_area placed_area macro_area free_area cost_pct apb_x apb_y
       kind short box x y inst master area row column key prefix odd shift low_row high_row low_column high_column
       point field flop driver data pin reach_um point_index added round missing entry bits drivers tap_result
+      port_fed pad_um
       clear_result set_result counts result worst size centre_x centre_y index angle unit count status blockage
       needed copy report script channel line edges overflow peak_edges peak_overflow bins peak registers_in_peak
       congested unit_registers over pending x0 y0 x1 y1 settings bin_size peak_x0 peak_y0 peak_x1 peak_y1 total
@@ -298,7 +299,7 @@ namespace eval spare_cells {
         utl::error FLW 1007 "[$flop getName] of field $field has no driver on its D pin"
       }
       set data [pin_place [$flop findITerm D]]
-      dict lappend bit_points $field [list [string map {\\ ""} [$flop getName]] $driver $data]
+      dict lappend bit_points $field [list [string map {\\ ""} [$flop getName]] $driver $data [port_fed $flop]]
       lappend register_points $driver $data
     }
   }
@@ -366,13 +367,25 @@ namespace eval spare_cells {
 
   # Matches every field against the spares of a kind. Returns the bits left
   # without a spare, as {field bit point}.
-  proc unmatched_bits {short pin reach_um point_index} {
+  proc unmatched_bits {short pin reach_um point_index {port_fed_only 0}} {
     variable bit_points
     variable dbu
     set reach [expr {$reach_um * $dbu}]
     set candidates [spare_pins $short $pin]
     set missing {}
     dict for {field bits} $bit_points {
+      if {$port_fed_only} {
+        set fed {}
+        foreach bit $bits {
+          if {[lindex $bit 3]} {
+            lappend fed $bit
+          }
+        }
+        set bits $fed
+        if {[llength $bits] == 0} {
+          continue
+        }
+      }
       set points [lmap bit $bits {lindex $bit $point_index}]
       set xs [lmap point $points {lindex $point 0}]
       set ys [lmap point $points {lindex $point 1}]
@@ -416,11 +429,18 @@ namespace eval spare_cells {
   # driven straight from the input buffers at the pins), one tap a group is
   # not enough. Each bit left without a spare at the aimed reach gets one
   # more in the reach group nearest its point, until every field matches.
-  foreach {short pin reach_um point_index} [list inv_2 A [expr {$tap_reach_um - $move_um}] 1 \
-      nor2_2 Y [expr {$gate_reach_um - $move_um}] 2 nand2_2 Y [expr {$gate_reach_um - $move_um}] 2] {
+  # A bit fed from a port also gets a tap aimed at its flop's D pin: the
+  # hold repair pads inputs that meet hold narrowly with a buffer beside the
+  # flop, which then drives the D pin (2.8 to 16.3 um from it, about 7 um at the
+  # median, on two work builds of release 1.5.1, runs/release_1_5_1.rst).
+  # That tap aims 5 um closer than the others, for the buffer's offset.
+  set pad_um 5
+  foreach {short pin reach_um point_index port_fed_only} [list inv_2 A [expr {$tap_reach_um - $move_um}] 1 0 \
+      inv_2 A [expr {$tap_reach_um - $move_um - $pad_um}] 2 1 \
+      nor2_2 Y [expr {$gate_reach_um - $move_um}] 2 0 nand2_2 Y [expr {$gate_reach_um - $move_um}] 2 0] {
     set added 0
     for {set round 0} {$round < 24} {incr round} {
-      set missing [unmatched_bits $short $pin $reach_um $point_index]
+      set missing [unmatched_bits $short $pin $reach_um $point_index $port_fed_only]
       if {[llength $missing] == 0} {
         break
       }
@@ -429,7 +449,8 @@ namespace eval spare_cells {
         incr added
       }
     }
-    utl::info FLW 1009 "$added $short added to the reach groups in $round rounds, aimed at $reach_um um"
+    utl::info FLW 1009 "$added $short added to the reach groups in $round rounds, aimed at $reach_um um\
+      [expr {$port_fed_only ? {from the D pins of bits fed from ports} : {}}]"
   }
   global_connect
 
