@@ -16,15 +16,18 @@ PNR_CHECK_SCRIPT := tools/check_layout.tcl
 PNR_TIME_SCRIPT := tools/time_netlist.tcl
 export OPENROAD_EXE := $(PNR_EXE)
 
-# Options of laypnr's own for the flow's steps. The tree aims at a 0.22 ns
+# Options of laypnr's own for the flow's steps. The tree aims at a 0.21 ns
 # slew at the register clock pins (ss). At 0.235 ns it filled the buf_4
 # leaves to 0.222 ns, which sign-off read as 145 ps at typical; at 0.22 ns
-# all but 24 of 679 register leaves stay under the 0.2 ns that the flow
-# then holds them to. Setup repair changes only the cells of failing paths:
+# all but 24 of 679 register leaves stayed under the 0.2 ns that the flow
+# then holds them to, but with the tree of release 1.5.1 (inverters above
+# the leaves) 202 of 692 leaves read over it and took buf_6 (12.67 mW of
+# clock network after the tree); at 0.21 ns 39 of 746 did (12.46 mW), at
+# 0.20 ns 23 of 773 (12.56 mW, more leaves). Setup repair changes only the cells of failing paths:
 # without -few_cells it resized 7,900 cells on a layout with 54 failing
 # endpoints. No repair moves cells: its moves off sagging rails ignore the
 # column's edges and took a repair buffer into a channel after the tree.
-export CTS_TOOL_ARGS := -max_slew 0.22
+export CTS_TOOL_ARGS := -max_slew 0.21
 export SETUP_REPAIR_OPTIONS := -few_cells -skip_cell_moves
 export HOLD_REPAIR_OPTIONS := -skip_cell_moves
 
