@@ -443,3 +443,16 @@ models included, in place of those of 1.4: the port timing is that of a new
 layout. The figures in the sections above are those of release 1.3 where
 this section does not give them; ``runs/release_1_5.rst`` gives those of
 1.5.
+
+Release 1.5.1
+=============
+
+Release 1.5.1 has the function, footprint and pins of release 1.5; only
+the clock tree and what follows it, and 32 spare taps, differ
+(``runs/release_1_5_1.rst``). ``make check-lef`` compares its LEF with that
+of release 1.5 pin by pin, free in the obstructions and in the pins'
+antenna figures. The antenna figures follow the wiring inside the block,
+so the chip's antenna check takes the LEF of release 1.5.1 (``make views``
+at the release commit, ``build/views/brx.lef``), not that of an earlier
+release. The clock latency to the ports is new, so the chip takes the
+1.5.1 timing models too.

@@ -372,3 +372,46 @@ What failed on the way
   again after five rounds of moving the nets of walled-in pins forward),
   and in two passes with the later pins kept clear by met1 blockages
   (shorts with 1.3 wiring over the spare pins). None closed.
+
+Targets table
+-------------
+
+The release's targets against its figures, on the ECO layout (final DEF
+``59c3cbe754ae58fb``), as the README gave them while 1.4 was the current
+release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - release 1.4
+   * - sign-off
+     - SIGNOFF PASS for ``brx`` and ``brx-eco2``, every own check passing
+     - ``brx``: SIGNOFF PASS. ``brx-eco2``: every check passes but
+       electrical (35 pins over 0.75 ns of slew at ss, worst 1.379 ns; 2 at
+       tt, 0.764 ns), listed. Own checks: scan shift (chain 7 with the two
+       new flops), reset, floorplan, rule report, skew, idle power and
+       footprint pass; ECO wiring and register clocking miss, listed
+   * - frozen layout
+     - base layers, ports, pins, pin order, outline; via3, met4, via4 and
+       met5 unchanged
+     - 9 of 9 items pass
+   * - cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0 (70 spare cells used)
+   * - setup at ss, func / shift
+     - at least +0.30 ns
+     - +0.425 / +4.371 ns (1.3: +0.425 / +6.145)
+   * - hold at ff, func / shift
+     - at least +0.10 ns
+     - +0.142 / +0.142 ns
+   * - clock pin slew at typical
+     - at most 140 ps
+     - 132.6 ps (1.3: 131.3)
+   * - standard-cell power
+     - at most 64.0 mW
+     - 63.57 mW (1.3: 63.55)
+   * - idle power
+     - at most 15% of full load
+     - 7.82% (1.3: 7.80%)

@@ -412,3 +412,128 @@ Not checked, and weaknesses
   (``signoff/pending``).
 - The clock skew at ss rose from 0.158 to 0.191 ns with the larger leaves,
   far inside the 0.7 ns limit.
+
+Targets table
+-------------
+
+The release's targets against its figures (final DEF
+``824c661ce25a5920``), as the README gave them while 1.3 was the current
+release; release 1.4 keeps them but where ``runs/eco2.rst`` says
+otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - measured
+   * - core clock
+     - 80 MHz at ss, 1.60 V, 100 C; hold also at ff
+     - setup +0.425 ns (ss, func; release target +0.30), hold
+       +0.142 ns (ff; target +0.10), both modes, extracted
+   * - size
+     - about 39,000 cells
+     - 37,836 cells after synthesis, 37,826 by sign-off's size check; 880
+       spare cells besides; 43,942 placed at sign-off, taps and fill out
+   * - throughput
+     - one symbol per two cycles
+     - 0.500019 symbols per cycle (testbench workload run)
+   * - turnaround
+     - acknowledgment within 440 cycles
+     - 154 cycles at most over the testbench runs
+   * - frequency and phase accuracy
+     - the specification's bounds (2 LSB, 1,024 LSB)
+     - model: 0.64 LSB and 182 LSB worst over 2,000 clean bursts
+       (``doc/processing.rst``)
+   * - skew in the clk domain
+     - 0.7 ns at every corner, SRAM clock pins included
+     - 0.191, 0.103 and 0.075 ns at ss, tt and ff, each on its own RC
+       extraction (project script, without OCV derates)
+   * - clock pin slew at typical
+     - sign-off's 150 ps; release target 140 ps
+     - 131.3 ps
+   * - clock trunks
+     - met3 and met4, double width and spacing
+     - 13 trunk nets on the rule, met3 and met4 but for at most 1.70 um of
+       pin access
+   * - static IR drop
+     - 3% per rail, 8 mW per SRAM
+     - 0.316% at 138.1 mW
+   * - utilization
+     - 46% at the start
+     - 46.0% at the floorplan, by the plan's rule; placed 48.7% with the
+       spares and 47.9% without them (floorplan check); 80.05% of the core
+       with the SRAMs at sign-off
+   * - outline
+     - rectangle, about 1.5:1
+     - 2,049.76 x 1,414.40 um die, core 2,027.68 x 1,392.64 um, 1.46:1
+   * - footprint
+     - that of release 1.2
+     - sign-off's frozen check against the 1.2 footprint (pins, pin order,
+       outline, SRAM places) and the footprint check (supply pins, reserved
+       tracks) pass
+   * - reserved met4 tracks
+     - one in four left empty for chip routing
+     - 551 reserved tracks, no signal shape on them; 180 open from edge to
+       edge outside the SRAM columns
+   * - padding
+     - one site each side of cells with five or more signal pins
+     - 22,120 such cells, none with a logic cell within one site
+   * - idle power
+     - at most 15% of full load
+     - 7.80% (standard-cell power disarmed over the workload run)
+   * - standard-cell power
+     - release target at most 64.0 mW
+     - 63.55 mW
+   * - testbench coverage
+     - 90% of lines and branches
+     - 99.47% of lines, 99.37% of branches
+   * - mutants
+     - 26 of 30 over all modules, 14 of 20 in control
+     - 27 of 30, 15 of 20
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (clean clone of ``3480a2b``); ``--release`` on the
+       same layout: SIGNOFF PASS (31 passed)
+
+Release 1.3 against 1.1 and 1.2
+-------------------------------
+
+Sign-off figures of releases 1.1, 1.2 and 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+     - 1.3
+   * - setup at ss, func / shift
+     - +0.507 / +7.229 ns
+     - +0.507 / +4.337 ns
+     - +0.425 / +6.145 ns
+   * - hold at ff, both modes
+     - +0.142 ns
+     - +0.142 ns
+     - +0.142 ns
+   * - standard-cell / clock network power
+     - 63.02 / 11.80 mW
+     - 63.09 / 11.83 mW
+     - 63.55 / 12.09 mW
+   * - clock pin slew at typical
+     - 148.03 ps
+     - 148.66 ps
+     - 131.3 ps
+   * - cell area, fill and macros out
+     - 523,988 um^2
+     - 525,057 um^2
+     - 534,692 um^2 (8,718 of spares)
+   * - wire length
+     - 1.895 m
+     - 1.906 m
+     - 1.938 m
+   * - spare cells
+     - none
+     - none
+     - 880 in 56 groups; within 200 um of the APB registers 22 flops, 25
+       XOR, 162 gates, 11 clock buffers

@@ -369,3 +369,67 @@ What failed on the way
 - A sign-off run whose own checks rebuilt flow stages while a flow file was
   edited in the same tree gave a corrupt result; runs and edits are now
   kept in separate trees.
+
+Targets table
+-------------
+
+The release's targets against its figures (final DEF
+``34feaee5dbe5795c``, clean clone of ``3984869``), as the README gave them
+while 1.5 was the current release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - release 1.5
+   * - sign-off
+     - SIGNOFF PASS for ``brx``, every own check passing on the final
+       database
+     - SIGNOFF FAIL on the standard-cell power goal alone (29 passed),
+       listed; 8 of 8 own checks pass
+   * - footprint
+     - ``[frozen]`` against the 1.2 footprint, the footprint check; LEF
+       equal to 1.3's but for obstructions
+     - frozen 5 of 5 items pass; footprint check passes; ``make
+       check-lef`` passes with the pins' antenna figures free as well (147
+       of 167 pins differ there alone; ``runs/release_1_5.rst``)
+   * - setup at ss, func / shift
+     - at least +0.30 ns
+     - +0.403 / +6.856 ns
+   * - hold at ff, func / shift
+     - at least +0.10 ns
+     - +0.114 / +0.114 ns
+   * - clock pin slew at typical
+     - at most 140 ps
+     - 133.9 ps
+   * - standard-cell power
+     - at most 64.0 mW
+     - 64.383 mW, missed (clock network 12.79 mW, 1.3: 12.09), listed
+   * - idle power
+     - at most 15% of full load
+     - 7.73%
+   * - skew in the clk domain
+     - 0.7 ns at every corner
+     - 0.254, 0.143 and 0.113 ns at ss, tt and ff
+   * - static IR drop
+     - 3% per rail
+     - 0.324%
+   * - rule report
+     - 2 um off met3 and met4 per trunk net
+     - 0.00 um on each of 11 trunk nets; 31 of 31 trunk pins by via stack
+   * - spare reach
+     - each bit of 58 fields its own tap within 20 um and its own nor2 and
+       nand2 within 80 um
+     - 58 of 58 fields at insertion and on the final layout
+   * - spare capacity near the APB registers
+     - 39 inverters, 32 nor2, 11 nand2, 11 clkbuf_4, 6 o21ai, 3 a21oi, 2
+       mux2, 16 XOR or XNOR, 16 flops
+     - 357, 69, 90, 19, 11, 11, 12, 25, 22 on the final layout
+   * - spare cost
+     - at most 2.5% of the cell area
+     - 2.31% (final), 2.45% at insertion; placed utilization 49.97% with
+       the spares, 48.86% without
+   * - mutants, coverage
+     - 26 of 30 and 14 of 20 on the top-level runs alone; 90%
+     - 27 of 30, 15 of 20; 99.5% of lines, 99.4% of branches

@@ -670,10 +670,23 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0 (sign-off DRC)
      - SIGNOFF FAIL on the standard-cell power goal (64.383 mW against
        64.0), all else passing; 49 minutes
+   * - :doc:`release_1_5_1`, ``make signoff SIGNOFF_ARGS=--record`` on a
+       clean clone of ``466bb9e``
+     - 38,281 cells from synthesis, 1,830 spares
+     - final and GDS, full sign-off and own checks
+     - +0.357 (sign-off, ss, func)
+     - +0.104
+     - 674 congested edges at the spares' insertion, none near the
+       registers of the control units
+     - 0 (sign-off DRC)
+     - SIGNOFF PASS, every own check passing; standard-cell power 63.860
+       mW; 28 of 29 trunk pins by via stack; 22 minutes
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
-routed layout of :doc:`release_1_3`, with its spare cells framed, is
-``brx_routed.png`` (``make picture``), and that of :doc:`eco1`, with its new
+routed layout of :doc:`release_1_5_1`, with its spare cells framed, is
+``brx_routed.png`` (``make picture``), its leaf clusters
+``brx_clock_leaves.png`` and those of :doc:`release_1_5`
+``brx_clock_leaves_1_5.png`` (``make leaf-picture``), and that of :doc:`eco1`, with its new
 cells framed, is ``eco1_routed.png`` (made by ``make picture-eco1`` at
 ``85551f1``). That of :doc:`eco2`, with the spare cells that the patch uses
 framed, is ``eco2_routed.png`` (``make picture-eco2``).
