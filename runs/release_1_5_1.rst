@@ -3,14 +3,16 @@ Release 1.5.1
 =============
 
 Release 1.5.1 is a full build of the release 1.5 RTL on the same footprint
-and spare plan, with one change in the flow's clock tree step: the strong
-general buffers are barred while the tree is built, so that its levels
-above the leaves are inverters and clock cells, and each cell of the tree
-then takes the smallest cell of its family that holds the leaf step's slew
-limits (``flow/pre_cts.tcl``, ``flow/clock_sizing.tcl``). ``rtl/``, ``tb/``
-and ``tests/`` are those of release 1.5; synthesis gives the same netlist
-(38,281 cells), and the placement is that of 1.5 (same placed database), so
-only the tree and what follows it differ.
+and spare plan, with three changes in the flow. The strong general buffers
+are barred while the clock tree is built, so that its levels above the
+leaves are inverters and clock cells, and each cell of the tree then takes
+the smallest cell of its family that holds the leaf step's slew limits
+(``flow/pre_cts.tcl``, ``flow/clock_sizing.tcl``); the tree aims at 0.21 ns
+in place of 0.22 ns at the clock pins (``tools/tools.mk``); and each field
+bit fed from a port gets a second tap near its flop, 32 more inv_2 in the
+reach groups (``flow/spare_cells.tcl``). ``rtl/``, ``tb/`` and ``tests/``
+are those of release 1.5, and synthesis gives the same netlist (38,281
+cells). With the 32 taps the placement differs slightly from 1.5's.
 
 Verdict
 -------
@@ -47,8 +49,9 @@ a reach spare group (the boxes of release 1.5's reach groups, also on
 1.3), or the rest of the column. ``scripts/clock_subtrees_compare.py`` sets
 two read-outs side by side. The read-outs below were made on work builds
 of ``3480a2b`` (1.3, final DEF ``824c661ce25a5920``), ``3984869`` (1.5,
-``34feaee5dbe5795c``) and ``4739947`` (1.5.1, ``b828121d0c4079fb``), each
-with the workload record of its own idle power run.
+``34feaee5dbe5795c``), ``4739947`` (attempt D below, ``b828121d0c4079fb``)
+and ``466bb9e`` (1.5.1, ``e27ebc6ecfee69e2``), each with the workload
+record of its own idle power run.
 
 Final databases of 1.3 and 1.5 (the flow's SPEF, typical corner)::
 
@@ -197,9 +200,9 @@ below 1.3's, and their standard-cell figure at that stage (64.07 and
 64.08 mW) lay 0.6 mW below 1.5's. F shows how thin that margin is: 32
 more taps moved the tree enough to cost 0.2 mW.
 
-Probes of the tree builder on the 1.5 placement (``make clock-probe``:
-the tree alone, without the flow's steps after it, read at the 1.5.1
-workload activity; buffers, leaves, worst sink slew at typical on the
+Probes of the tree builder on the 1.5 placement (``make clock-probe`` on
+the work build of ``4739947``, whose placement is 1.5's: the tree alone,
+without the flow's steps after it, read at that build's workload activity; buffers, leaves, worst sink slew at typical on the
 estimate, clock network power):
 
 .. list-table::
