@@ -24,6 +24,7 @@
 set check_name "CLOCK SUBTREES"
 source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 source $project_dir/flow/layout_queries.tcl
+source $script_dir/layout_image.tcl
 
 set out [setting OUT ""]
 set activity [setting ACTIVITY ""]
@@ -241,20 +242,7 @@ if {$reach_file ne ""} {
   close $file
   set reach_source $reach_file
 } else {
-  set groups [dict create]
-  foreach inst [$block getInsts] {
-    if {![regexp {^(spare_reach_[0-9]+)_} [$inst getName] -> group]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[dict exists $groups $group]} {
-      lassign [dict get $groups $group] x0 y0 x1 y1
-      set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
-    dict set groups $group $corners
-  }
+  set groups [group_boxes $block {^(spare_reach_[0-9]+)_}]
   dict for {group corners} $groups {
     lappend reach_boxes [lmap value $corners {expr {double($value) / $dbu}}]
   }

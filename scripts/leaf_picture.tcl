@@ -2,24 +2,8 @@
 # LAYOUT_WIDTH, LEAF_BOXES (the clock read-out's leaf_boxes.txt: the box of
 # each leaf's sinks and the leaf buffer's place, in um, and its area class)
 # and BOXES, where each leaf is written again in pixels of the picture
-foreach lef $::env(LAYOUT_LEFS) {
-  read_lef $lef
-}
-read_def $::env(LAYOUT_DEF)
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set units [$block getDbUnitsPerMicron]
-set width $::env(LAYOUT_WIDTH)
-set scale [expr {double($width) / ([$die xMax] - [$die xMin])}]
-set height [expr {round(([$die yMax] - [$die yMin]) * $scale)}]
-
-# The whole die, without supplies and tracks, which hide the cells at this scale
-save_image -width $width -area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
-  [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]] \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Tracks/Pref false} \
-  $::env(LAYOUT_PNG)
+source [file join [file dirname [file normalize [info script]]] layout_image.tcl]
+draw_layout
 
 set input [open $::env(LEAF_BOXES)]
 set output [open $::env(BOXES) w]
