@@ -165,8 +165,8 @@ FLOORPLAN_HOOKS := flow/config.mk flow/macro_views.tcl flow/scan_replace.tcl flo
 PLACE_HOOKS := flow/pins.tcl flow/footprint_pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl \
   flow/spare_cells.tcl flow/containment.tcl flow/layout_queries.tcl flow/global_route.tcl scripts/placed_timing.tcl \
   tools/place_options.tcl
-CTS_HOOKS := flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_sizing.tcl flow/clock_leaves.tcl flow/clock_tree.tcl \
-  flow/containment.tcl \
+CTS_HOOKS := flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_cells.tcl flow/clock_sizing.tcl flow/clock_leaves.tcl \
+  flow/clock_tree.tcl flow/containment.tcl \
   flow/layout_queries.tcl
 GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \
   flow/power_recovery.tcl flow/clock_tree.tcl flow/containment.tcl flow/layout_queries.tcl tools/trunk_layers.tcl
@@ -517,14 +517,16 @@ clock-subtrees:
 # A probe of the tree builder: the tree built on this build's placed
 # database with PROBE_OPTIONS and PROBE_BARRED cells, read by the read-out
 # at this build's workload activity, in build/checks/clock_probe/PROBE. The
-# default options are those of flow/config.mk.
+# default options are CTS_ARGS of flow/config.mk.
 PROBE := flow_options
-PROBE_OPTIONS := -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_size 40 \
-  -sink_clustering_buffer sky130_fd_sc_hd__buf_4 $(CTS_TOOL_ARGS)
+PROBE_FLOW_OPTIONS := $(shell sed -n '/^export CTS_ARGS = /,/[^\\]$$/p' flow/config.mk | \
+  sed -e 's/^export CTS_ARGS = //' -e 's/\\$$//' -e 's/$$(CTS_TOOL_ARGS)//' | tr '\n' ' ')
+PROBE_OPTIONS = $(PROBE_FLOW_OPTIONS) $(CTS_TOOL_ARGS)
 PROBE_BARRED :=
 PROBE_DIR = build/checks/clock_probe/$(PROBE)
 .PHONY: clock-probe
 clock-probe:
+	@test -n "$(strip $(PROBE_FLOW_OPTIONS))" || { echo "CLOCK TREE PROBE FAIL: no CTS_ARGS read from flow/config.mk"; exit 1; }
 	@mkdir -p $(PROBE_DIR)/flow/results/sky130hd/$(TOP)/base
 	DATABASE=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc OUT=$(PROBE_DIR)/flow/results/sky130hd/$(TOP)/base/4_probe.odb \
 	  SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIB)" FAST_LIBS="$(call CELL_LIB,ff_n40C_1v95) $(SRAM_LIB)" \

@@ -1,33 +1,24 @@
 # CLOCK LEAVES
-# Sign-off read the clock pins at typical at up to 0.70 times their slew at
-# ss on this step's placement estimate, so a leaf whose pins read over
-# 0.200 ns here takes the next stronger buffer of its family, up to three
-# times. A leaf whose wire outweighs its pins can be routed far longer than
-# estimated (169 um for 116 um across, and 134 um to an SRAM clock pin 86 um
-# away), so it is held to 0.150 ns, which keeps it under 0.200 ns with a
-# wire 1.8 times as long.
-set leaf_slew_limit 0.200
-set wire_leaf_slew_limit 0.150
+# A leaf whose pins read over their limit on this step's placement estimate
+# (clock_cells.tcl) takes the next stronger buffer of its family, up to
+# three times.
+source $::env(FLOW_DIR)/clock_cells.tcl
 
 proc stronger_master {master} {
-  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
+  if {![regexp {_([0-9]+)$} $master -> drive]} {
     return ""
   }
-  set best ""
-  set best_drive 1000
-  foreach cell [get_lib_cells -quiet ${family}_*] {
-    if {[regexp {_([0-9]+)$} [get_name $cell] -> size] && $size > $drive && $size < $best_drive &&
-        ![get_property $cell dont_use]} {
-      set best [get_name $cell]
-      set best_drive $size
+  foreach entry [clock_cell_family $master] {
+    if {[lindex $entry 0] > $drive} {
+      return [lindex $entry 1]
     }
   }
-  return $best
+  return ""
 }
 
 # Excess of each leaf buffer over its limit, and the worst clock pin. Leaves
 # that a clock gate drives keep their gate.
-proc leaf_excess {limit wire_limit} {
+proc leaf_excess {} {
   set worst_of [dict create]
   set net_of [dict create]
   set worst 0.0
@@ -54,18 +45,14 @@ proc leaf_excess {limit wire_limit} {
   }
 
   set excess [dict create]
-  set corner [sta::cmd_corner]
   dict for {name slew} $worst_of {
-    set net [dict get $net_of $name]
-    set wire [$net wire_capacitance $corner max]
-    set pins [$net pin_capacitance $corner max]
-    dict set excess $name [expr {$slew - ($wire >= $pins ? $wire_limit : $limit)}]
+    dict set excess $name [expr {$slew - [clock_net_slew_limit [dict get $net_of $name]]}]
   }
   return [list $excess $worst]
 }
 
 estimate_parasitics -placement
-lassign [leaf_excess $leaf_slew_limit $wire_leaf_slew_limit] excess worst_before
+lassign [leaf_excess] excess worst_before
 set worst $worst_before
 set resized [dict create]
 for {set round 0} {$round < 3} {incr round} {
@@ -84,7 +71,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   estimate_parasitics -placement
-  lassign [leaf_excess $leaf_slew_limit $wire_leaf_slew_limit] excess worst
+  lassign [leaf_excess] excess worst
 }
 
 set census [dict create]

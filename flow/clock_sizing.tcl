@@ -10,22 +10,7 @@
 # keep their cells. The leaf step that follows still gives a leaf that
 # reads slow the next stronger cell.
 source $::env(FLOW_DIR)/clock_tree.tcl
-set ::sizing_slew_limit 0.200
-set ::sizing_wire_slew_limit 0.150
-
-# Cells of the same family, weakest first, without the barred ones
-proc sizing_family {master} {
-  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
-    return {}
-  }
-  set sizes {}
-  foreach cell [get_lib_cells -quiet ${family}_*] {
-    if {[regexp "^${family}_(\[0-9\]+)\$" [get_name $cell] -> size] && ![get_property $cell dont_use]} {
-      lappend sizes [list $size [get_name $cell]]
-    }
-  }
-  return [lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}]
-}
+source $::env(FLOW_DIR)/clock_cells.tcl
 
 # Excess of the worst pin that the cell drives over its net's limit
 proc sizing_excess {cell} {
@@ -37,14 +22,11 @@ proc sizing_excess {cell} {
   if {$net eq ""} {
     return 0.0
   }
-  set corner [sta::cmd_corner]
-  set limit [expr {[$net wire_capacitance $corner max] >= [$net pin_capacitance $corner max] ?
-    $::sizing_wire_slew_limit : $::sizing_slew_limit}]
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  return [expr {$worst - $limit}]
+  return [expr {$worst - [clock_net_slew_limit $net]}]
 }
 
 estimate_parasitics -placement
@@ -60,7 +42,7 @@ dict for {name clock} $sizing_cells {
   incr sizing_count
   set cell [get_cells [string map {\\ {}} $name]]
   set master [[$inst getMaster] getName]
-  set family [sizing_family $master]
+  set family [lmap entry [clock_cell_family $master] {lindex $entry 1}]
   set chosen $master
   foreach candidate $family {
     if {$candidate eq $master} {

@@ -48,11 +48,17 @@ proc clock_tree::pin_kind {iterm} {
 
 # Returns a dict of tree cell names to their clock. Given a variable name,
 # it also sets that variable to a dict of sink pins (inst/pin) to their clock.
-proc clock_tree_cells {{sinks_name ""}} {
+# Given a second name, it sets that to a dict of each tree cell and sink pin
+# to the tree cell that drives it, or to {port NAME} for the clock port.
+proc clock_tree_cells {{sinks_name ""} {drivers_name ""}} {
   if {$sinks_name ne ""} {
     upvar 1 $sinks_name sinks
   }
+  if {$drivers_name ne ""} {
+    upvar 1 $drivers_name drivers
+  }
   set sinks [dict create]
+  set drivers [dict create]
   set cells [dict create]
   set block [ord::get_db_block]
   set ports 0
@@ -64,10 +70,11 @@ proc clock_tree_cells {{sinks_name ""}} {
         utl::error FLW 991 "clock $clock_name has its source at [get_full_name $source], not at a connected port"
       }
       incr ports
-      set frontier [list [$port getNet]]
+      set frontier [list [list [$port getNet] [list port [$port getName]]]]
       while {[llength $frontier]} {
         set next {}
-        foreach net $frontier {
+        foreach item $frontier {
+          lassign $item net driver
           foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
               continue
@@ -78,6 +85,7 @@ proc clock_tree_cells {{sinks_name ""}} {
             switch [clock_tree::pin_kind $iterm] {
               sink {
                 dict set sinks $name/$pin $clock_name
+                dict set drivers $name/$pin $driver
               }
               none {
               }
@@ -86,9 +94,10 @@ proc clock_tree_cells {{sinks_name ""}} {
                   continue
                 }
                 dict set cells $name $clock_name
+                dict set drivers $name $driver
                 foreach output [$inst getITerms] {
                   if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend next [$output getNet]
+                    lappend next [list [$output getNet] $name]
                   }
                 }
               }

@@ -1,7 +1,6 @@
 # CELLS BARRED FROM THE TREE
 # Freed again for the leaf step and the repairs (pre_cts.tcl)
-unset_dont_use {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
-  sky130_fd_sc_hd__bufbuf_8 sky130_fd_sc_hd__bufbuf_16}
+unset_dont_use $::tree_barred_cells
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree is built, so that port delays count

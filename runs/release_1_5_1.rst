@@ -212,7 +212,7 @@ estimate, clock network power):
      - options and barred cells
      - figures
    * - ``flow_options``
-     - the flow's options
+     - the flow's options at ``4739947`` (slew aim 0.22 ns)
      - 801, 707, 145.7 ps, 12.858 mW
    * - ``barred``
      - the flow's options, the strong general buffers barred
@@ -230,7 +230,9 @@ estimate, clock network power):
        140 ps target
 
 The probes' commands are ``make clock-probe PROBE=NAME PROBE_BARRED="..."
-PROBE_OPTIONS="..."`` with the cells and options above.
+PROBE_OPTIONS="..."`` with the cells and options above, on a build of
+``4739947``; ``PROBE_OPTIONS`` defaults to the flow's ``CTS_ARGS`` of the
+checkout.
 
 Release 1.5.1 against 1.3 and 1.5
 ---------------------------------

@@ -670,6 +670,18 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0 (sign-off DRC)
      - SIGNOFF FAIL on the standard-cell power goal (64.383 mW against
        64.0), all else passing; 49 minutes
+   * - :doc:`release_1_5_1` (attempt D), ``make signoff`` on a clean clone
+       of ``4739947``
+     - 38,281 cells from synthesis, 1,798 spares
+     - final and GDS, full sign-off and own checks
+     - not kept
+     - not kept
+     - not read
+     - 0 (sign-off DRC)
+     - SIGNOFF PASS (30 passed), but the spare report missed on the final
+       layout (``u_apb.address`` 6 of 11, ``u_apb.write_data`` 14 of 16
+       taps), which led to the port-fed taps; its folder was replaced by
+       the next clean clone before its figures were copied
    * - :doc:`release_1_5_1`, ``make signoff SIGNOFF_ARGS=--record`` on a
        clean clone of ``466bb9e``
      - 38,281 cells from synthesis, 1,830 spares

@@ -64,83 +64,76 @@ if {![regexp -line {^saif\s+(\d+)$} $text -> annotated] || $annotated == 0} {
 set scene [sta::cmd_scene]
 
 # TRACE
-# Each net from a clock port, with the subtree that owns it: the port's
-# root, or the nearest clock gate above it.
+# The flow's trace from the clock ports gives each tree cell and sink its
+# driver. A net's subtree is that of its driver's output: the port's root,
+# the gate itself, or for a buffer or inverter the subtree it sits in.
+if {[catch {clock_tree_cells sink_clocks drivers} cell_clocks]} {
+  fail "the trace stopped: $cell_clocks"
+}
+if {[dict size $sink_clocks] == 0} {
+  fail "the trace from the clock ports reached no sink"
+}
+proc is_gate {name} {
+  return [[[$::block findInst $name] getMaster] isSequential]
+}
+# The subtree and the net below a driver
+set below [dict create]
+proc below {driver} {
+  if {[dict exists $::below $driver]} {
+    return [dict get $::below $driver]
+  }
+  if {[lindex $driver 0] eq "port" && [llength $driver] == 2} {
+    set port [$::block findBTerm [lindex $driver 1]]
+    set result [list "root [lindex $driver 1]" [[$port getNet] getName]]
+  } else {
+    set inst [$::block findInst $driver]
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [[$iterm getNet] getName]
+      }
+    }
+    set owner [expr {[is_gate $driver] ? $driver : [lindex [below [dict get $::drivers $driver]] 0]}]
+    set result [list $owner $net]
+  }
+  dict set ::below $driver $result
+  return $result
+}
+
 set nets [dict create]
 set cells [dict create]
 set sinks [dict create]
 set subtrees [dict create]
-set frontier {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set port [$block findBTerm [get_full_name $source]]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      fail "clock [get_name $clock] has its source at [get_full_name $source], not at a connected port"
-    }
-    set root "root [$port getName]"
-    if {![dict exists $subtrees $root]} {
-      dict set subtrees $root [dict create gate "" master "" parent ""]
-      lappend frontier [list [$port getNet] $root]
-    }
+proc add_net {owner name} {
+  if {$name ne "" && ![dict exists $::nets $name]} {
+    dict set ::nets $name [dict create owner $owner net [$::block findNet $name] sinks {}]
   }
 }
-if {[llength $frontier] == 0} {
-  fail "no clock has a source port"
-}
-while {[llength $frontier]} {
-  set next {}
-  foreach item $frontier {
-    lassign $item net owner
-    set name [$net getName]
-    if {[dict exists $nets $name]} {
-      continue
-    }
-    dict set nets $name [dict create owner $owner net $net sinks {}]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      switch [clock_tree::pin_kind $iterm] {
-        sink {
-          dict set sinks $inst_name/[[$iterm getMTerm] getName] [dict create net $name owner $owner \
-            macro [expr {[[$inst getMaster] getType] eq "BLOCK"}] inst $inst]
-          set net_sinks [dict get $nets $name sinks]
-          lappend net_sinks $inst_name/[[$iterm getMTerm] getName]
-          dict set nets $name sinks $net_sinks
-        }
-        cell {
-          if {[dict exists $cells $inst_name]} {
-            continue
-          }
-          set gate [expr {[[$inst getMaster] isSequential]}]
-          set below $owner
-          if {$gate} {
-            set below $inst_name
-            dict set subtrees $inst_name [dict create gate $inst_name master [[$inst getMaster] getName] parent $owner]
-          }
-          dict set cells $inst_name [dict create inst $inst owner $below gate $gate input $name output ""]
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              dict set cells $inst_name output [[$output getNet] getName]
-              lappend next [list [$output getNet] $below]
-            }
-          }
-        }
-        none {
-        }
-        default {
-          fail "the clock reaches $inst_name/[[$iterm getMTerm] getName], which is no buffer, inverter,\
-            clock gate or clock pin"
-        }
-      }
-    }
+dict for {name clock} $cell_clocks {
+  lassign [below [dict get $drivers $name]] parent input
+  lassign [below $name] owner output
+  set gate [is_gate $name]
+  if {$gate} {
+    dict set subtrees $name [dict create gate $name master [[[$block findInst $name] getMaster] getName] parent $parent]
   }
-  set frontier $next
+  if {[lindex [dict get $drivers $name] 0] eq "port"} {
+    dict set subtrees $parent [dict create gate "" master "" parent ""]
+    add_net $parent $input
+  }
+  dict set cells $name [dict create inst [$block findInst $name] owner $owner gate $gate input $input output $output]
+  add_net $owner $output
 }
-if {[dict size $sinks] == 0} {
-  fail "the trace from the clock ports reached no sink"
+dict for {pin clock} $sink_clocks {
+  lassign [below [dict get $drivers $pin]] owner net
+  if {[lindex [dict get $drivers $pin] 0] eq "port"} {
+    dict set subtrees $owner [dict create gate "" master "" parent ""]
+    add_net $owner $net
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  dict set sinks $pin [dict create net $net owner $owner macro [expr {[[$inst getMaster] getType] eq "BLOCK"}] inst $inst]
+  set net_sinks [dict get $nets $net sinks]
+  lappend net_sinks $pin
+  dict set nets $net sinks $net_sinks
 }
 
 # WIRE
