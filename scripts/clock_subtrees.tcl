@@ -1,7 +1,8 @@
 # CLOCK SUBTREES
 # The clock network of one database, read subtree by subtree: the root of
-# each clock port (the nets from the port down to the first clock gates) and each clock
-# gate (the nets below it down to the sinks or the next gate). For each it
+# each clock port (the nets from the port down to the first clock gates)
+# and each clock gate (the nets below it down to the sinks or the next
+# gate). For each it
 # gives the sinks, the buffers, the leaf buffers (a buffer or inverter that
 # drives a sink), the clock wire, the power of its cells at the workload
 # activity and the box of its sinks. Each leaf is also put in one area class,
