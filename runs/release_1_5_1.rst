@@ -25,6 +25,11 @@ with the lock beside it and an empty HOME (22 minutes; final DEF
   own checks: scan_shift, reset_x, check_floorplan, rule_report,
   clock_skew, idle_power, footprint, spare_report: all pass
 
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of ``cc5fcfd``
+(the clock steps' limits, cell families and barred cells written once,
+the read-out's trace taken from the flow's) rebuilt the same final DEF and
+gave the same verdict and own checks, and the same ``runs/signoff.csv``.
+
 ``signoff/pending`` holds no row of ``brx`` but the two 1.1 aims, which
 are not goals of this release and which sign-off does not judge.
 
