@@ -27,6 +27,19 @@ top = "brx_apb_tb"
 files = ["tests/unit/apb/brx_apb_tb.sv"]
 plusargs = ["+w1c_edge"]
 
+# READS BENCH
+# Core-backed reads back to back, each setup phase in the pclk cycle after the
+# previous pready, so that a request can reach the core while the previous
+# reply's handshake is still returning to idle. pclk runs at 7.011 and 15 ns
+# and at the rated 20 ns, where the documented wait states are held. Registers
+# and buffer words are read with nothing held, then with a burst held under
+# the lock and the counters set.
+
+[[extra_bench]]
+top = "brx_reads_tb"
+files = ["tests/reads/brx_reads_tb.sv"]
+plusargs = ["+pclk_ns=7.011", "+pclk_ns=15", "+pclk_ns=20"]
+
 # FOOTPRINT
 # The SoC takes releases 1.3 and 1.5 as it took 1.2. The start is the 1.2 footprint:
 # die, rows, pins and the six SRAMs, which stand in it because the check
