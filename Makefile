@@ -55,7 +55,7 @@ OWN_PLACED_DONE = $(BLOCK)/place.done
 OWN_CHECKS = build/checks
 OWN_RULE_REPORT = $(BLOCK)/rule_report.txt
 
-.PHONY: all ci unit-bench tools macro-views synth floorplan place power-sources check-power-sources check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
+.PHONY: all ci unit-bench reads-bench tools macro-views synth floorplan place power-sources check-power-sources check-floorplan equivalence early check-scan check-reset rule-report bench clean FORCE
 all: ci
 
 # A stage is redone when the content of its inputs changes: its stamp holds a
@@ -79,6 +79,7 @@ ci:
 	$(MAKE) check-reset
 	$(MAKE) bench
 	$(MAKE) unit-bench
+	$(MAKE) reads-bench
 
 # Every tool that a step runs is installed
 tools:
@@ -315,6 +316,25 @@ unit-bench:
 	  tools/simulate.sh $(UNIT_APB)/files.f brx_apb_tb $$case > $(UNIT_APB)/run.log 2>&1 || { tail -20 $(UNIT_APB)/run.log; exit 1; }; \
 	  echo "$$case: $$(tail -1 $(UNIT_APB)/run.log)"; test "$$(tail -1 $(UNIT_APB)/run.log)" = "BENCH PASS"; \
 	done
+
+# The bench of back-to-back core-backed reads in the four-state simulator, at
+# each pclk period of its sign-off runs against clk at 12.5 ns. The kit's cell
+# models stand in for the clock gates. The verdict is the last BENCH line,
+# since the simulator may report on the models after it, and every run is
+# made before the target fails.
+READS_BENCH := build/checks/reads
+READS_RUNS := 7.011 15 20
+reads-bench:
+	mkdir -p $(READS_BENCH)
+	{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=; echo "-v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v"; \
+	  echo "-v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"; echo tests/models/$(SRAM).sv; \
+	  for file in $(RTL); do echo $$file; done; echo tests/reads/brx_reads_tb.sv; } > $(READS_BENCH)/files.f
+	status=0; for period in $(READS_RUNS); do \
+	  log=$(READS_BENCH)/pclk_$$period.log; \
+	  code=0; tools/simulate.sh $(READS_BENCH)/files.f brx_reads_tb +pclk_ns=$$period +period_ns=12.5 > $$log 2>&1 || code=$$?; \
+	  verdict=$$(grep '^BENCH ' $$log | tail -1 || true); echo "pclk $$period ns: $${verdict:-no verdict}, exit status $$code"; \
+	  [ $$code = 0 ] && [ "$$verdict" = "BENCH PASS" ] && grep 'reads completed' $$log || { grep -v '^/' $$log | tail -8; status=1; }; \
+	done; exit $$status
 
 # Reserved met4 tracks, clock trunks and padding on the routed database
 rule-report: $(OWN_DONE)
