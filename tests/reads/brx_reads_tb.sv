@@ -141,39 +141,45 @@ module brx_reads_tb;
   // the pclk phase sweeps without drift. A pclk edge that would meet a clk
   // edge is moved 1 ps later, because periods such as 7.011 ns meet the
   // clk grid now and then and the two clocks are meant never to share an edge.
+  function automatic longint clk_half_ps();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 12.5;
+    return longint'(period * 500.0);
+  endfunction
+
   initial begin
-    longint clk_half_ps;
+    longint half;
+    longint edge_ps;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 12.5;
+    half = clk_half_ps();
+    edge_ps = 0;
+    forever begin
+      edge_ps += half;
+      #(real'(edge_ps) / 1000.0 - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    longint half;
+    longint count;
+    longint edge_ps;
     if (!$value$plusargs("pclk_ns=%f", pclk_period))
       pclk_period = 20.0;
     if (!$value$plusargs("pclk_offset_ns=%f", pclk_offset))
       pclk_offset = 3.1;
-    clk_half_ps = longint'(clk_period * 500.0);
-    fork
-      begin
-        longint edge_ps;
-        edge_ps = 0;
-        forever begin
-          edge_ps += clk_half_ps;
-          #(real'(edge_ps) / 1000.0 - $realtime);
-          clk = ~clk;
-        end
-      end
-      begin
-        longint count;
-        longint edge_ps;
-        count = 0;
-        forever begin
-          edge_ps = longint'((pclk_offset + real'(count) * pclk_period / 2.0) * 1000.0);
-          if (edge_ps % clk_half_ps == 0)
-            edge_ps += 1;
-          #(real'(edge_ps) / 1000.0 - $realtime);
-          pclk = ~pclk;
-          count++;
-        end
-      end
-    join
+    half = clk_half_ps();
+    count = 0;
+    forever begin
+      edge_ps = longint'((pclk_offset + real'(count) * pclk_period / 2.0) * 1000.0);
+      if (edge_ps % half == 0)
+        edge_ps += 1;
+      #(real'(edge_ps) / 1000.0 - $realtime);
+      pclk = ~pclk;
+      count++;
+    end
   end
 
   // VECTORS
@@ -372,19 +378,24 @@ module brx_reads_tb;
   endtask
 
   // The next burst is detected into a fresh capture buffer and dropped by
-  // clearing the enable while it is captured.
+  // clearing the enable while it is captured. Its symbols come from a process
+  // of its own while the main process watches the core status.
+  event drop_start;
+  logic drop_sent = 1'b0;
+
+  initial begin
+    @(drop_start);
+    send_symbols(gap_first, 64);
+    send_symbols(field(DROPPED_ENTRY, 13), DROPPED_SYMBOLS);
+    drop_sent = 1'b1;
+  end
+
   task automatic drop_burst();
-    fork
-      begin
-        send_symbols(gap_first, 64);
-        send_symbols(field(DROPPED_ENTRY, 13), DROPPED_SYMBOLS);
-      end
-      begin
-        poll(REG_CORE_STATUS, 32'h8, 32'h8, "second burst");
-        apb_write(REG_CONTROL, 32'h0);
-      end
-    join
-    @(negedge clk);
+    -> drop_start;
+    poll(REG_CORE_STATUS, 32'h8, 32'h8, "second burst");
+    apb_write(REG_CONTROL, 32'h0);
+    while (!drop_sent)
+      @(negedge clk);
     lc_window = 1'b0;
     poll(REG_CORE_STATUS, 32'hFFFF_000F, 32'h0001_0004, "burst dropped");
   endtask
