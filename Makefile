@@ -320,8 +320,9 @@ unit-bench:
 # The bench of back-to-back core-backed reads in the four-state simulator, at
 # each pclk period of its sign-off runs against clk at 12.5 ns. The kit's cell
 # models stand in for the clock gates. The verdict is the last BENCH line,
-# since the simulator may report on the models after it, and every run is
-# made before the target fails.
+# since the simulator may report on the models after it; an error line, such
+# as a failed assertion, fails the run too, and every run is made before the
+# target fails.
 READS_BENCH := build/checks/reads
 READS_RUNS := 7.011 15 20
 reads-bench:
@@ -333,7 +334,7 @@ reads-bench:
 	  log=$(READS_BENCH)/pclk_$$period.log; \
 	  code=0; tools/simulate.sh $(READS_BENCH)/files.f brx_reads_tb +pclk_ns=$$period +period_ns=12.5 > $$log 2>&1 || code=$$?; \
 	  verdict=$$(grep '^BENCH ' $$log | tail -1 || true); echo "pclk $$period ns: $${verdict:-no verdict}, exit status $$code"; \
-	  [ $$code = 0 ] && [ "$$verdict" = "BENCH PASS" ] && grep 'reads completed' $$log || { grep -v '^/' $$log | tail -8; status=1; }; \
+	  [ $$code = 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log && grep 'reads completed' $$log || { grep -v '^/' $$log | tail -8; status=1; }; \
 	done; exit $$status
 
 # Reserved met4 tracks, clock trunks and padding on the routed database
