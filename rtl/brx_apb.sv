@@ -119,6 +119,7 @@ module brx_apb (
   logic                    config_ready;
   logic                    request_launch;
   logic                    request_ready;
+  logic                    read_arrived;
   logic                    reply_ready;
   logic                    reply_arrived;
   logic [31:0]             reply_word;
@@ -156,7 +157,7 @@ module brx_apb (
     .dst_clk   (clk),
     .dst_rst_n (core_rst_n),
     .dst_clear (link_clear),
-    .dst_valid (read_valid),
+    .dst_valid (read_arrived),
     .dst_data  (read_address)
   );
 
@@ -188,9 +189,32 @@ module brx_apb (
     .dst_data  (result_word)
   );
 
-  // Replies and results leave the core only while the link is up, and the APB
-  // side waits for each reply before it asks again
+  // CORE READS
+  // A read goes on to the sequencer only while the reply crossing is idle.
+  // The previous reply's handshake may still be returning to idle when the
+  // next request arrives, and a reply offered then would be lost. The waiting
+  // read keeps its address in the request crossing, which the APB side uses
+  // again only after the reply.
+  logic read_pending;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= (read_arrived || read_pending) && !reply_ready && !link_clear;
+    end
+  end
+
+  assign read_valid = (read_arrived || read_pending) && reply_ready;
+
+  // Every reply meets an idle crossing, since nothing else launches on it
+  // between the read and its reply, and the APB side asks again only after
+  // the reply. Results need no such wait because they leave at least 1,800
+  // clk cycles apart (a burst takes 2,432 and its results follow its end by
+  // at most 440), while the crossing is idle again within 8 pclk and 7 clk
+  // cycles of a launch.
   assert property (@(posedge clk) disable iff (!core_rst_n) !(reply_valid && !link_clear) || reply_ready);
+  assert property (@(posedge clk) disable iff (!core_rst_n) !(read_arrived && read_pending));
   assert property (@(posedge clk) disable iff (!core_rst_n) !(result_valid && !link_clear) || result_ready);
 
   // PORT REGISTERS
