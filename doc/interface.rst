@@ -513,6 +513,18 @@ handshakes with held data: the source holds the word and raises the
 request, and the destination samples the word once the synchronized request
 rises. Requests and acknowledges pass three synchronizer stages.
 
+A handshake takes a new word only once its source has seen the previous
+acknowledge rise and fall, at most 8 cycles of the destination and 7 of the
+source after a launch. The core therefore passes a readback request on to
+the sequencer only while the reply handshake is idle. A request that
+arrives while the previous reply's handshake is still returning to idle
+waits in the core, and its address stays in the request handshake, which
+the APB side uses again only after the reply. Every reply is then taken,
+at any clock ratio within the factor of two. A result is offered for a
+single cycle and is not held, because results leave the core at least
+1,800 ``clk`` cycles apart (a burst takes 2,432 cycles, and its results
+follow its end by at most 440).
+
 Both halves of every handshake are cleared whenever either reset is
 asserted. Each domain catches the combined reset asynchronously, releases it
 through eight stages and then synchronizes it again through two, and uses it
