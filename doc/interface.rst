@@ -180,8 +180,14 @@ software only the held buffer is visible, through the readback window.
   is 1. CORE_STATUS.HELD_BURST gives the number of the burst in the held
   buffer at any time.
 * A detection during a burst is ignored, and ``lc_window`` falling after
-  the detection does not stop the burst. Clearing CTRL.ENABLE during a burst
-  drops the burst, counts it in DROPPED and gives no results.
+  the detection does not stop the burst. A fall of ``lc_window`` sampled at
+  the edge that takes the UW's last symbol, or at one of the next 11 edges,
+  disarms the receiver before the detection, and the burst is not detected.
+  A rise of ``lc_window`` during a burst neither restarts the ring nor
+  changes the capture buffer. Clearing CTRL.ENABLE during a burst drops the
+  burst, counts it in DROPPED and gives no results.
+* A disarm outside a burst frees the capture buffer. Which free buffer
+  becomes capture at the next arming is free.
 
 Bursts are numbered from 1 after ``rst_n``, in the order of their
 detection, dropped bursts included. The number is 16 bits and wraps.
@@ -196,14 +202,15 @@ Every access to a register of the APB domain completes with one wait state
 (pready is high in the second cycle of the access phase). A write to such a
 register takes effect at the rising edge of ``pclk`` that ends the first
 cycle of the access phase, and a read returns the value that the register
-holds before that edge. An access to a core-backed address (the core
+holds before that edge. A read of a core-backed address (the core
 registers and the readback window) crosses to the core and back, and takes
-9 to 12 wait states at 80 and 50 MHz. While the core is in reset it ends
-with one wait state, pslverr high and prdata 0. A write to a core-backed
-address has no effect. A write to a read-only register of the APB domain
-is ignored and gives no error, except that from release 1.4 a write to
-NO_ACK clears it. Unmapped addresses read 0, ignore writes and give no
-error.
+9 to 12 wait states at 80 and 50 MHz. A write to a core-backed address has
+no effect, does not cross and completes with one wait state. While the core
+is in reset a core-backed access of either kind ends with one wait state,
+pslverr high and prdata 0. A write to a read-only register of the APB
+domain is ignored and gives no error, except that from release 1.4 a write
+to NO_ACK clears it. Unmapped addresses read 0, ignore writes and give no
+error, with one wait state.
 
 Register map
 ------------
@@ -437,17 +444,24 @@ Resets
        the rise. A core-backed access whose setup phase starts before the
        third edge ends with an error, one that starts at the fourth edge or
        later completes, and at the third either can happen. A completing
-       access waits until the crossing is up, 10 to 11 ``pclk`` edges after
+       read waits until the crossing is up, 10 to 11 ``pclk`` edges after
        the rise. An access to a register of the APB domain, such as NO_ACK,
        completes with one wait state at any time.
    * - first cycle after ``presetn`` rises
-     - no effect
+     - A result issued before the 10th ``clk`` edge after the rise (the
+       11th if the release meets an edge) reaches the results port but is
+       dropped on its way to the APB domain and not counted.
      - The APB logic leaves reset at the second ``pclk`` edge. An access
        that started before that is taken at its access phase and completes
        with extra wait states, and a read returns the reset value (NO_ACK
-       reads 0). A core-backed access waits until the
+       reads 0). A core-backed read waits until the
        crossing is up, 10 to 11 ``pclk`` edges after the rise, and completes
-       without an error.
+       without an error. If ``rst_n`` is still low, STATUS.CORE_RESET rises
+       at the fourth ``pclk`` edge, and reads whose setup phase is sampled
+       at the first to third edge return it as 0. A core-backed read that
+       starts at those edges ends with pslverr at the sixth edge, after two
+       to four wait states, and a core-backed write that starts at them
+       completes at the fifth edge without an error and has no effect.
 
 Where requests meet
 ===================

@@ -456,8 +456,8 @@ mode and UW start, the nearest bin) and gives the worst errors. Mode and
      - 0.180
      - 125
 
-The bounds of the specification (4 LSB and 2,048 LSB) therefore hold with a
-margin of about six and eleven. Most of the phase error is the frequency
+The bounds of the specification (2 LSB and 1,024 LSB) therefore hold with a
+margin of about three and five. Most of the phase error is the frequency
 error carried over the 1,208 symbols from the middle of block 0 to offset
 1216. Amplitudes above 89 clip at the corners of the 8-bit range, and those
 bursts give the largest errors of the floating-point reference.
