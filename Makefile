@@ -172,7 +172,7 @@ CTS_HOOKS := flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_resti
 GLOBAL_ROUTE_HOOKS := flow/padding.tcl flow/global_route.tcl flow/clock_trunks.tcl flow/post_global_route.tcl \
   flow/power_recovery.tcl flow/clock_tree.tcl flow/containment.tcl flow/layout_queries.tcl tools/trunk_layers.tcl
 ROUTE_HOOKS := flow/trunk_stacks.tcl tools/route_check.tcl
-FINAL_HOOKS := flow/eco.tcl flow/containment.tcl flow/layout_queries.tcl flow/antenna_reroute.tcl flow/global_route.tcl flow/clock_trunks.tcl \
+FINAL_HOOKS := flow/eco.tcl flow/clock_cells.tcl flow/containment.tcl flow/layout_queries.tcl flow/antenna_reroute.tcl flow/global_route.tcl flow/clock_trunks.tcl \
   flow/trunk_stacks.tcl tools/route_check.tcl tools/routed_repair.tcl
 
 $(BLOCK)/floorplan.sha: FORCE macro-views $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc $(FLOORPLAN_HOOKS) \

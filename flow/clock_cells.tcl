@@ -30,3 +30,52 @@ proc clock_cell_family {master} {
   }
   return [lsort -integer -index 0 -unique $sizes]
 }
+
+# The next stronger cell of a master's family, or none
+proc stronger_master {master} {
+  if {![regexp {_([0-9]+)$} $master -> drive]} {
+    return ""
+  }
+  foreach entry [clock_cell_family $master] {
+    if {[lindex $entry 0] > $drive} {
+      return [lindex $entry 1]
+    }
+  }
+  return ""
+}
+
+# Excess of each leaf buffer over the limit that a command gives for its
+# net, and the worst clock pin. Leaves that a clock gate drives keep their
+# gate.
+proc leaf_excess {limit_command} {
+  set worst_of [dict create]
+  set net_of [dict create]
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property [lindex [get_lib_cells */[get_property $cell ref_name]] 0] is_buffer]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {![dict exists $worst_of $name] || $slew > [dict get $worst_of $name]} {
+      dict set worst_of $name $slew
+    }
+    dict set net_of $name $net
+  }
+
+  set excess [dict create]
+  dict for {name slew} $worst_of {
+    dict set excess $name [expr {$slew - [{*}$limit_command [dict get $net_of $name]]}]
+  }
+  return [list $excess $worst]
+}

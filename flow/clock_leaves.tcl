@@ -4,55 +4,8 @@
 # three times.
 source $::env(FLOW_DIR)/clock_cells.tcl
 
-proc stronger_master {master} {
-  if {![regexp {_([0-9]+)$} $master -> drive]} {
-    return ""
-  }
-  foreach entry [clock_cell_family $master] {
-    if {[lindex $entry 0] > $drive} {
-      return [lindex $entry 1]
-    }
-  }
-  return ""
-}
-
-# Excess of each leaf buffer over its limit, and the worst clock pin. Leaves
-# that a clock gate drives keep their gate.
-proc leaf_excess {} {
-  set worst_of [dict create]
-  set net_of [dict create]
-  set worst 0.0
-  foreach pin [all_registers -clock_pins] {
-    if {![get_property $pin is_clock]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    set worst [expr {max($worst, $slew)}]
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    set cell [get_cells -of_objects $driver]
-    if {![get_property [lindex [get_lib_cells */[get_property $cell ref_name]] 0] is_buffer]} {
-      continue
-    }
-    set name [get_full_name $cell]
-    if {![dict exists $worst_of $name] || $slew > [dict get $worst_of $name]} {
-      dict set worst_of $name $slew
-    }
-    dict set net_of $name $net
-  }
-
-  set excess [dict create]
-  dict for {name slew} $worst_of {
-    dict set excess $name [expr {$slew - [clock_net_slew_limit [dict get $net_of $name]]}]
-  }
-  return [list $excess $worst]
-}
-
 estimate_parasitics -placement
-lassign [leaf_excess] excess worst_before
+lassign [leaf_excess clock_net_slew_limit] excess worst_before
 set worst $worst_before
 set resized [dict create]
 for {set round 0} {$round < 3} {incr round} {
@@ -71,7 +24,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   estimate_parasitics -placement
-  lassign [leaf_excess] excess worst
+  lassign [leaf_excess clock_net_slew_limit] excess worst
 }
 
 set census [dict create]

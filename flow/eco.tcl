@@ -28,17 +28,46 @@ proc timing_misses {} {
 # therefore works to 0.55 ns, inside the SDC's 0.75 ns.
 set_max_transition 0.55 [current_design]
 
-# HOLD MARGIN
+# HOLD AND SETUP MARGINS
 # The flow's HOLD_SLACK_MARGIN, which covers the gap between this extraction
-# and sign-off's min RC (runs/release_1_1.rst). The final step's settings
-# do not carry it.
+# and sign-off's min RC (runs/release_1_1.rst), and its SETUP_SLACK_MARGIN,
+# the release's setup goal at ss. The final step's settings carry neither.
 set hold_target 0.09
+set setup_target 0.30
+
+# CLOCK LEAVES
+# The clock pins' slew at typical came to 0.66 times their slew at ss on
+# this extraction, so a leaf buffer whose pins read over 0.210 ns here takes
+# the next stronger cell of its family, for the 140 ps limit at typical.
+source $::env(FLOW_DIR)/clock_cells.tcl
+
+proc routed_leaf_limit {net} {
+  return 0.210
+}
+
+proc strengthen_leaves {} {
+  lassign [leaf_excess routed_leaf_limit] excess worst
+  set resized {}
+  dict for {name over} $excess {
+    set stronger [stronger_master [get_property [get_cells $name] ref_name]]
+    if {$over > 0 && $stronger ne ""} {
+      replace_cell [get_cells $name] $stronger
+      lappend resized $name $stronger
+    }
+  }
+  utl::info FLW 1043 [format "clock leaves over 0.210 ns on routed wires (worst %.3f ns): %s" $worst \
+    [expr {$resized eq "" ? "none" : $resized}]]
+  return [expr {[llength $resized] / 2}]
+}
 
 extract_routed $spef
 set misses [timing_misses]
+lassign [leaf_excess routed_leaf_limit] leaf_over worst_leaf
+dict set misses slow_leaves [dict size [dict filter $leaf_over script {name over} {expr {$over > 0}}]]
 utl::info FLW 971 "routed timing: $misses"
 dict with misses {
-  set needed [expr {$setup_ns < 0 || $hold_ns < $hold_target || $slew > 0 || $capacitance > 0 || $fanout > 0}]
+  set needed [expr {$setup_ns < $setup_target || $hold_ns < $hold_target || $slew > 0 || $capacitance > 0 || $fanout > 0
+    || $slow_leaves > 0}]
 }
 if {!$needed} {
   utl::info FLW 972 "nothing to repair"
