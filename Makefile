@@ -163,7 +163,7 @@ place: $(BLOCK)/place.done
 # after it. The flow's settings come in at the floorplan.
 FLOORPLAN_HOOKS := flow/config.mk flow/macro_views.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/bands.tcl \
   flow/pdn.tcl flow/post_pdn.tcl flow/pins.tcl flow/footprint_pins.tcl signoff/brx_1_2_footprint.def
-PLACE_HOOKS := flow/pins.tcl flow/footprint_pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl \
+PLACE_HOOKS := flow/pins.tcl flow/footprint_pins.tcl flow/padding.tcl flow/first_place.tcl flow/global_place_done.tcl flow/post_detail_place.tcl flow/placed_fixes.tcl \
   flow/spare_cells.tcl flow/containment.tcl flow/layout_queries.tcl flow/global_route.tcl scripts/placed_timing.tcl \
   tools/place_options.tcl
 CTS_HOOKS := flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_cells.tcl flow/clock_sizing.tcl flow/clock_leaves.tcl \

@@ -420,19 +420,8 @@ foreach region [$block getRegions] {
 # SEQUENCER REGION
 # The sequencer's registers start inside their box beside the APB registers
 # and are held to it through the timing-driven placement
-lassign [lmap value [sequencer_region] {expr {round($value * $dbu)}}] region_x0 region_y0 region_x1 region_y1
-set region [odb::dbRegion_create $block sequencer]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $region_x0 $region_y0 $region_x1 $region_y1
-set group [odb::dbGroup_create $region sequencer]
-set sequencer [sequencer_registers $block]
-foreach inst $sequencer {
-  $group addInst $inst
-  set box [$inst getBBox]
-  $inst setLocation [expr {min(max([$box xMin], $region_x0), $region_x1 - [$box dx])}] \
-    [expr {min(max([$box yMin], $region_y0), $region_y1 - [$box dy])}]
-}
-utl::info FLW 957 "[llength $sequencer] sequencer registers held to x [lindex [sequencer_region] 0] to\
+set held [hold_sequencer_registers $block]
+utl::info FLW 957 "$held sequencer registers held to x [lindex [sequencer_region] 0] to\
   [lindex [sequencer_region] 2] um, y [lindex [sequencer_region] 1] to [lindex [sequencer_region] 3] um"
 
 # TIMING-DRIVEN PLACEMENT
@@ -442,8 +431,7 @@ utl::info FLW 957 "[llength $sequencer] sequencer registers held to x [lindex [s
 # tree. Registers are drawn to their clock's other sinks.
 source $::env(PLACE_OPTIONS_TCL)
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+release_sequencer_registers $block
 
 # LOGIC BACK IN THE COLUMN
 # Free of the region, the timing-driven placement drew a gate between two

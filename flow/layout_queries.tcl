@@ -260,3 +260,27 @@ proc sequencer_registers {block} {
   }
   return $registers
 }
+
+# The sequencer's registers held to their box as a group, each moved into it
+# first
+proc hold_sequencer_registers {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value [sequencer_region] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block sequencer]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region sequencer]
+  set registers [sequencer_registers $block]
+  foreach inst $registers {
+    $group addInst $inst
+    set box [$inst getBBox]
+    $inst setLocation [expr {min(max([$box xMin], $x0), $x1 - [$box dx])}] \
+      [expr {min(max([$box yMin], $y0), $y1 - [$box dy])}]
+  }
+  return [llength $registers]
+}
+
+proc release_sequencer_registers {block} {
+  odb::dbGroup_destroy [$block findGroup sequencer]
+  odb::dbRegion_destroy [$block findRegion sequencer]
+}
