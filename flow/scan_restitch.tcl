@@ -112,6 +112,21 @@ proc first_stage {flop domains} {
   return [expr {[dict exists $domains $name] && [dict get $domains $name] ne [dict get $domains [$flop getName]]}]
 }
 
+# A flop whose output drives the D pin of another flop directly, as every
+# synchronizer stage but the last does
+proc feeds_flop {flop} {
+  set net [[$flop findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # CHAINS AS STITCHED
 set chains {}
 set domains [dict create]
@@ -235,6 +250,20 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   if {[llength $ordered] > 1 && [first_stage [lindex $ordered end] $domains]} {
     set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
+  }
+
+  # The last flop also drives the scan output, which a synchronizer stage
+  # ahead of another must not. The last flop that feeds no flop and is no
+  # first stage's partner then ends the chain instead.
+  if {[llength $ordered] > 2 && [feeds_flop [lindex $ordered end]]} {
+    for {set position [expr {[llength $ordered] - 2}]} {$position > 0} {incr position -1} {
+      set flop [lindex $ordered $position]
+      if {![feeds_flop $flop] && ![first_stage $flop $domains]
+          && ![first_stage [lindex $ordered [expr {$position - 1}]] $domains]} {
+        set ordered [concat [lreplace $ordered $position $position] [list $flop]]
+        break
+      }
+    }
   }
   foreach list [list $chain $ordered] counter {hops_before hops_after} length {length_before length_after} {
     set previous ""
