@@ -456,3 +456,14 @@ so the chip's antenna check takes the LEF of release 1.5.1 (``make views``
 at the release commit, ``build/views/brx.lef``), not that of an earlier
 release. The clock latency to the ports is new, so the chip takes the
 1.5.1 timing models too.
+
+Release 1.5.2
+=============
+
+Release 1.5.2 mends a hang of core-backed APB reads issued back to back
+(:doc:`interface`, Crossings). It has the footprint and pins of release
+1.5 and is a new layout of the mended RTL (``runs/release_1_5_2.rst``).
+The chip takes its LEF for the antenna check and its timing models, as
+for release 1.5.1, from ``make views`` at the release commit. Software
+needs no change: reads complete at every clock ratio within the factor of
+two, and their wait states at 80 and 50 MHz stay 9 to 12.

@@ -754,7 +754,12 @@ and write-data bits, 2.8 to 16.3 um from the D pins, and left 7 bits
 without a tap within 20 um of their new drivers (``runs/release_1_5_1.rst``).
 It then matches every field at the full reaches before
 it locks the groups, and stops the flow on any bit left without its own
-spare, naming the field with most bits short. The spare report
+spare, naming the field with most bits short. After detailed placement
+the taps are matched again at 15 um from the drivers' new places, and a
+bit left without one gets a new inv_2 in the nearest reach group, on the
+free site nearest its driver (13 on the release 1.5.2 layout, where one
+bit of ``u_sequencer.burst_number`` had lost its tap on an earlier
+layout, ``runs/release_1_5_2.rst``). The spare report
 (``make spare-report``) matches again on the final layout.
 
 Capacity and cost
@@ -804,7 +809,9 @@ within 25 um of the peak, two of them in it, and none of the handshakes' or
 the other APB registers. The sequencer's registers that drive no port are
 therefore held to a box beside the APB registers (x 1,070 to 1,200 um,
 y 280 to 470 um) through the timing-driven placement, and the floorplan
-check holds them there, with 10 um allowed for legalization. Its paths
+check holds them there, with 10 um allowed for legalization. A register
+that the detailed placement leaves more than 5 um outside the box goes to
+the nearest free site inside it, and no other cell moves. Its paths
 allow it: every path of these registers had 2.1 ns of setup slack or more
 before the move. The registers that drive a port stay at the east edge,
 where the port budgets need them. The sequencer's nets to the processing

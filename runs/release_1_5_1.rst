@@ -337,10 +337,10 @@ Views: ``make views``, ``make check-views`` (VIEW CHECK PASSED) and
 COMPARISON PASSED, obstructions and antenna figures free) ran on the work
 build of ``466bb9e``, whose final DEF is the clean clone's.
 
-The layout (``make picture``) and the leaf clusters of 1.5.1 (``make
+The layout (``make picture`` at ``466bb9e``) and the leaf clusters of 1.5.1 (``make
 clock-subtrees`` then ``make leaf-picture``):
 
-.. image:: brx_routed.png
+.. image:: brx_routed_1_5_1.png
    :alt: Routed layout of release 1.5.1
 
 .. image:: brx_clock_leaves.png
