@@ -693,10 +693,43 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0 (sign-off DRC)
      - SIGNOFF PASS, every own check passing; standard-cell power 63.860
        mW; 28 of 29 trunk pins by via stack; 22 minutes
+   * - :doc:`release_1_5_2`, first layout, work build (flow of ``466bb9e``)
+     - 38,314 cells from synthesis, 1,829 spares
+     - final and GDS, full sign-off and own checks
+     - +0.258 (sign-off, ss, func)
+     - +0.127
+     - not kept
+     - 0 (sign-off DRC)
+     - SIGNOFF FAIL on the setup goal and on clock pin slew at typical
+       (140.95 ps), own checks missed the sequencer region (2 registers)
+       and one tap of ``u_sequencer.burst_number``; 63.892 mW
+   * - :doc:`release_1_5_2`, second layout, work build (box held through
+       detailed placement, routed ECO)
+     - 38,314 cells from synthesis
+     - final and GDS, full sign-off
+     - +0.461 (sign-off, ss, func)
+     - +0.113
+     - not kept
+     - 0 (sign-off DRC)
+     - SIGNOFF FAIL on standard-cell power (64.530 mW, clock network 12.98
+       mW) and on the crossing check (chain 7 ended on a synchronizer's
+       middle stage); dropped
+   * - :doc:`release_1_5_2`, ``make signoff SIGNOFF_ARGS=--record`` on a
+       clean clone of ``e28b657``
+     - 38,314 cells from synthesis, 1,842 spares
+     - final and GDS, full sign-off and own checks
+     - +0.476 (sign-off, ss, func)
+     - +0.126
+     - 666 congested edges at the spares' insertion, none in the plan's
+       peak
+     - 0 (sign-off DRC)
+     - SIGNOFF PASS, every own check passing; standard-cell power 63.916
+       mW; 23 of 24 trunk pins by via stack; 20 minutes
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
-routed layout of :doc:`release_1_5_1`, with its spare cells framed, is
-``brx_routed.png`` (``make picture``), its leaf clusters
+routed layout of :doc:`release_1_5_2`, with its spare cells framed, is
+``brx_routed.png`` (``make picture``), that of :doc:`release_1_5_1`
+``brx_routed_1_5_1.png`` (``make picture`` at ``466bb9e``), its leaf clusters
 ``brx_clock_leaves.png`` and those of :doc:`release_1_5`
 ``brx_clock_leaves_1_5.png`` (``make leaf-picture``), and that of :doc:`eco1`, with its new
 cells framed, is ``eco1_routed.png`` (made by ``make picture-eco1`` at

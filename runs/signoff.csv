@@ -3,20 +3,20 @@ brx,bench_ack_cycles,154
 brx,bench_idle_end_ns,111388
 brx,bench_idle_start_ns,3063
 brx,bench_symbols_per_cycle,0.500019
-brx,cell_area_um2,539402
+brx,cell_area_um2,539890
 brx,core_area_um2,2.82383e+06
 brx,die_area_um2,2.89918e+06
-brx,excepted_endpoints,836
+brx,excepted_endpoints,834
 brx,exceptions,13
-brx,hold_slack_ns,0.104311
+brx,hold_slack_ns,0.126117
 brx,max_delays_ns,12.5
 brx,period_ns,12.5
-brx,power_mw,138.439
-brx,setup_slack_ns,0.356894
-brx,standard_cell_power_mw,63.8602
-brx,synth_cells,38275
-brx,timed_endpoints,39346
-brx,wire_length_um,1.97482e+06
+brx,power_mw,138.494
+brx,setup_slack_ns,0.475599
+brx,standard_cell_power_mw,63.9156
+brx,synth_cells,38308
+brx,timed_endpoints,39350
+brx,wire_length_um,1.97556e+06
 brx-eco1,bench_ack_cycles,154
 brx-eco1,bench_idle_end_ns,111388
 brx-eco1,bench_idle_start_ns,3063
