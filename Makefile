@@ -322,9 +322,11 @@ unit-bench:
 # models stand in for the clock gates. The verdict is the last BENCH line,
 # since the simulator may report on the models after it; an error line, such
 # as a failed assertion, fails the run too, and every run is made before the
-# target fails.
+# target fails. READS_ARGS adds options to every run (+idle_cycle leaves an
+# idle cycle before each read).
 READS_BENCH := build/checks/reads
 READS_RUNS := 7.011 15 20
+READS_ARGS :=
 reads-bench:
 	mkdir -p $(READS_BENCH)
 	{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=; echo "-v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v"; \
@@ -332,9 +334,9 @@ reads-bench:
 	  for file in $(RTL); do echo $$file; done; echo tests/reads/brx_reads_tb.sv; } > $(READS_BENCH)/files.f
 	status=0; for period in $(READS_RUNS); do \
 	  log=$(READS_BENCH)/pclk_$$period.log; \
-	  code=0; tools/simulate.sh $(READS_BENCH)/files.f brx_reads_tb +pclk_ns=$$period +period_ns=12.5 > $$log 2>&1 || code=$$?; \
+	  code=0; tools/simulate.sh $(READS_BENCH)/files.f brx_reads_tb +pclk_ns=$$period +period_ns=12.5 $(READS_ARGS) > $$log 2>&1 || code=$$?; \
 	  verdict=$$(grep '^BENCH ' $$log | tail -1 || true); echo "pclk $$period ns: $${verdict:-no verdict}, exit status $$code"; \
-	  [ $$code = 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log && grep 'reads completed' $$log || { grep -v '^/' $$log | tail -8; status=1; }; \
+	  [ $$code = 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log && grep 'reads completed\|^wait states' $$log || { grep -v '^/' $$log | tail -8; status=1; }; \
 	done; exit $$status
 
 # Reserved met4 tracks, clock trunks and padding on the routed database

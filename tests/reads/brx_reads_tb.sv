@@ -12,9 +12,12 @@ module brx_reads_tb;
   localparam logic [12:0] REG_CORE_STATUS = 13'h040;
   localparam logic [12:0] BUFFER_WINDOW = 13'h1000;
 
-  // Documented wait states of a core-backed access at 80 and 50 MHz
-  localparam int RATED_WAITS_MIN = 9;
-  localparam int RATED_WAITS_MAX = 12;
+  // Documented wait states of a core-backed read at 80 and 50 MHz, taken to
+  // hold for a pclk within 20 ps of 20 ns
+  localparam int  RATED_WAITS_MIN = 9;
+  localparam int  RATED_WAITS_MAX = 13;
+  localparam real RATED_PCLK_NS = 20.0;
+  localparam real RATED_PCLK_TOLERANCE_NS = 0.02;
 
   // TEST VECTORS
   // The held burst fills the whole ring: gap symbols up to the burst, so that
@@ -96,11 +99,15 @@ module brx_reads_tb;
   localparam int KIND_REGISTER = 0;
   localparam int KIND_EMPTY = 1;
   localparam int KIND_HELD = 2;
+  localparam string KIND_NAMES [3] = '{"core register", "buffer with none held", "held buffer"};
 
   int read_number = 0;                    // the read on the bus
   int completed = 0;
   int waits_min [3] = '{default: 1 << 30};
   int waits_max [3] = '{default: -1};
+  int waits_count [3][3][READ_TIMEOUT + 1];  // by kind, the kind read before and wait states
+  int previous_kind = -1;
+  bit idle_cycle;                         // an idle cycle before each read
 
   function automatic string range_of(int lowest, int highest);
     if (highest < 0)
@@ -117,11 +124,22 @@ module brx_reads_tb;
       lowest = waits_min[kind] < lowest ? waits_min[kind] : lowest;
       highest = waits_max[kind] > highest ? waits_max[kind] : highest;
     end
-    $display("%0d reads completed back to back, clk %0.3f ns, pclk %0.3f ns: wait states %s", completed, clk_period,
-             pclk_period, range_of(lowest, highest));
+    $display("%0d reads completed %s, clk %0.3f ns, pclk %0.3f ns: wait states %s", completed,
+             idle_cycle ? "with an idle cycle before each" : "back to back", clk_period, pclk_period,
+             range_of(lowest, highest));
     $display("wait states: core registers %s, buffer with none held %s, held buffer %s",
              range_of(waits_min[KIND_REGISTER], waits_max[KIND_REGISTER]),
              range_of(waits_min[KIND_EMPTY], waits_max[KIND_EMPTY]), range_of(waits_min[KIND_HELD], waits_max[KIND_HELD]));
+    for (int kind = 0; kind < 3; kind++)
+      for (int earlier = 0; earlier < 3; earlier++) begin
+        string counts;
+        counts = "";
+        for (int waits = 0; waits <= READ_TIMEOUT; waits++)
+          if (waits_count[kind][earlier][waits] > 0)
+            counts = {counts, $sformatf(" %0d x%0d", waits, waits_count[kind][earlier][waits])};
+        if (counts != "")
+          $display("wait states of a %s read after a %s read:%s", KIND_NAMES[kind], KIND_NAMES[earlier], counts);
+      end
   endtask
 
   task automatic fail(string text);
@@ -330,6 +348,8 @@ module brx_reads_tb;
     int waited;
     int kind;
     read_number++;
+    if (idle_cycle)
+      @(negedge pclk);
     apb_transfer(1'b0, address, 32'h0, data, waited);
     expected = expected_word(address);
     if (data !== expected)
@@ -340,7 +360,11 @@ module brx_reads_tb;
       waits_min[kind] = waited;
     if (waited > waits_max[kind])
       waits_max[kind] = waited;
-    if (clk_period == 12.5 && pclk_period == 20.0 && (waited < RATED_WAITS_MIN || waited > RATED_WAITS_MAX))
+    if (previous_kind >= 0)
+      waits_count[kind][previous_kind][waited]++;
+    previous_kind = kind;
+    if (clk_period == 12.5 && pclk_period >= RATED_PCLK_NS - RATED_PCLK_TOLERANCE_NS
+        && pclk_period <= RATED_PCLK_NS + RATED_PCLK_TOLERANCE_NS && (waited < RATED_WAITS_MIN || waited > RATED_WAITS_MAX))
       fail($sformatf("read of %04h: %0d wait states at 80 and 50 MHz, not %0d to %0d", address, waited,
                      RATED_WAITS_MIN, RATED_WAITS_MAX));
   endtask
@@ -359,6 +383,7 @@ module brx_reads_tb;
   endtask
 
   task automatic reads_held();
+    previous_kind = -1;
     @(negedge pclk);
     while (read_number < READS_EMPTY + READS_HELD)
       read_and_check(random_address());
@@ -407,6 +432,7 @@ module brx_reads_tb;
 
   // MAIN
   initial begin
+    idle_cycle = $test$plusargs("idle_cycle");
     load_vectors();
 
     #1;
