@@ -466,4 +466,4 @@ Release 1.5.2 mends a hang of core-backed APB reads issued back to back
 The chip takes its LEF for the antenna check and its timing models, as
 for release 1.5.1, from ``make views`` at the release commit. Software
 needs no change: reads complete at every clock ratio within the factor of
-two, and their wait states at 80 and 50 MHz stay 9 to 12.
+two, with 9 to 13 wait states at 80 and 50 MHz (:doc:`interface`, APB).

@@ -204,7 +204,8 @@ register takes effect at the rising edge of ``pclk`` that ends the first
 cycle of the access phase, and a read returns the value that the register
 holds before that edge. A read of a core-backed address (the core
 registers and the readback window) crosses to the core and back, and takes
-9 to 12 wait states at 80 and 50 MHz. A write to a core-backed address has
+9 to 13 wait states at 80 and 50 MHz, 13 only for a readback word read
+directly after another core-backed read. A write to a core-backed address has
 no effect, does not cross and completes with one wait state. While the core
 is in reset a core-backed access of either kind ends with one wait state,
 pslverr high and prdata 0. A write to a read-only register of the APB
@@ -538,6 +539,11 @@ at any clock ratio within the factor of two. A result is offered for a
 single cycle and is not held, because results leave the core at least
 1,800 ``clk`` cycles apart (a burst takes 2,432 cycles, and its results
 follow its end by at most 440).
+
+The APB side launches a read's request only once the request handshake is
+idle again, so a read whose setup phase directly follows the end of another
+core-backed read can wait up to one more ``pclk`` cycle while the previous
+acknowledge falls.
 
 Both halves of every handshake are cleared whenever either reset is
 asserted. Each domain catches the combined reset asynchronously, releases it
