@@ -83,6 +83,16 @@ came round. A copy of the bench with the old bound of 12 fails at
 
   BENCH FAIL reads: read of 1ea0: 13 wait states at 80 and 50 MHz, not 9 to 12 (read 634, 223971.462 ns)
 
+``make signoff`` on a clean clone of ``64975a3`` rebuilt the layout of
+release 1.5.2 (final DEF ``685dbed2dda051d7``) and ran the reads bench
+with the new bound at 7.011, 15 and 20 ns among its extra benches::
+
+  PASS  bench        16 of 16 items passed, 102 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS brx: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed on that build.
+
 Not run
 -------
 

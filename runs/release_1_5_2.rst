@@ -252,4 +252,9 @@ What failed or went unchecked
   other top-level benches.
 - With random start values, RTL runs of the reads bench (not a mode that
   sign-off runs on RTL) fired assertions in ``brx_sequencer`` and
-  ``brx_phase`` on two of three seeds; they were not investigated.
+  ``brx_phase`` on two of three seeds; they were not investigated. Runs
+  of the reads bench of ``64975a3`` with random start values in ``brx``
+  (seeds 1 to 9 at pclk 20 ns, 1 to 3 at 7.011 and 15 ns) and in the
+  whole bench (seeds 1 to 3) passed with no assertion, so the earlier
+  firings were not seen again; the settings of the earlier runs were not
+  kept.

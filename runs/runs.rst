@@ -725,6 +725,16 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0 (sign-off DRC)
      - SIGNOFF PASS, every own check passing; standard-cell power 63.916
        mW; 23 of 24 trunk pins by via stack; 20 minutes
+   * - :doc:`apb_wait_states`, ``make signoff`` on a clean clone of
+       ``64975a3`` (reads bench with the bound of 13 wait states)
+     - 38,314 cells from synthesis, 1,842 spares
+     - final and GDS, full sign-off and own checks
+     - +0.476 (sign-off, ss, func)
+     - +0.126
+     - the layout of ``e28b657`` (final DEF ``685dbed2dda051d7``)
+     - 0 (sign-off DRC)
+     - SIGNOFF PASS (31 passed, record 20 of 20), every own check
+       passing; 14 minutes
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
 routed layout of :doc:`release_1_5_2`, with its spare cells framed, is
