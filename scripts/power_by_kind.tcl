@@ -497,9 +497,28 @@ set_power_activity -pins $still -density 0 -duty 0.5
 if {[lindex [get_property [lindex $still 0] activity] 0] != 0} {
   miss "the register pins could not be held still"
 }
+# Spare flops have their clock pin tied low by a tie cell, so they have no
+# clock pin power and no row.
+proc tied_clock {instance} {
+  set pin [get_pins -quiet [get_full_name $instance]/CLK]
+  if {$pin eq "" || [pin_net $pin] eq ""} {
+    return 0
+  }
+  set driver [net_driver [pin_net $pin]]
+  if {$driver eq "" || [get_ports -quiet [get_full_name $driver]] ne ""} {
+    return 0
+  }
+  return [regexp {__conb_} [get_property [get_cells -of_objects $driver] ref_name]]
+}
+
+set tied_registers 0
 foreach instance [dict values $registers] {
   set internal [expr {[lindex [sta::instance_power $instance $scene] 0] * 1e3}]
   set clock_net [clock_input $instance]
+  if {$clock_net eq "" && [tied_clock $instance]} {
+    incr tied_registers
+    continue
+  }
   if {$clock_net eq ""} {
     miss "register [get_full_name $instance] is on no clock net"
     continue
@@ -636,6 +655,7 @@ foreach level [concat $levels all] {
   puts $report [format "%-18s %6.0f %9.4f %9.4f %10.4f %10.4f %10.4f %10.4f %10.4f" $level $nets $wire $pins $buffers \
     $gates $flops [expr {$wire + $pins + $buffers + $gates + $flops}] $uncharged]
 }
+puts $report "$tied_registers registers with the clock pin tied (spare flops) are left out"
 
 puts $report ""
 if {[llength $problems] == 0} {
