@@ -18,6 +18,21 @@ proc column_edges {block} {
   return [list $west $east]
 }
 
+# The rows that reach into the centre column, from the bottom, each as its
+# bottom, top, left and right edge within the column, orientation and own
+# left edge
+proc column_rows {block column_left column_right} {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $column_left && [$box xMin] < $column_right} {
+      lappend rows [list [$box yMin] [$box yMax] [expr {max([$box xMin], $column_left)}] \
+        [expr {min([$box xMax], $column_right)}] [$row getOrient] [$box xMin]]
+    }
+  }
+  return [lsort -integer -index 0 $rows]
+}
+
 # A spare flop's clock is tied to a constant: a supply net or a tie cell's
 # output
 proc tied_clock {inst} {

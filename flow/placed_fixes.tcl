@@ -17,15 +17,7 @@ namespace eval placed_fixes {
   lassign [column_edges $block] column_left column_right
 
   # OCCUPIED SITES
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] > $column_left && [$box xMin] < $column_right} {
-      lappend rows [list [$box yMin] [$box yMax] [expr {max([$box xMin], $column_left)}] \
-        [expr {min([$box xMax], $column_right)}] [$row getOrient] [$box xMin]]
-    }
-  }
-  set rows [lsort -integer -index 0 $rows]
+  set rows [column_rows $block $column_left $column_right]
   set row_height [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
 
   set occupied [dict create]

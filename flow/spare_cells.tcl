@@ -40,15 +40,7 @@ namespace eval spare_cells {
   # OCCUPIED SITES
   # Taps, held cells and every blockage are kept clear. Logic cells are not
   # legalized yet, and the detailed placement moves them off the spares.
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] > $column_left && [$box xMin] < $column_right} {
-      lappend rows [list [$box yMin] [$box yMax] [expr {max([$box xMin], $column_left)}] \
-        [expr {min([$box xMax], $column_right)}] [$row getOrient] [$box xMin]]
-    }
-  }
-  set rows [lsort -integer -index 0 $rows]
+  set rows [column_rows $block $column_left $column_right]
   set row_height [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
 
   set occupied [dict create]
