@@ -248,8 +248,13 @@ What failed or went unchecked
 - ``flow/placed_fixes.tcl`` builds its row list and free-site search as
   ``flow/spare_cells.tcl`` does (``duplicates --change``); sharing them
   would change a placement-stage input, so they stayed apart for this
-  release. The reads bench's port list and instance repeat those of the
-  other top-level benches.
+  release. The row list is built by one procedure from ``ceb727a`` on
+  (``column_rows`` in ``flow/layout_queries.tcl``), and a work build from
+  an empty folder gave the same final DEF, ``685dbed2dda051d7``, and
+  ``make signoff`` on it SIGNOFF PASS (31 passed) with every own check
+  passing. The
+  reads bench's port list and instance repeat those of the other
+  top-level benches.
 - With random start values, RTL runs of the reads bench (not a mode that
   sign-off runs on RTL) fired assertions in ``brx_sequencer`` and
   ``brx_phase`` on two of three seeds; they were not investigated. Runs
