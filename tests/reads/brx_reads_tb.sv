@@ -13,9 +13,11 @@ module brx_reads_tb;
   localparam logic [12:0] BUFFER_WINDOW = 13'h1000;
 
   // Documented wait states of a core-backed read at 80 and 50 MHz, taken to
-  // hold for a pclk within 20 ps of 20 ns
+  // hold for a pclk within 20 ps of 20 ns. Only a readback word read directly
+  // after another core-backed read may take the longer wait.
   localparam int  RATED_WAITS_MIN = 9;
-  localparam int  RATED_WAITS_MAX = 13;
+  localparam int  RATED_WAITS_MAX = 12;
+  localparam int  RATED_WAITS_READBACK_MAX = 13;
   localparam real RATED_PCLK_NS = 20.0;
   localparam real RATED_PCLK_TOLERANCE_NS = 0.02;
 
@@ -347,6 +349,7 @@ module brx_reads_tb;
     logic [31:0] expected;
     int waited;
     int kind;
+    int highest;
     read_number++;
     if (idle_cycle)
       @(negedge pclk);
@@ -360,13 +363,14 @@ module brx_reads_tb;
       waits_min[kind] = waited;
     if (waited > waits_max[kind])
       waits_max[kind] = waited;
+    highest = address[12] && !idle_cycle && previous_kind >= 0 ? RATED_WAITS_READBACK_MAX : RATED_WAITS_MAX;
     if (previous_kind >= 0)
       waits_count[kind][previous_kind][waited]++;
     previous_kind = kind;
     if (clk_period == 12.5 && pclk_period >= RATED_PCLK_NS - RATED_PCLK_TOLERANCE_NS
-        && pclk_period <= RATED_PCLK_NS + RATED_PCLK_TOLERANCE_NS && (waited < RATED_WAITS_MIN || waited > RATED_WAITS_MAX))
+        && pclk_period <= RATED_PCLK_NS + RATED_PCLK_TOLERANCE_NS && (waited < RATED_WAITS_MIN || waited > highest))
       fail($sformatf("read of %04h: %0d wait states at 80 and 50 MHz, not %0d to %0d", address, waited,
-                     RATED_WAITS_MIN, RATED_WAITS_MAX));
+                     RATED_WAITS_MIN, highest));
   endtask
 
   // The run opens with a buffer word while nothing is held and then the core
