@@ -497,25 +497,15 @@ set_power_activity -pins $still -density 0 -duty 0.5
 if {[lindex [get_property [lindex $still 0] activity] 0] != 0} {
   miss "the register pins could not be held still"
 }
-# Spare flops have their clock pin tied low by a tie cell, so they have no
-# clock pin power and no row.
-proc tied_clock {instance} {
-  set pin [get_pins -quiet [get_full_name $instance]/CLK]
-  if {$pin eq "" || [pin_net $pin] eq ""} {
-    return 0
-  }
-  set driver [net_driver [pin_net $pin]]
-  if {$driver eq "" || [get_ports -quiet [get_full_name $driver]] ne ""} {
-    return 0
-  }
-  return [regexp {__conb_} [get_property [get_cells -of_objects $driver] ref_name]]
-}
 
+# Spare flops have their clock pin tied to a constant, so they have no clock
+# pin power and no row.
+source [file join [file dirname [info script]] .. flow layout_queries.tcl]
 set tied_registers 0
 foreach instance [dict values $registers] {
   set internal [expr {[lindex [sta::instance_power $instance $scene] 0] * 1e3}]
   set clock_net [clock_input $instance]
-  if {$clock_net eq "" && [tied_clock $instance]} {
+  if {$clock_net eq "" && [tied_clock [sta::sta_to_db_inst $instance]]} {
     incr tied_registers
     continue
   }
