@@ -76,12 +76,19 @@ runs saw none.
 Check
 -----
 
-The bench's bound on wait states now allows 13 and applies to a pclk
-within 20 ps of 20 ns, not only to exactly 20 ns, where the case never
-came round. A copy of the bench with the old bound of 12 fails at
-20.007 ns::
+The bench's bound on wait states now applies to a pclk within 20 ps of
+20 ns, not only to exactly 20 ns, where the case never came round. It
+allows 13 only for a readback word read directly after another
+core-backed read, and 12 for every other read, including every read of
+an idle-cycle run. A copy of the bench with 12 for every read, and one
+that allows 13 for register reads instead of readback words, each fail
+at 20.007 ns::
 
   BENCH FAIL reads: read of 1ea0: 13 wait states at 80 and 50 MHz, not 9 to 12 (read 634, 223971.462 ns)
+
+The bound was first committed at ``64975a3`` as 13 for every read and
+made exact at ``945bd56``. The runs in the table pass under both, with
+the same counts.
 
 ``make signoff`` on a clean clone of ``64975a3`` rebuilt the layout of
 release 1.5.2 (final DEF ``685dbed2dda051d7``) and ran the reads bench
@@ -91,7 +98,9 @@ with the new bound at 7.011, 15 and 20 ns among its extra benches::
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS brx: 31 passed; not applicable: rebuilt, levels, faults
 
-Every own check passed on that build.
+Every own check passed on that build. ``make signoff`` on the work build
+of ``90fcb1e``, with the exact bound, gave the same verdict, with bench 16
+of 16.
 
 Not run
 -------
@@ -100,8 +109,8 @@ Not run
   runs the reads bench at 7.011, 15 and 20.000 ns, as before.
 - No gate-level simulation was made of these cases.
 - The top-level testbench (``tb/brx_tb.sv``, under the lock) still takes
-  9 to 12 wait states for a core-backed read, which holds since each of
-  its accesses has an idle cycle before it. Its comment that the interface
+  9 to 12 wait states for a core-backed read, which holds since each
+  core-backed read that it times has an idle cycle before it. Its comment that the interface
   leaves open whether core-backed writes cross, and its check that takes
   either count for such a write, predate the interface's rule of one wait
   state and stay as they are.

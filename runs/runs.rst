@@ -735,6 +735,17 @@ the clock tree, clocks are ideal and parasitics are the placement estimate.
      - 0 (sign-off DRC)
      - SIGNOFF PASS (31 passed, record 20 of 20), every own check
        passing; 14 minutes
+   * - :doc:`release_1_5_2`, work build of ``ceb727a`` (shared row list of
+       the placement hooks), ``make signoff`` there and again at
+       ``90fcb1e`` (the bench's exact bound)
+     - 38,314 cells from synthesis, 1,842 spares
+     - final and GDS, full sign-off and own checks
+     - +0.476 (sign-off, ss, func)
+     - +0.126
+     - the layout of ``e28b657`` (final DEF ``685dbed2dda051d7``)
+     - 0 (sign-off DRC)
+     - SIGNOFF PASS (31 passed, record 20 of 20) both times, every own
+       check passing; 11 minutes each
 
 The placed layout of :doc:`placement_7_bins` is ``brx_placed.png``, the
 routed layout of :doc:`release_1_5_2`, with its spare cells framed, is
